@@ -375,7 +375,6 @@ module txg
     .stream_beat(stream_beat),
     .packet_done(packet_done),
     .force_gates(force_gates),
-    .scan_en(scan_en),
     .exercise_macros(exercise_macros),
     .irq(irq)
   );

@@ -1,0 +1,116 @@
+// APB4 subordinate in the APB clock domain. It answers its own two
+// registers at once and sends every access at 0x100 and above through the
+// register crossing to the core, waiting for the answer. While the core is
+// in reset, or if it enters reset during the wait, the access ends with
+// PSLVERR and reads 0.
+module txg_apb (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic core_in_reset_n,
+  input  logic link_rst_n,
+  input  logic psel,
+  input  logic penable,
+  input  logic pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  input  logic [3:0] pstrb,
+  output logic pready,
+  output logic [31:0] prdata,
+  output logic pslverr,
+  output logic request_valid,
+  output logic [48:0] request,
+  input  logic request_done,
+  input  logic [32:0] response
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5458_4701;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_CORE,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic setup;
+  logic core_access;
+  logic full_write;
+
+  assign setup = psel & ~penable & (state == IDLE);
+  assign core_access = paddr[8] | paddr[9] | paddr[10] | paddr[11];
+  assign full_write = pwrite & (pstrb == 4'hf);
+
+  // Request to the core
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= setup & core_access & core_in_reset_n & (full_write | ~pwrite);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      request <= {full_write, paddr[11:2], pstrb, 2'b00, pwdata};
+    end
+  end
+
+  // Transfer state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pready <= 1'b0;
+      prdata <= '0;
+      pslverr <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          pready <= 1'b0;
+          pslverr <= 1'b0;
+          prdata <= '0;
+          if (setup) begin
+            if (!core_access) begin
+              pready <= 1'b1;
+              state <= FINISH;
+              if (!pwrite && paddr[11:2] == 10'd0) begin
+                prdata <= ID_VALUE;
+              end
+              if (!pwrite && paddr[11:2] == 10'd1) begin
+                prdata <= {31'd0, ~core_in_reset_n};
+              end
+            end else if (!core_in_reset_n) begin
+              pready <= 1'b1;
+              pslverr <= 1'b1;
+              state <= FINISH;
+            end else if (pwrite && !full_write) begin
+              pready <= 1'b1;
+              state <= FINISH;
+            end else begin
+              state <= WAIT_CORE;
+            end
+          end
+        end
+        WAIT_CORE: begin
+          if (!core_in_reset_n || !link_rst_n) begin
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            prdata <= '0;
+            state <= FINISH;
+          end else if (request_done) begin
+            pready <= 1'b1;
+            pslverr <= response[32];
+            prdata <= response[32] ? 32'd0 : response[31:0];
+            state <= FINISH;
+          end
+        end
+        default: begin
+          pready <= 1'b0;
+          pslverr <= 1'b0;
+          prdata <= '0;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
