@@ -29,7 +29,7 @@ Clocks and resets
      - TAP clock, 20 ns or slower, asynchronous to both. It may be stopped.
    * - ``jtag_trst_n``
      - in
-     - TAP reset, active low. It acts without a ``jtag_tck`` edge.
+     - TAP reset, active low. It acts without a ``jtag_tck`` edge and must be asserted at power-up.
 
 Each synchronized reset takes effect within three cycles of its own clock after the input falls, and the logic leaves reset three cycles after the input rises. A port accepts its first transfer in the first cycle after its reset ends and none while the logic behind it is in reset.
 
