@@ -1,0 +1,139 @@
+TXG design review
+=================
+
+The plan was reviewed before design work started by three reviewers who had no part in it and who got only the requirements and the plan. They set out to break it, each looking for one kind of fault: ordinary operation, then limits, errors and mode changes, then budgets. Each worked concrete cases through the plan step by step and reported only faults that it could show with a failing case. A second round, run the same way, found six more cases. The plan was fixed after each round, and *TXG specification* states the rules as they now stand.
+
+Findings DR-01 to DR-17 come from the first round and DR-18 to DR-23 from the second. Every finding is covered by a run of the testbench or by a check, named in the last column. Bench runs are named by their plusargs.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A queue with 40 packets gets one doorbell. Its context gives it up at the descriptor budget while the pending bit is 0, so packets 32 to 39 are never sent.
+     - Serious
+     - A budget release sets the pending bit again. The release is skipped while no other queue is waiting.
+     - ``+test=budget``
+   * - DR-02
+     - A context releases its queue while a prefetch is still in flight and is given queue 7. The stale beats return first on the same ID and are read as queue 7's descriptors.
+     - Serious
+     - A context is free only when none of its descriptor reads is outstanding. Unwanted beats are dropped by count.
+     - ``+test=budget``, Murphi models
+   * - DR-03
+     - A ring of 256 at a 4 KB base with its head at 250 fetches 8 descriptors across 4 KB, which is an illegal burst, and reads past the ring's end. Rings of 1 and 2 descriptors read foreign words on every lap.
+     - Serious
+     - Fetches are cut at the ring's end and at 4 KB, so each is 1 to 8 descriptors. Window entries carry ring index and wrap.
+     - ``+test=basic``, the 4 KB check at the AXI4 port in every run, Murphi models at ring sizes 1 and 2
+   * - DR-04
+     - An indirect table at IOVA 0x1000_0000 is read as if it were a host address. Ring fetches and used-descriptor writes were also left untranslated.
+     - Serious
+     - Every guest address is translated page by page: ring, indirect table, buffer and used descriptor.
+     - ``+test=basic`` with IOVA, GPA and HPA all different
+   * - DR-05
+     - Two-buffer packets of 256 bytes need 0.219 bursts a cycle over a 207-cycle ID lifetime, that is 45 IDs. With 32 IDs the stream stops at 0.62 beats a cycle.
+     - Serious
+     - IDs 0 to 55 carry data and IDs 56 to 63 descriptor fetches. The throughput run includes two-buffer packets.
+     - ``+test=throughput``
+   * - DR-06
+     - A chain whose continuation read fails, or whose next descriptor never becomes available, leaves the splitter inside an open packet. Every queue stops, and the next queue's data could join the open packet.
+     - Serious
+     - The chain is aborted. An end marker with the error flag closes the packet with ``tlast`` and the error bit, no used descriptor is written, the queue is disabled and the address recorded.
+     - ``+test=errors``, Murphi models
+   * - DR-07
+     - An invalidation reports done while segments translated with the old mapping wait behind a full reorder buffer. The page, now given to another VM, is then read out on the old queue.
+     - Serious
+     - A translation epoch on every segment. Old-epoch fills are dropped and looked up again, and done waits until no old-epoch segment is queued or has reads outstanding.
+     - ``+test=invalidate``, Murphi models
+   * - DR-08
+     - Software disables a queue, sees that no context holds it and rewrites its base while 20 of its packets are still in the stitcher. Their used descriptors land in the new ring.
+     - Serious
+     - A count per queue from the splitter to the B response. The queue is held while the count is not zero, a commit to a held queue gets PSLVERR and no effect, and a status register shows held queues.
+     - ``+test=config``
+   * - DR-09
+     - A register behind a clock gate whose enable resets to 0 never sees a reset edge, so ``m_axi_arvalid`` is unknown after reset.
+     - Serious
+     - A clock gate is open while its domain's synchronized reset is asserted.
+     - Four-state simulation after reset, gate-level runs from random starts, ``+test=resets``
+   * - DR-10
+     - All four contexts reach their budget within 37 cycles and reload together for about 215 cycles, so the stream falls to about 0.81 beats a cycle.
+     - Serious
+     - Only one context loads at a time, and a context at its budget keeps walking until the loading one has a packet start. The window holds 12 to 16 descriptors and is refilled a beat at a time.
+     - ``+test=throughput`` over a window with several budget releases
+   * - DR-11
+     - Sign-off's power takes the macros' Liberty energy, about 77 mW of macro power with the reorder buffer near 16 W/mm2. Its 2.4% limit would then mean about 1.1% at the specification's power.
+     - Serious
+     - The flow and sign-off read run-time Liberty copies whose internal power gives the specification's energy an access, with the timing unchanged. A reorder-buffer macro read and written in a cycle takes 2.4 mW.
+     - ``+test=virus`` as the workload of sign-off's power and IR checks, and the IR script, which prints macro power for each instance
+   * - DR-12
+     - An APB write cut by a core reset could be dropped silently, repeated, or hang the bus, and a long core reset held APB.
+     - Minor
+     - Such an access completes at once with PSLVERR, has no effect and reads 0.
+     - ``+test=resets``, APB access in the first cycle after ``rst_n`` asserts and after it ends
+   * - DR-13
+     - A one-descriptor packet that faults on its first page has no data beat, so it gets no ``tlast`` and no completion, and the ring stops at that slot.
+     - Minor
+     - Such a packet leaves as one beat with ``tkeep`` all 0 and ``tlast``, and its completion fires on that beat. Zero-length buffers make no read.
+     - ``+test=errors``
+   * - DR-14
+     - After BIST the ring state holds base 0 and size 0 with queues still enabled, so a doorbell walks from address 0 for ever.
+     - Minor
+     - The end or abort of a BIST run clears queue enables and pending bits.
+     - ``+test=bist``, doorbell after BIST without a new commit
+   * - DR-15
+     - One busy queue gets at most a third of the target on one context.
+     - Minor
+     - The throughput target is stated for at least four busy queues.
+     - ``+test=throughput``, as defined in the specification
+   * - DR-16
+     - At a 200-cycle latency the power workload leaves the stitcher idle 84% of cycles.
+     - Minor
+     - The power workload uses a latency of 24 cycles or less and 33 to 63 byte buffers at varying offsets.
+     - ``+test=virus`` and its activity report of the stitcher
+   * - DR-17
+     - With ``scan_en`` held at 1 in the flow, the timer passes no edge through an ICG, so shift hold is never repaired.
+     - Minor
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and sign-off's mode files hold them.
+     - Sign-off hold slack in ``shift`` mode
+   * - DR-18
+     - A queue released at its budget is given to a second context while the first context's packets still wait for the splitter. Packets of that queue can then leave out of ring order, and APB can rewrite its base with packets unsent.
+     - Serious
+     - The queue stays held from its assignment until the releasing context is free, and while its count of packets in flight is not zero. It is not assigned again while held, and commits to it get PSLVERR.
+     - ``+test=config``, ``+test=budget``
+   * - DR-19
+     - A lookup made during the invalidation sweep hits an entry that the sweep has not reached yet and marks it with the new epoch, so a stale translation survives.
+     - Serious
+     - New lookups are held, the lookups in the pipeline finish with the old epoch, the epoch flips and the sweep runs with lookups still held. Lookups resume after the sweep.
+     - ``+test=invalidate``
+   * - DR-20
+     - Done is reported while used-descriptor writes, ring or table reads, or IOMMU misses of the old epoch are still out. After two flips an old fill matches the epoch again and is installed.
+     - Serious
+     - Every translated access carries its epoch until it ends (last beat, B response or fill). Done, and the next invalidation, wait until nothing of the old epoch is left. An invalidation written while one is busy gets PSLVERR and has no effect.
+     - ``+test=invalidate``
+   * - DR-21
+     - With every reset synchronous, the TAP cannot be reset while ``jtag_tck`` is stopped, so BIST can start by itself at power-up.
+     - Serious
+     - The TAP and its BIST control registers are non-scan flip-flops cleared directly by ``jtag_trst_n``, as IEEE 1149.1 TRST acts without TCK. They lie outside the scan chains.
+     - ``+test=bist``, ``jtag_trst_n`` pulsed with ``jtag_tck`` stopped
+   * - DR-22
+     - An aborted chain, or a used-descriptor address that faults, leaves the queue's count of packets in flight above zero for ever, so the queue stays held.
+     - Serious
+     - A packet with no used-descriptor write lowers the count when its last beat leaves. A fault on the used-descriptor address lowers it too, disables the queue and records the address.
+     - ``+test=errors``, ``+test=config``
+   * - DR-23
+     - Prefetches discarded at budget releases push R past its capacity when more queues than contexts are busy. With a budget of 32 descriptors the stream reaches about 0.86 beats a cycle with eight busy queues.
+     - Serious
+     - The budget is 256 descriptors, counted in whole chains. The throughput run uses eight busy queues on four contexts, so budget releases fall inside the measured window.
+     - ``+test=throughput``
+
+Model checking
+--------------
+
+The queue ownership rules, ring fetches and translation epochs are checked by small Murphi models at the smallest sizes where requests collide (``make model``, outside CI). Their findings, the decisions their writer had to take and the tests made from their counterexamples are added here as the models are run.
