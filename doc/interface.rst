@@ -174,7 +174,7 @@ A queue is walked by one context at a time from its avail index. A chain runs fr
 
 When the packet has left, the used descriptor is written to the slot of the chain's head (ring base + 16 x head index, translated): address 0, length 0, buffer ID of the chain's last ring descriptor, and flags with AVAIL and USED both equal to the head's wrap counter and all other bits 0. Used descriptors of one queue are written in ring order.
 
-A context releases its queue when the next head is not available, at the end of the chain that reaches 256 descriptors (the budget, counted in ring descriptors), or on a chain abort. On a budget release the queue's pending bit is set again, so the queue goes to the back of the round robin. The avail index and wrap counter are written back to the ring state at release.
+A context releases its queue when the next head is not available, at the end of the chain that reaches 256 descriptors (the budget, counted in ring descriptors), or on a chain abort. A budget release happens only while another queue is pending, enabled and not held. It sets the queue's pending bit again, so the queue goes to the back of the round robin. The avail index and wrap counter are written back to the ring state at release.
 
 Errors
 ------

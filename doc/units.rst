@@ -21,6 +21,7 @@ Scheduler and contexts
 * ``assign_valid[w]`` (pulse) gives context w the queue in ``assign_state``, which the scheduler loaded from the ring state. It is given only to a free context. A queue is assigned only when enabled, pending and not held.
 * ``walker_started[w]`` is high once context w has queued the first segment of a packet since its last assignment. A context is "loading" from its assignment until then. The scheduler assigns a queue only while no context is loading.
 * ``others_loading[w]`` is high while a context other than w is loading. A context at its budget keeps walking while it is high.
+* ``others_waiting[w]`` is high while some queue other than the one context w holds is pending, enabled and not held. A context at its budget releases its queue only while it is high, so a queue with no competitor keeps its context.
 * ``release_valid[w]`` (pulse) returns the queue with its new avail index and wrap in ``release_state[w]`` (the other fields as assigned) and the cause in ``release_cause[w]``. The scheduler writes word 2q+1 back and, for ``RELEASE_BUDGET``, sets the pending bit again. For ``RELEASE_ERROR`` the queue was already disabled through the error report. The queue stays held until ``walker_free[w]`` rises.
 * The scheduler sets a queue's held bit from its assignment until the holding context is free again, and while its in-flight count is not zero. ``packet_start_valid`` (pulse, from the splitter) with ``packet_start_queue`` increments the count. ``packet_retire_valid`` (pulse, from the completion writer) with ``packet_retire_queue`` decrements it.
 * ``lookup_valid``/``lookup_ready`` with ``lookup_queue`` (from the completion writer) asks for a queue's base and domains. ``found_valid`` (pulse) returns ``found_base``, ``found_domain`` and ``found_vmid``, in request order, some cycles later.
