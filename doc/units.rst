@@ -51,7 +51,7 @@ Context w offers ``segment[w]`` on ``segment_valid[w]``/``segment_ready[w]``. A 
 The splitter takes a packet's segments from one context until its last, and picks the next context, round robin, among those whose next segment is ``first``. For each segment it:
 
 * pulses ``packet_start_valid`` on a first segment,
-* cuts the segment into bursts of at most 16 beats, allocates their ROB slots in order and a free data ID each, and offers each on ``burst_valid``/``burst_ready`` (``burst.retire`` marks the segment's last burst),
+* cuts the segment into bursts of at most 16 beats, allocates their ROB slots in order and the next data ID in turn (0 to 55, wrapping), since IDs come back in issue order, and offers each on ``burst_valid``/``burst_ready`` (``burst.retire`` marks the segment's last burst),
 * offers a ``stitch_segment`` to the stitcher on ``stitch_valid``/``stitch_ready``, in the same order,
 * on the last segment, offers the ``completion`` record on ``completion_valid``/``completion_ready``.
 
@@ -60,7 +60,7 @@ The splitter takes a packet's segments from one context until its last, and pick
 AXI4 manager
 ------------
 
-``txg_axi`` owns every ``m_axi_*`` port with its port registers and skid buffers. It arbitrates AR between the splitter's bursts and the contexts' fetches, round robin. It keeps for each data ID the next ROB slot, and writes each returned data beat with ``rob_write_valid``, ``rob_write_slot``, ``rob_write_data`` and ``rob_write_error`` (from ``rresp``). At a burst's last beat it pulses ``id_free_valid`` and, for a burst marked ``retire``, ``retire_valid``/``retire_epoch``. Used-descriptor writes come from the completion writer on ``used_valid``/``used_ready`` with ``used_addr``, ``used_data`` and ``used_strb``. B responses return on ``used_response_valid`` (pulse) with ``used_response``.
+``txg_axi`` owns every ``m_axi_*`` port with its port registers and skid buffers. It arbitrates AR between the splitter's bursts and the contexts' fetches, round robin. It keeps for each data ID the next ROB slot, and writes each returned data beat with ``rob_write_valid``, ``rob_write_slot``, ``rob_write_data`` and ``rob_write_error`` (from ``rresp``). Data IDs are freed in issue order: when the oldest issued data burst has had its last beat, ``id_free_valid`` pulses with its ID and, for a burst marked ``retire``, ``retire_valid``/``retire_epoch`` pulse. Beats of different IDs may interleave, so a segment's last burst can finish before an earlier one of the same segment, and retiring at that beat would end the old epoch too early. Used-descriptor writes come from the completion writer on ``used_valid``/``used_ready`` with ``used_addr``, ``used_data`` and ``used_strb``. B responses return on ``used_response_valid`` (pulse) with ``used_response``.
 
 Reorder buffer
 --------------
@@ -75,7 +75,7 @@ Stitcher
 Completion writer
 -----------------
 
-``txg_complete`` takes ``completion`` records in order and matches each to the next ``packet_done``. For a record with ``write_used`` it looks up the ring base and domains, translates ring base + 16 x head index, and writes the used descriptor. It pulses ``packet_retire_valid`` with the queue when the B response arrives, when the address faults (and reports ``ERROR_USED_FAULT``), or at ``packet_done`` for a record without ``write_used``. A B error reports ``ERROR_USED_WRITE``.
+``txg_complete`` takes ``completion`` records in order and matches each to the next ``packet_done``. For a record with ``write_used`` it looks up the ring base and domains, translates ring base + 16 x head index, and writes the used descriptor. It pulses ``packet_retire_valid`` with the queue when the B response arrives, when the address faults (and reports ``ERROR_USED_FAULT``), or at ``packet_done`` for a record without ``write_used``. A B error reports ``ERROR_USED_WRITE``: the writer looks the ring base up again to report the guest address, then pulses ``error_valid`` and ``packet_retire_valid`` together, so the queue stays held until the error is recorded. ``retire_valid`` still pulses at the B response.
 
 Registers and crossing
 ----------------------
