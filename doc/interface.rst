@@ -202,7 +202,7 @@ Errors
      - Chain aborted
      - Not written
      - Disabled, cause 4
-   * - Indirect table of length 0 or not a multiple of 16, an indirect descriptor inside a table, or INDIRECT with NEXT
+   * - Indirect table of length 0 or not a multiple of 16, at an address that is not a multiple of 16, an indirect descriptor inside a table, or INDIRECT with NEXT
      - Chain aborted
      - Not written
      - Disabled, cause 7

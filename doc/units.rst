@@ -20,9 +20,9 @@ Scheduler and contexts
 * ``walker_free[w]`` is high while context w holds no queue, has no segment queued and no descriptor read outstanding.
 * ``assign_valid[w]`` (pulse) gives context w the queue in ``assign_state``, which the scheduler loaded from the ring state. It is given only to a free context. A queue is assigned only when enabled, pending and not held.
 * ``walker_started[w]`` is high once context w has queued the first segment of a packet since its last assignment. A context is "loading" from its assignment until then. The scheduler assigns a queue only while no context is loading.
-* ``others_loading[w]`` is high while a context other than w is loading. A context at its budget keeps walking while it is high.
-* ``others_waiting[w]`` is high while some queue other than the one context w holds is pending, enabled and not held. A context at its budget releases its queue only while it is high, so a queue with no competitor keeps its context.
+* ``others_loading[w]`` is high while a context other than w is loading, and also while no queue waits for a context (pending, enabled and not held, with no free context to take it). A context at its budget keeps walking while it is high, so it never reloads its own queue when nothing else waits. A context that released its queue at the budget counts as loading until the next assignment, so releases never fall together.
 * ``release_valid[w]`` (pulse) returns the queue with its new avail index and wrap in ``release_state[w]`` (the other fields as assigned) and the cause in ``release_cause[w]``. The scheduler writes word 2q+1 back and, for ``RELEASE_BUDGET``, sets the pending bit again. For ``RELEASE_ERROR`` the queue was already disabled through the error report. The queue stays held until ``walker_free[w]`` rises.
+* ``packet_start_valid`` and ``packet_retire_valid`` are registered on entry to the scheduler, so a retire clears the held bit two cycles later. A commit is checked against the registered held bits.
 * The scheduler sets a queue's held bit from its assignment until the holding context is free again, and while its in-flight count is not zero. ``packet_start_valid`` (pulse, from the splitter) with ``packet_start_queue`` increments the count. ``packet_retire_valid`` (pulse, from the completion writer) with ``packet_retire_queue`` decrements it.
 * ``lookup_valid``/``lookup_ready`` with ``lookup_queue`` (from the completion writer) asks for a queue's base and domains. ``found_valid`` (pulse) returns ``found_base``, ``found_domain`` and ``found_vmid``, in request order, some cycles later.
 * ``commit_valid`` (pulse, from the registers) writes ``commit_state`` (index 0, wrap 1) into both words of the queue. ``commit_done`` (pulse) ends it, with ``commit_error`` high if the queue was held (nothing written). A second commit is not sent before ``commit_done``.
@@ -54,6 +54,8 @@ The splitter takes a packet's segments from one context until its last, and pick
 * cuts the segment into bursts of at most 16 beats, allocates their ROB slots in order and the next data ID in turn (0 to 55, wrapping), since IDs come back in issue order, and offers each on ``burst_valid``/``burst_ready`` (``burst.retire`` marks the segment's last burst),
 * offers a ``stitch_segment`` to the stitcher on ``stitch_valid``/``stitch_ready``, in the same order,
 * on the last segment, offers the ``completion`` record on ``completion_valid``/``completion_ready``.
+
+A context offers the first segment of a packet only once the packet's last segment is queued behind it, or its segment queue is nearly full, so the splitter never waits on a chain still being walked. An end marker or a segment with ``error`` set carries no access: its epoch is 0 and it is never retired.
 
 ``id_free_valid`` (pulse, from the AXI4 manager) with ``id_free_id`` returns a data ID when its last beat has arrived. ``slot_release`` (pulse, from the ROB) returns one slot each time the stitcher consumes one.
 

@@ -181,7 +181,6 @@ module txg
   logic [WALKERS-1:0] walker_free;
   logic [WALKERS-1:0] walker_started;
   logic [WALKERS-1:0] others_loading;
-  logic [WALKERS-1:0] others_waiting;
   logic [WALKERS-1:0] release_valid;
   queue_state_t [WALKERS-1:0] release_state;
   release_cause_t [WALKERS-1:0] release_cause;
@@ -408,7 +407,6 @@ module txg
     .walker_free(walker_free),
     .walker_started(walker_started),
     .others_loading(others_loading),
-    .others_waiting(others_waiting),
     .release_valid(release_valid),
     .release_state(release_state),
     .release_cause(release_cause),
@@ -455,7 +453,6 @@ module txg
       .free(walker_free[w]),
       .started(walker_started[w]),
       .others_loading(others_loading[w]),
-      .others_waiting(others_waiting[w]),
       .release_valid(release_valid[w]),
       .release_state(release_state[w]),
       .release_cause(release_cause[w]),
