@@ -327,7 +327,7 @@ APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must 
      - ``ERROR_INFO``
      - RW1C
      - 0
-     - The first error since the register was cleared: bits 5:0 queue, bits 10:8 cause, bit 31 valid. Writing 1 to bit 31 clears it and lets the next error be recorded.
+     - The first error since the register was cleared: bits 5:0 queue, bits 10:8 cause, bit 31 valid. Writing 1 to bit 31 clears it, with ``ERROR_ADDR``, to 0 and lets the next error be recorded.
    * - 0x164, 0x168
      - ``ERROR_ADDR``
      - RO

@@ -36,7 +36,10 @@ module txg_apb (
   logic core_access;
   logic full_write;
 
-  assign setup = psel & ~penable & (state == IDLE);
+  // A transfer whose setup phase fell in the last cycles of reset is taken
+  // up in its access phase, so a master may start in the first cycle after
+  // apb_rst_n rises.
+  assign setup = psel & (state == IDLE);
   assign core_access = paddr[8] | paddr[9] | paddr[10] | paddr[11];
   assign full_write = pwrite & (pstrb == 4'hf);
 

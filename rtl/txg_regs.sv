@@ -232,6 +232,9 @@ module txg_regs
       queue_error <= (queue_error & ~error_clear) | error_set;
       if (info_clear) begin
         info_valid <= 1'b0;
+        info_queue <= '0;
+        info_cause <= '0;
+        info_addr <= '0;
       end else if (any_error && !info_valid) begin
         info_valid <= 1'b1;
         info_queue <= first_report.queue;
