@@ -1,0 +1,22 @@
+# Tools of the flow and their common options
+
+THREADS ?= 4
+
+# Synthesis
+SYNTHESIS := gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,OUT_DIR,MACRO_LIB_DIR,RTL_FILES)
+synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(WALKERS) $(THREADS) $(2) $(3)
+
+# Layout, on OpenROAD's commands and variables
+PNR := laypnr
+PNR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIMULATOR := poppy
+SIMULATE := $(SIMULATOR) sim
+
+# Equivalence
+EQUIVALENCE := eqcheck
+EQUIVALENCE_FLAGS := --threads $(THREADS)
