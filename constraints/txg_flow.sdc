@@ -1,0 +1,112 @@
+# TXG functional constraints for the layout flow (ps, fF)
+
+# Clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+create_clock -name jtag_tck -period 20000 [get_ports jtag_tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_128x64}]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+proc set_port_budget {ports clock delay} {
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  if {[llength $inputs]} {
+    set_input_delay {*}$clock -max $delay $inputs
+    set_input_delay {*}$clock -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock -max $delay $outputs
+    set_output_delay {*}$clock -min 0 $outputs
+  }
+}
+
+# clk
+set core_clock [at_mean_arrival clk]
+set_port_budget {m_axi_*} $core_clock 377
+set_port_budget {m_axis_*} $core_clock 377
+set_port_budget {db_*} $core_clock 424
+set_port_budget {iommu_*} $core_clock 519
+set_port_budget {irq scan_in* scan_out*} $core_clock 377
+
+# apb_clk
+set apb_clock [at_mean_arrival apb_clk]
+set_port_budget {apb_p*} $apb_clock 5000
+
+# jtag_tck
+# TDO leaves on the falling edge and is taken on the next rising one
+set tap_clock [at_mean_arrival jtag_tck]
+set_port_budget {jtag_tms jtag_tdi jtag_tdo} $tap_clock 8000
+
+# Test inputs
+# Scan enable and test mode are static while the clocks run, and both
+# sign-off modes hold them constant. Here they are left free, so that the
+# shift paths and the clock gates are timed and get hold repair, and they
+# are bounded like the resets, which gives scan enable its buffer tree.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Asynchronous resets
+# Each reset is taken by a two-stage synchronizer in every domain that it
+# enters, and jtag_trst_n also clears the TAP directly. The bound keeps the
+# wires to those stages short. An asynchronous pin has no hold to check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n jtag_trst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n jtag_trst_n}]
+
+# Arrivals of the bounded inputs
+# The router counts an endpoint as constrained only behind an input with an
+# arrival, so these start at an edge of the clock that they mostly serve.
+# The bounds above still apply.
+set_input_delay 0 -clock clk [get_ports {scan_en test_mode rst_n}]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
+set_input_delay 0 -clock jtag_tck [get_ports jtag_trst_n]
+
+# Crossings into clk
+# The request toggle and the BIST run level enter synchronizers. The bound
+# keeps each source within one core cycle of its first stage, and hold
+# between unrelated clocks has no meaning.
+set core_first_stages [get_pins {u_register_link.u_request_sync.first_stage*/D u_mbist.u_run_sync.first_stage*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks {apb_clk jtag_tck}] -to $core_first_stages
+set_false_path -hold -from [get_clocks {apb_clk jtag_tck}] -to $core_first_stages
+
+# The held request has been still for two core cycles when it is taken
+set core_held [get_pins {u_register_link.target_request*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_held
+set_false_path -hold -from [get_clocks apb_clk] -to $core_held
+
+# Crossings into apb_clk
+# The acknowledge toggle enters a synchronizer
+set apb_first_stages [get_pins {u_register_link.u_ack_sync.first_stage*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $apb_first_stages
+set_false_path -hold -from [get_clocks clk] -to $apb_first_stages
+
+# The held response has been still for two APB cycles when it is taken
+set apb_held [get_pins {u_register_link.source_response*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $apb_held
+set_false_path -hold -from [get_clocks clk] -to $apb_held
+
+# Crossings into jtag_tck
+# BIST done enters a synchronizer
+set tap_first_stages [get_pins {u_tap.u_done_sync.first_stage*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $tap_first_stages
+set_false_path -hold -from [get_clocks clk] -to $tap_first_stages
+
+# The fail bits are captured only once done has crossed, and they hold
+# until the next run
+set tap_held [get_pins {u_tap.data_shift*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $tap_held
+set_false_path -hold -from [get_clocks clk] -to $tap_held

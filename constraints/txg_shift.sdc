@@ -1,0 +1,99 @@
+# TXG scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+create_clock -name jtag_tck -period 20000 [get_ports jtag_tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Shift
+# The tester holds scan enable and test mode high for the whole shift, so
+# every chain shifts and the resets follow their pins.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_128x64}]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+proc set_port_budget {ports clock delay} {
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  if {[llength $inputs]} {
+    set_input_delay {*}$clock -max $delay $inputs
+    set_input_delay {*}$clock -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock -max $delay $outputs
+    set_output_delay {*}$clock -min 0 $outputs
+  }
+}
+
+# clk
+# The tester drives and samples every pin 4 ns from its clock
+set core_clock [at_mean_arrival clk]
+set_port_budget {m_axi_* m_axis_* db_* iommu_* irq scan_en test_mode scan_in* scan_out*} $core_clock 4000
+
+# apb_clk
+set apb_clock [at_mean_arrival apb_clk]
+set_port_budget {apb_p*} $apb_clock 4000
+
+# jtag_tck
+# TDO leaves on the falling edge and is taken on the next rising one
+set tap_clock [at_mean_arrival jtag_tck]
+set_port_budget {jtag_tms jtag_tdi jtag_tdo} $tap_clock 4000
+
+# Asynchronous resets
+# In shift the resets pass their synchronizers and the tester holds them
+# inactive. They keep the functional bound, and an asynchronous pin has no
+# hold to check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n jtag_trst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n jtag_trst_n}]
+
+# Crossings into clk
+# The request toggle and the BIST run level enter synchronizers. The bound
+# keeps each source within one core cycle of its first stage, and hold
+# between unrelated clocks has no meaning.
+set core_first_stages [get_pins {u_register_link.u_request_sync.first_stage*/D u_mbist.u_run_sync.first_stage*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks {apb_clk jtag_tck}] -to $core_first_stages
+set_false_path -hold -from [get_clocks {apb_clk jtag_tck}] -to $core_first_stages
+
+# The held request has been still for two core cycles when it is taken
+set core_held [get_pins {u_register_link.target_request*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_held
+set_false_path -hold -from [get_clocks apb_clk] -to $core_held
+
+# Crossings into apb_clk
+# The acknowledge toggle enters a synchronizer
+set apb_first_stages [get_pins {u_register_link.u_ack_sync.first_stage*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $apb_first_stages
+set_false_path -hold -from [get_clocks clk] -to $apb_first_stages
+
+# The held response has been still for two APB cycles when it is taken
+set apb_held [get_pins {u_register_link.source_response*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $apb_held
+set_false_path -hold -from [get_clocks clk] -to $apb_held
+
+# Crossings into jtag_tck
+# BIST done enters a synchronizer
+set tap_first_stages [get_pins {u_tap.u_done_sync.first_stage*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $tap_first_stages
+set_false_path -hold -from [get_clocks clk] -to $tap_first_stages
+
+# The fail bits are captured only once done has crossed, and they hold
+# until the next run
+set tap_held [get_pins {u_tap.data_shift*/D}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $tap_held
+set_false_path -hold -from [get_clocks clk] -to $tap_held

@@ -1,0 +1,106 @@
+# TXG sign-off configuration
+include = ["signoff/txg.limits.toml", "signoff/txg_bumps.toml"]
+design = "design.json"
+
+[vars]
+layout = "build/pnr/final/txg.def"
+
+[files]
+synth = "build/syn/txg_synth.v"
+def = "$layout"
+gds = "build/pnr/final/txg.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/txg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txg_shift.sdc"]
+
+# Macros
+# The run-time Liberty copies carry the specification's energy per access
+# and the kit's timing. They have a typical view only, which serves every
+# corner here.
+[[macro]]
+name = "fakeram7_64x256"
+lib = { slow = "build/lib/fakeram7_64x256.lib", typical = "build/lib/fakeram7_64x256.lib", fast = "build/lib/fakeram7_64x256.lib" }
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { slow = "build/lib/fakeram7_128x64.lib", typical = "build/lib/fakeram7_128x64.lib", fast = "build/lib/fakeram7_128x64.lib" }
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and are stitched into chains after placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_link.request_toggle", "u_register_link.ack_toggle", "u_tap.bist_run", "u_mbist.bist_done"]
+reason = "the register crossing's request and acknowledge toggles, the BIST run level and BIST done, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_link.request_held", "u_register_link.response_held"]
+reason = "held while its toggle crosses, and taken on the edge after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail"]
+reason = "held until the next run, and read by the TAP only while the synchronized done bit is set"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+reason = "released through a two-stage synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_jtag_reset_in_core.first_stage"]
+reason = "released into the core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_tap.*"]
+reason = "TRST clears the TAP asynchronously, as IEEE 1149.1 has it, and is released while TCK is stopped or TMS is high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "apb_rst_n", "jtag_trst_n"]
+reason = "with test_mode high the resets pass their synchronizers, and the tester holds them inactive while it shifts"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low, and the layout stitches the chains to them"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the RTL leaves the scan inputs open, and the layout stitches the chains to them"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "m_axi_bresp[0]"]
+reason = "OKAY and EXOKAY are both success, so only bit 1 of a response is read"
