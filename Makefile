@@ -40,6 +40,9 @@ $(SYN_DIR)/txg_synth.v: $(SYN_STAMP) | $(MACRO_LIBS)
 # Testbench
 -include tb/tb.mk
 
+# Models
+-include model/model.mk
+
 # Layout
 export MACRO_LIBS
 export PNR_NETLIST := $(SYN_DIR)/txg_synth.v
