@@ -17,6 +17,10 @@ PNR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
 SIMULATOR := poppy
 SIMULATE := $(SIMULATOR) sim
 
+# $(call simulate_bench,FILE_LIST,TOP,ARGUMENTS)
+simulate_bench = $(SIMULATE) -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(3)
+SIMULATE_NO_ASSERT := --no-assert
+
 # Equivalence
 EQUIVALENCE := eqcheck
 EQUIVALENCE_FLAGS := --threads $(THREADS)
