@@ -48,6 +48,9 @@ export MACRO_LIBS
 export PNR_NETLIST := $(SYN_DIR)/txg_synth.v
 -include flow/flow.mk
 
+# Project checks
+-include scripts/checks.mk
+
 # Bump feed points
 # They follow the M9 straps of the floorplan's grid, and the generated list
 # is committed for sign-off.

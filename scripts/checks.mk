@@ -1,0 +1,193 @@
+# Project checks that sign-off does not make, included by the top Makefile
+
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 4
+PYTHON ?= python3
+
+# Layout under test
+# The final netlist and DEF when the flow has written them, else the placed
+# database, with a netlist written from its DEF.
+FINAL_NETLIST ?= build/pnr/final/txg.v
+FINAL_DEF ?= build/pnr/final/txg.def
+PLACED_DEF ?= $(RESULTS_DIR)/3_4_place.def
+CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+PLACED_NETLIST := $(CHECK_DIR)/placed/$(notdir $(basename $(PLACED_DEF))).v
+CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+SCAN_CHAINS_REPORT ?= $(REPORTS_DIR)/scan_chains.txt
+
+MACRO_MODELS := $(wildcard rtl/models/*.sv)
+CELL_MODELS := $(wildcard tb/cells/*.sv)
+NETLIST_BENCH := tb/scan/txg_netlist_tb.sv
+FOUR_STATE_BENCH := tb/four_state/txg_four_state_tb.sv
+
+.PHONY: checks checks-bad ir ir-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad \
+  netlist-bist netlist-bist-bad
+
+checks: ir scan-shift four-state netlist-bist
+
+checks-bad: ir-bad scan-shift-bad four-state-bad netlist-bist-bad
+
+# Placed netlist
+$(PLACED_NETLIST): $(PLACED_DEF) scripts/placed_netlist.tcl
+	@mkdir -p $(dir $@)
+	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$@ $(PNR) $(PNR_FLAGS) scripts/placed_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+# Cell models
+# Liberty gives the logic of every cell, the clock gate aside.
+$(CHECK_DIR)/cells.v: $(CHECK_NETLIST) scripts/netlist_cells.py $(MACRO_MODELS) $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/netlist_cells.py $(CHECK_NETLIST) --liberty-dir $(LIB_DIR) \
+	  --have $(MACRO_MODELS) $(CELL_MODELS) --out $@
+
+# $(call netlist_files,LIST,NETLIST,MACRO_MODELS)
+netlist_files = mkdir -p $(dir $(1)) && printf '%s\n' $(CHECK_DIR)/cells.v $(3) $(CELL_MODELS) $(2) $(NETLIST_BENCH) > $(1)
+
+# Scan shift through every chain
+scan-shift: $(CHECK_DIR)/cells.v $(NETLIST_BENCH) scripts/scan_shift.py
+	@$(call netlist_files,$(CHECK_DIR)/scan/files.f,$(CHECK_NETLIST),$(MACRO_MODELS))
+	@$(PYTHON) scripts/scan_shift.py plusargs --chains $(SCAN_CHAINS_REPORT) --netlist $(CHECK_NETLIST) \
+	  > $(CHECK_DIR)/scan/plusargs.txt || { cat $(CHECK_DIR)/scan/plusargs.txt; exit 1; }
+	@$(call simulate_bench,$(CHECK_DIR)/scan/files.f,txg_netlist_tb,+test=shift $$(cat $(CHECK_DIR)/scan/plusargs.txt)) \
+	  > $(CHECK_DIR)/scan/shift.log 2>&1; \
+	$(PYTHON) scripts/scan_shift.py check --chains $(SCAN_CHAINS_REPORT) --log $(CHECK_DIR)/scan/shift.log --status $$? \
+	  > $(CHECK_DIR)/scan/report.txt; status=$$?; cat $(CHECK_DIR)/scan/report.txt; exit $$status
+
+# A copy of the netlist with one chain cut must fail on that chain alone
+SCAN_CUT_CHAIN := 3
+
+scan-shift-bad: $(CHECK_DIR)/cells.v $(NETLIST_BENCH) scripts/scan_shift.py
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	@$(PYTHON) scripts/scan_shift.py cut --chains $(SCAN_CHAINS_REPORT) --netlist $(CHECK_NETLIST) \
+	  --chain $(SCAN_CUT_CHAIN) --out $(CHECK_DIR)/scan_bad/txg_cut.v
+	@$(call netlist_files,$(CHECK_DIR)/scan_bad/files.f,$(CHECK_DIR)/scan_bad/txg_cut.v,$(MACRO_MODELS))
+	@$(PYTHON) scripts/scan_shift.py plusargs --chains $(SCAN_CHAINS_REPORT) --netlist $(CHECK_NETLIST) \
+	  > $(CHECK_DIR)/scan_bad/plusargs.txt
+	@$(call simulate_bench,$(CHECK_DIR)/scan_bad/files.f,txg_netlist_tb,+test=shift $$(cat $(CHECK_DIR)/scan_bad/plusargs.txt)) \
+	  > $(CHECK_DIR)/scan_bad/shift.log 2>&1; \
+	if $(PYTHON) scripts/scan_shift.py check --chains $(SCAN_CHAINS_REPORT) --log $(CHECK_DIR)/scan_bad/shift.log --status $$? \
+	  > $(CHECK_DIR)/scan_bad/report.txt; then \
+	  echo "the scan check passed a cut chain"; exit 1; \
+	fi
+	@test "$$(grep -c ' FAIL$$' $(CHECK_DIR)/scan_bad/report.txt)" = 1 \
+	  && grep -q '^ *$(SCAN_CUT_CHAIN) .* FAIL$$' $(CHECK_DIR)/scan_bad/report.txt \
+	  || { cat $(CHECK_DIR)/scan_bad/report.txt; echo "the scan check failed, but not on chain $(SCAN_CUT_CHAIN) alone"; exit 1; }
+	@echo "the scan check fails chain $(SCAN_CUT_CHAIN) when it is cut, and passes the others"
+
+# Memory BIST through the TAP on the netlist
+netlist-bist: $(CHECK_DIR)/cells.v $(NETLIST_BENCH) scripts/netlist_bist.py
+	@$(call netlist_files,$(CHECK_DIR)/bist/files.f,$(CHECK_NETLIST),$(MACRO_MODELS))
+	@$(call simulate_bench,$(CHECK_DIR)/bist/files.f,txg_netlist_tb,+test=bist +period_ns=0.943) \
+	  > $(CHECK_DIR)/bist/bist.log 2>&1; \
+	$(PYTHON) scripts/netlist_bist.py --log $(CHECK_DIR)/bist/bist.log --status $$? \
+	  > $(CHECK_DIR)/bist/report.txt; status=$$?; cat $(CHECK_DIR)/bist/report.txt; exit $$status
+
+# The ring-state model with a stuck bit must fail macro 4 alone
+STUCK_MODELS := $(filter-out rtl/models/fakeram7_128x64.sv,$(MACRO_MODELS)) tests/cases/fakeram7_128x64_stuck_bit.sv
+
+netlist-bist-bad: $(CHECK_DIR)/cells.v $(NETLIST_BENCH) scripts/netlist_bist.py
+	@$(call netlist_files,$(CHECK_DIR)/bist_bad/files.f,$(CHECK_NETLIST),$(STUCK_MODELS))
+	@$(call simulate_bench,$(CHECK_DIR)/bist_bad/files.f,txg_netlist_tb,+test=bist +period_ns=0.943) \
+	  > $(CHECK_DIR)/bist_bad/bist.log 2>&1; \
+	if $(PYTHON) scripts/netlist_bist.py --log $(CHECK_DIR)/bist_bad/bist.log --status $$? > $(CHECK_DIR)/bist_bad/report.txt; then \
+	  echo "the BIST check passed a stuck bit"; exit 1; \
+	fi
+	@test "$$(grep -c ' FAIL$$' $(CHECK_DIR)/bist_bad/report.txt)" = 1 \
+	  && grep -q '^ *4 .*ring state *FAIL$$' $(CHECK_DIR)/bist_bad/report.txt \
+	  || { cat $(CHECK_DIR)/bist_bad/report.txt; echo "the BIST check failed, but not on the ring-state macro alone"; exit 1; }
+	@echo "the BIST check fails the ring-state macro with a stuck bit, and passes the others"
+
+# Four-state runs of the RTL and of the layout netlist, from X
+# The RTL's own assertions are left out: they fire on the unknown state
+# before the reset synchronizers have settled, which is not what this run
+# judges.
+four_state_files = mkdir -p $(dir $(1)) && printf '%s\n' $(2) $(CELL_MODELS) $(FOUR_STATE_BENCH) > $(1)
+
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl: $(RTL_FILES) $(FOUR_STATE_BENCH) scripts/four_state.py
+	@$(call four_state_files,$(CHECK_DIR)/four_state/rtl.f,$(RTL_FILES) $(MACRO_MODELS))
+	@$(call simulate_bench,$(CHECK_DIR)/four_state/rtl.f,txg_four_state_tb,$(SIMULATE_NO_ASSERT)) \
+	  > $(CHECK_DIR)/four_state/rtl.log 2>&1; \
+	$(PYTHON) scripts/four_state.py --log $(CHECK_DIR)/four_state/rtl.log --status $$? --name RTL
+
+four-state-netlist: $(CHECK_DIR)/cells.v $(FOUR_STATE_BENCH) scripts/four_state.py
+	@$(call four_state_files,$(CHECK_DIR)/four_state/netlist.f,$(CHECK_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST))
+	@$(call simulate_bench,$(CHECK_DIR)/four_state/netlist.f,txg_four_state_tb,) \
+	  > $(CHECK_DIR)/four_state/netlist.log 2>&1; \
+	$(PYTHON) scripts/four_state.py --log $(CHECK_DIR)/four_state/netlist.log --status $$? --name netlist
+
+# Copies of two modules that lost a reset must fail, each on its own output:
+# the TAP's TDO stays unknown, and the doorbell port is ready in reset.
+LOST_RESET_CASES := txg_tap:unknown:jtag_tdo txg_doorbell:offering:db_ready
+
+four-state-bad: $(RTL_FILES) $(FOUR_STATE_BENCH) scripts/four_state.py
+	@for case in $(LOST_RESET_CASES); do \
+	  module=$${case%%:*}; rest=$${case#*:}; kind=$${rest%%:*}; port=$${rest#*:}; dir=$(CHECK_DIR)/four_state_bad/$$module; \
+	  mkdir -p $$dir; \
+	  printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(FOUR_STATE_BENCH) \
+	    | sed "s|^rtl/$$module.sv$$|tests/cases/four_state_lost_reset/$$module.sv|" > $$dir/files.f; \
+	  grep -q "^tests/cases/four_state_lost_reset/$$module.sv$$" $$dir/files.f \
+	    || { echo "no copy of $$module in the file list"; exit 1; }; \
+	  $(call simulate_bench,$$dir/files.f,txg_four_state_tb,$(SIMULATE_NO_ASSERT)) > $$dir/run.log 2>&1; \
+	  if $(PYTHON) scripts/four_state.py --log $$dir/run.log --status $$? --name $$module > $$dir/report.txt; then \
+	    echo "the four-state check passed $$module with a lost reset"; exit 1; \
+	  fi; \
+	  grep -q "^$$kind.*: $$port$$" $$dir/report.txt \
+	    || { cat $$dir/report.txt; echo "the four-state check failed $$module, but not on $$port"; exit 1; }; \
+	  echo "the four-state check fails $$module with a lost reset on $$port"; \
+	done
+
+# Static IR drop
+# The power table is sign-off's from the virus workload once it has one for
+# this layout. Until then a run at the typical corner with a stated activity
+# stands in for it.
+SIGNOFF_POWER ?= build/signoff/txg/power/instances.tsv
+IR_STANDIN_ACTIVITY := 0.5
+IR_TYPICAL_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) $(MACRO_LIBS)
+IR_STANDIN := $(CHECK_DIR)/ir/$(notdir $(basename $(CHECK_DEF)))_power_standin.tsv
+IR_POWER := $(if $(wildcard $(SIGNOFF_POWER)),$(SIGNOFF_POWER),$(IR_STANDIN))
+IR_POWER_SOURCE := $(if $(wildcard $(SIGNOFF_POWER)),(sign-off's virus workload),(stand-in: activity $(IR_STANDIN_ACTIVITY) on every signal))
+
+# The specification's macro power at one access a cycle; a reorder-buffer
+# macro is read and written each cycle, so it draws two port accesses.
+IR_MACROS := --macro-mw fakeram7_64x256=2.0 --macro-mw fakeram7_128x64=1.2 --macro-mw fakeregfile_128x64=2.4
+
+IR_KIT := --tech-lef $(TECH_LEF) $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+  --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(IR_STANDIN): $(CHECK_DEF) scripts/ir_power.tcl $(MACRO_LIBS)
+	@mkdir -p $(dir $@)
+	IR_DEF=$(CHECK_DEF) IR_LIBS="$(IR_TYPICAL_LIBS)" IR_SDC=constraints/txg_func.sdc IR_ACTIVITY=$(IR_STANDIN_ACTIVITY) \
+	  IR_POWER=$@ $(PNR) $(PNR_FLAGS) scripts/ir_power.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+ir: $(IR_POWER) $(CHECK_DEF) scripts/ir_drop.py signoff/txg_bumps.toml
+	THREADS=$(CHECK_THREADS) $(PYTHON) scripts/ir_drop.py --def $(CHECK_DEF) $(IR_KIT) \
+	  --power $(IR_POWER) --power-source "$(IR_POWER_SOURCE)" $(IR_MACROS) \
+	  --bumps signoff/txg_bumps.toml --out $(CHECK_DIR)/ir
+
+# A small block must pass with its grid whole and fail with the M8 straps
+# over its cells taken out, at the same load. Straps removed late to finish
+# the signal routing are the usual way a grid loses its margin (Power
+# Distribution in High-Performance Design, section 7.1.7).
+IR_CASE := $(CHECK_DIR)/ir_case
+
+ir-bad: scripts/ir_drop.py tests/cases/ir_grid/make_case.py
+	@$(PYTHON) tests/cases/ir_grid/make_case.py --out $(IR_CASE)
+	@THREADS=$(CHECK_THREADS) $(PYTHON) scripts/ir_drop.py --def $(IR_CASE)/block.def $(IR_KIT) \
+	  --power $(IR_CASE)/power.tsv --out $(IR_CASE)/whole > $(IR_CASE)/whole.txt 2>&1 \
+	  || { cat $(IR_CASE)/whole.txt; echo "the IR check failed the whole grid"; exit 1; }
+	@if THREADS=$(CHECK_THREADS) $(PYTHON) scripts/ir_drop.py --def $(IR_CASE)/block_cut.def $(IR_KIT) \
+	  --power $(IR_CASE)/power.tsv --out $(IR_CASE)/cut > $(IR_CASE)/cut.txt 2>&1; then \
+	  cat $(IR_CASE)/cut.txt; echo "the IR check passed a grid with straps taken out"; exit 1; \
+	fi
+	@grep -q '^VIOLATION' $(IR_CASE)/cut.txt \
+	  || { cat $(IR_CASE)/cut.txt; echo "the IR check failed the cut grid, but on no drop"; exit 1; }
+	@grep -h '^IR ' $(IR_CASE)/whole.txt $(IR_CASE)/cut.txt
+	@echo "the IR check passes the whole grid and fails the one with straps taken out"
