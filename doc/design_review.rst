@@ -61,7 +61,7 @@ Findings
      - A register behind a clock gate whose enable resets to 0 never sees a reset edge, so ``m_axi_arvalid`` is unknown after reset.
      - Serious
      - A clock gate is open while its domain's synchronized reset is asserted.
-     - Four-state simulation after reset, gate-level runs from random starts, ``+test=resets``
+     - Sign-off's gate-level runs from random starts and its lost-reset mutants, ``+test=resets``. The four-state run does not show this fault: with ``~rst_n`` taken out of ``txg_icg`` it still passed, because an unknown gate enable still lets the reset edge through in four states.
    * - DR-10
      - All four contexts reach their budget within 37 cycles and reload together for about 215 cycles, so the stream falls to about 0.81 beats a cycle.
      - Serious
