@@ -40,7 +40,8 @@ read_rtl -top txg -parameter WALKERS=$walkers {*}$rtl_files
 link_design txg
 read_sdc -read_dir /opt/signoff constraints/txg_flow.sdc
 
-synthesize
+# The stages guide the equivalence checker and leave the netlist as it is
+synthesize -stages $out_dir/stages
 
 # Reports
 report_results > $out_dir/txg_results.txt
