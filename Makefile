@@ -51,6 +51,9 @@ export PNR_NETLIST := $(SYN_DIR)/txg_synth.v
 # Project checks
 -include scripts/checks.mk
 
+# Equivalence
+include tools/equivalence.mk
+
 # Bump feed points
 # They follow the M9 straps of the floorplan's grid, and the generated list
 # is committed for sign-off.
@@ -63,7 +66,19 @@ bumps: $(BUMP_DEF)
 EARLY_INPUT ?= $(SYN_DIR)/txg_synth.v
 SIGNOFF_INPUTS ?=
 
-.PHONY: all lib syn bumps signoff signoff-early signoff-design
+.PHONY: all lib syn bumps signoff signoff-early signoff-design ci
+
+# Continuous integration
+# The bench on the RTL, synthesis, the flow through global placement with
+# its floorplan checks, the equivalence of that netlist with the RTL, the
+# early sign-off on the placed design, and the reference model's cases.
+CI_STEPS := signoff-design syn pnr-ci equiv signoff-early-placed cases
+
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
+
+signoff-early-placed: $(RESULTS_DIR)/3_2_stitch.odb
+	signoff run signoff/txg.toml --early $(RESULTS_DIR)/3_2_stitch.def
 
 all: syn
 
