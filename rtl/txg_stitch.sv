@@ -5,7 +5,9 @@
 // the byte rotation, and the next stage finishes it, merges the slot with the
 // collected bytes and emits a beat once more than 32 bytes are in hand. A beat is only
 // sent when at least one byte of the next beat is known, so the last beat of a
-// packet never comes out empty, even when an error cuts it short.
+// packet never comes out empty, even when an error cuts it short. Beats wait in
+// a short queue and leave through a skid buffer, so the stream's ready reaches
+// only the port's own registers and the reservation count.
 module txg_stitch
   import txg_pkg::*;
 (
@@ -35,14 +37,13 @@ module txg_stitch
   output logic [0:0] m_axis_tuser
 );
 
-  // The port register and three queue entries. Beats are reserved when their
-  // step starts, two cycles before they can leave the port, and the last step
-  // of a packet can give two.
+  // The port and skid registers and two queue entries. Beats are reserved
+  // when their step starts, two cycles before they can leave the port, and
+  // the last step of a packet can give two.
   localparam int BEATS_HELD = 4;
-  localparam int QUEUE_DEPTH = 3;
 
   typedef struct packed {
-    logic [7:0] slots;
+    logic marker;
     logic [4:0] first_byte;
     logic [5:0] first_count;
     logic [5:0] last_count;
@@ -60,12 +61,21 @@ module txg_stitch
     logic [QUEUE_W-1:0] tdest;
   } beat_t;
 
-  // Byte counts of a segment's first and last slots
+  typedef struct packed {
+    logic [DATA_W-1:0] data;
+    logic [STRB_W-1:0] keep;
+    logic last;
+    logic error;
+    logic [QUEUE_W-1:0] tdest;
+  } port_beat_t;
+
+  // Byte counts of a segment's first and last slots, and whether it is an
+  // end marker
   function automatic record_t derive(stitch_segment_t source);
     record_t result;
     logic [4:0] last_byte;
     last_byte = source.first_byte + source.length[4:0] - 5'd1;
-    result.slots = source.slots;
+    result.marker = source.slots == 8'd0;
     result.first_byte = source.first_byte;
     result.first_count = (source.slots == 8'd1) ? source.length[5:0] : 6'd32 - 6'(source.first_byte);
     result.last_count = 6'(last_byte) + 6'd1;
@@ -84,9 +94,11 @@ module txg_stitch
     return result;
   endfunction
 
-  // Segment records, the current one and one waiting
+  // Segment records, the current one and one waiting. The current record's
+  // slot count lives on in slots_left.
   record_t current;
   record_t waiting;
+  logic [7:0] waiting_slots;
   logic current_valid;
   logic waiting_valid;
   logic [7:0] slots_left;
@@ -101,7 +113,7 @@ module txg_stitch
   assign segment_ready = ~waiting_valid;
   assign take = segment_valid & ~waiting_valid;
   assign current_load = ~current_valid | record_done;
-  assign next_slots = waiting_valid ? waiting.slots : segment.slots;
+  assign next_slots = waiting_valid ? waiting_slots : segment.slots;
 
   txg_icg u_record_gate (
     .clk(clk),
@@ -120,6 +132,7 @@ module txg_stitch
     end
     if (take && !current_load) begin
       waiting <= derive(segment);
+      waiting_slots <= segment.slots;
     end
   end
 
@@ -137,10 +150,10 @@ module txg_stitch
   logic step_marker;
   logic step;
 
-  assign marker = current.slots == 8'd0;
+  assign marker = current.marker;
   assign final_step = current.last & (marker | last_slot);
   assign needed = dropping ? 3'd0 : (final_step ? 3'd2 : 3'd1);
-  assign credit = (reserved + needed) <= 3'(BEATS_HELD);
+  assign credit = reserved <= 3'(BEATS_HELD) - needed;
   assign rob_read_ready = current_valid & ~marker & credit;
   assign step_slot = rob_read_ready & rob_read_valid;
   assign step_marker = current_valid & marker & credit;
@@ -157,7 +170,11 @@ module txg_stitch
   assign start = first_slot ? current.first_byte : 5'd0;
   assign count = first_slot ? current.first_count : (last_slot ? current.last_count : 6'd32);
   assign sum = 7'(fill) + 7'(count);
-  assign emit = count > room;
+
+  // Each count is compared with the room before the select, to keep the
+  // compare off the slot flags' path into the reservation count
+  assign emit = first_slot ? (current.first_count > room)
+              : (last_slot ? (current.last_count > room) : (room < 6'd32));
   assign fill_after = emit ? 6'(sum - 7'd32) : sum[5:0];
 
   // Kinds of step. A closing step ends the packet with the bytes in hand, and
@@ -331,47 +348,24 @@ module txg_stitch
   assign second_beat.error = rotate_error;
   assign second_beat.tdest = rotate_tdest;
 
-  // Beat queue behind the port register. Each beat of a step is written at
-  // the tail whatever the port does, so the port's ready steers only the
-  // pointers and the port register. When the queue is empty the port takes the
-  // first new beat from the stage directly, and its entry counts as read.
-  beat_t queue_entry [QUEUE_DEPTH];
-  beat_t queue_head;
-  logic [1:0] queue_write_pointer;
-  logic [1:0] queue_read_pointer;
-  logic [1:0] queue_write_second;
-  logic [2:0] queue_count;
+  // Beat queue behind the skid buffer. Each beat of a step is written at the
+  // tail whatever the port does. When the queue is empty the skid buffer
+  // takes the first new beat from the stage directly, and its entry counts as
+  // read.
+  beat_t queue_entry [2];
+  logic queue_write_pointer;
+  logic queue_read_pointer;
+  logic [1:0] queue_count;
   logic [1:0] pushes;
-  logic port_load;
-  logic port_from_queue;
-  logic port_from_stage;
-  logic port_reads;
+  logic offer_valid;
+  beat_t offer;
+  logic skid_take;
   logic pop;
   logic queue_clock;
 
   assign pushes = 2'(first_beat_valid) + 2'(second_beat_valid);
-  assign pop = m_axis_tvalid & m_axis_tready;
-  assign port_load = ~m_axis_tvalid | m_axis_tready;
-  assign port_from_queue = port_load & (queue_count != 3'd0);
-  assign port_from_stage = port_load & (queue_count == 3'd0) & first_beat_valid;
-  assign port_reads = port_from_queue | port_from_stage;
-
-  // Pointers wrap at three
-  function automatic logic [1:0] advance(logic [1:0] pointer, logic [1:0] steps);
-    logic [2:0] total;
-    total = 3'(pointer) + 3'(steps);
-    return (total >= 3'(QUEUE_DEPTH)) ? 2'(total - 3'(QUEUE_DEPTH)) : total[1:0];
-  endfunction
-
-  assign queue_write_second = advance(queue_write_pointer, 2'd1);
-
-  always_comb begin
-    case (queue_read_pointer)
-      2'd0: queue_head = queue_entry[0];
-      2'd1: queue_head = queue_entry[1];
-      default: queue_head = queue_entry[2];
-    endcase
-  end
+  assign offer_valid = (queue_count != 2'd0) | first_beat_valid;
+  assign offer = (queue_count != 2'd0) ? queue_entry[queue_read_pointer] : first_beat;
 
   txg_icg u_queue_gate (
     .clk(clk),
@@ -383,78 +377,115 @@ module txg_stitch
   );
 
   always_ff @(posedge queue_clock) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (first_beat_valid && queue_write_pointer == 2'(i)) begin
-        queue_entry[i] <= first_beat;
-      end else if (second_beat_valid && queue_write_second == 2'(i)) begin
-        queue_entry[i] <= second_beat;
-      end
+    if (first_beat_valid) begin
+      queue_entry[queue_write_pointer] <= first_beat;
+    end
+    if (second_beat_valid) begin
+      queue_entry[~queue_write_pointer] <= second_beat;
     end
   end
 
+  // Queue pointers and the reservation count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_pointer <= 2'd0;
-      queue_read_pointer <= 2'd0;
-      queue_count <= 3'd0;
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer <= 1'b0;
+      queue_count <= 2'd0;
       reserved <= 3'd0;
     end else begin
-      queue_write_pointer <= advance(queue_write_pointer, pushes);
-      if (port_reads) begin
-        queue_read_pointer <= advance(queue_read_pointer, 2'd1);
-      end
-      queue_count <= queue_count + 3'(pushes) - 3'(port_reads);
+      queue_write_pointer <= queue_write_pointer ^ pushes[0];
+      queue_read_pointer <= queue_read_pointer ^ skid_take;
+      queue_count <= queue_count + pushes - 2'(skid_take);
       reserved <= reserved + added - 3'(pop);
     end
   end
 
-  // Stream port
-  beat_t port_beat;
-  logic port_clock;
+  // Skid buffer. The queue sees only the registered skid_valid as its ready,
+  // so m_axis_tready steers nothing but the port registers, skid_valid, the
+  // reservation count and the two beat pulses. The byte enables are expanded
+  // ahead of the skid, to leave only a select between the ready and the port.
+  port_beat_t offer_expanded;
+  port_beat_t skid;
+  logic skid_valid;
+  logic skid_clock;
+  logic port_load;
+  logic port_fill;
+  port_beat_t port_beat;
 
-  assign port_beat = (queue_count != 3'd0) ? queue_head : first_beat;
+  assign offer_expanded.data = offer.data;
+  assign offer_expanded.keep = thermometer(offer.keep);
+  assign offer_expanded.last = offer.last;
+  assign offer_expanded.error = offer.error;
+  assign offer_expanded.tdest = offer.tdest;
+
+  assign skid_take = offer_valid & ~skid_valid;
+  assign pop = m_axis_tvalid & m_axis_tready;
+  assign port_load = ~m_axis_tvalid | m_axis_tready;
+  assign port_fill = port_load & (skid_valid | offer_valid);
+  assign port_beat = skid_valid ? skid : offer_expanded;
+
+  txg_icg u_skid_gate (
+    .clk(clk),
+    .enable(skid_take),
+    .rst_n(rst_n),
+    .force_gates(force_gates),
+    .scan_en(scan_en),
+    .gclk(skid_clock)
+  );
+
+  // Loaded whenever it is empty, and used only once a take has found the
+  // port busy. The hold comes from skid_valid alone, to keep the offer logic
+  // off the wide select.
+  always_ff @(posedge skid_clock) begin
+    if (!skid_valid) begin
+      skid <= offer_expanded;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
       m_axis_tvalid <= 1'b0;
       packet_done <= 1'b0;
       stream_beat <= 1'b0;
     end else begin
-      if (port_load) begin
-        m_axis_tvalid <= port_reads;
-      end
+      skid_valid <= ~port_load & (skid_valid | skid_take);
+      m_axis_tvalid <= ~port_load | skid_valid | offer_valid;
       packet_done <= pop & m_axis_tlast;
       stream_beat <= pop;
     end
   end
 
-  // The gate opens whenever a beat is on offer. The port's ready input only
-  // steers the register's own hold.
+  // Stream port
+  logic port_clock;
+
   txg_icg u_port_gate (
     .clk(clk),
-    .enable((queue_count != 3'd0) | first_beat_valid),
+    .enable(skid_valid | offer_valid),
     .rst_n(rst_n),
     .force_gates(force_gates),
     .scan_en(scan_en),
     .gclk(port_clock)
   );
 
+  // Data, byte enables and queue load whenever the port may. The gate is shut
+  // while nothing is on offer, and a load under an open gate is never valid,
+  // so the ready meets one gate and a select here. The last and error flags
+  // are reset and load only with a beat, to be known from reset on.
   always_ff @(posedge port_clock) begin
-    if (port_reads) begin
+    if (port_load) begin
       m_axis_tdata <= port_beat.data;
+      m_axis_tkeep <= port_beat.keep;
+      m_axis_tdest <= port_beat.tdest;
     end
   end
 
   always_ff @(posedge port_clock) begin
     if (!rst_n) begin
-      m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
-      m_axis_tdest <= '0;
       m_axis_tuser <= '0;
-    end else if (port_reads) begin
-      m_axis_tkeep <= thermometer(port_beat.keep);
+    end else if (port_fill) begin
       m_axis_tlast <= port_beat.last;
-      m_axis_tdest <= port_beat.tdest;
       m_axis_tuser <= port_beat.error;
     end
   end
@@ -464,7 +495,7 @@ module txg_stitch
     if (rst_n) begin
       assert (7'(fill) + 7'(room) == 7'd32)
         else $error("fill and room disagree");
-      assert (queue_count + 3'(pushes) - 3'(port_reads) <= 3'(QUEUE_DEPTH))
+      assert (3'(queue_count) + 3'(pushes) - 3'(skid_take) <= 3'd2)
         else $error("stream beat queue overflow");
       if (step && current.first && (first_slot || marker)) begin
         assert (fill == 6'd0 && !dropping)

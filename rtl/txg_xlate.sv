@@ -152,8 +152,11 @@ module txg_xlate
   logic [ENTRIES-1:0] entry_fault_ready;
   logic [ENTRIES-1:0] entry_fill_ready;
 
-  // Array port use. A fill or sweep writes back one edge after its read, and
-  // a lookup reads stage 2 two edges after stage 1.
+  // Array port use. A fill or sweep reads its set again at the edge after
+  // its first read and writes back at the next one, and a lookup reads stage
+  // 2 two edges after stage 1.
+  logic stage1_reread_pending;
+  logic stage2_reread_pending;
   logic stage1_write_pending;
   logic stage2_write_pending;
   logic stage1_port_free;
@@ -164,8 +167,8 @@ module txg_xlate
   logic stage2_lookup;
 
   assign stage2_lookup = v2_valid & stage1_hit;
-  assign stage1_port_free = ~stage1_write_pending;
-  assign stage2_port_free = ~stage2_write_pending & ~stage2_lookup;
+  assign stage1_port_free = ~stage1_reread_pending & ~stage1_write_pending;
+  assign stage2_port_free = ~stage2_reread_pending & ~stage2_write_pending & ~stage2_lookup;
   assign stage1_rewrite_ok = stage1_port_free;
   assign stage2_rewrite_ok = stage2_port_free & ~v1_valid;
   assign clear_ok = stage1_port_free & stage2_port_free;
@@ -253,7 +256,9 @@ module txg_xlate
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(v1_valid | v2_valid | v3_valid | v4_valid | stage1_write_pending | stage2_write_pending);
+  assign pipeline_empty = ~(v1_valid | v2_valid | v3_valid | v4_valid
+                            | stage1_reread_pending | stage2_reread_pending
+                            | stage1_write_pending | stage2_write_pending);
 
   assign issue_init = init_pending & ~bist_seen & pipeline_empty & clear_ok;
 
@@ -274,6 +279,8 @@ module txg_xlate
     if (!rst_n) begin
       fill_turn <= 1'b0;
       priority_mask <= '0;
+      stage1_reread_pending <= 1'b0;
+      stage2_reread_pending <= 1'b0;
       stage1_write_pending <= 1'b0;
       stage2_write_pending <= 1'b0;
     end else begin
@@ -288,8 +295,10 @@ module txg_xlate
         priority_mask <= next_mask;
       end
 
-      stage1_write_pending <= (issue_fill & ~entry_stage[fill_index]) | (issue_sweep & sweep_stage1);
-      stage2_write_pending <= (issue_fill & entry_stage[fill_index]) | (issue_sweep & sweep_stage2);
+      stage1_reread_pending <= (issue_fill & ~entry_stage[fill_index]) | (issue_sweep & sweep_stage1);
+      stage2_reread_pending <= (issue_fill & entry_stage[fill_index]) | (issue_sweep & sweep_stage2);
+      stage1_write_pending <= stage1_reread_pending;
+      stage2_write_pending <= stage2_reread_pending;
     end
   end
 
@@ -683,27 +692,30 @@ module txg_xlate
     end
   end
 
-  // IOMMU response port. Every answer is taken on arrival, so ready only
-  // follows the reset and no skid buffer is needed.
+  // IOMMU response port. Every answer is taken on arrival, so ready is a
+  // register that only follows the reset, and no skid buffer is needed.
   logic answer_valid;
   logic [IOMMU_TAG_W-1:0] answer_tag;
   logic [PAGE_W-1:0] answer_page;
   logic answer_fault;
+  logic response_take;
   logic response_clk;
 
-  assign iommu_rsp_ready = rst_n;
+  assign response_take = iommu_rsp_valid & iommu_rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      iommu_rsp_ready <= 1'b0;
       answer_valid <= 1'b0;
     end else begin
-      answer_valid <= iommu_rsp_valid;
+      iommu_rsp_ready <= 1'b1;
+      answer_valid <= response_take;
     end
   end
 
   txg_icg u_response_gate (
     .clk(clk),
-    .enable(iommu_rsp_valid),
+    .enable(response_take),
     .rst_n(rst_n),
     .force_gates(force_gates),
     .scan_en(scan_en),

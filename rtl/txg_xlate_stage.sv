@@ -1,8 +1,10 @@
 // One translation stage: a 64-set, four-way tag array and data array.
 // A command presented in one cycle reads the arrays at the next edge. A
 // lookup compares the four ways in the following cycle and registers the hit
-// and the selected page. A fill or a sweep merges the read words in that cycle
-// and writes them back at the next edge, so it holds the arrays for two edges.
+// and the selected page. A fill or a sweep registers its compare in that
+// cycle and reads the set again at the next edge, then merges its ways into
+// the words just read and writes them back, so it holds the arrays for three
+// edges.
 module txg_xlate_stage
   import txg_pkg::*;
 (
@@ -53,6 +55,7 @@ module txg_xlate_stage
 
   logic command;
   logic read_command;
+  logic reread;
 
   assign read_command = lookup_valid | fill_valid | sweep_valid;
   assign command = read_command | clear_valid;
@@ -78,6 +81,8 @@ module txg_xlate_stage
       op_sweep <= sweep_valid;
     end
   end
+
+  assign reread = op_fill | op_sweep;
 
   txg_icg u_op_gate (
     .clk(clk),
@@ -153,6 +158,54 @@ module txg_xlate_stage
     result_page <= hit_page;
   end
 
+  // Compare results kept for the write-back
+  logic write_fill;
+  logic write_sweep;
+  logic [WAYS-1:0] write_match;
+  logic [WAYS-1:0] write_valid;
+  logic [WAYS-1:0] write_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_fill <= 1'b0;
+      write_sweep <= 1'b0;
+      write_match <= '0;
+      write_valid <= '0;
+      write_clear <= '0;
+    end else begin
+      write_fill <= op_fill;
+      write_sweep <= op_sweep;
+      write_match <= op_fill ? way_match : '0;
+      write_valid <= op_fill ? way_valid : '0;
+      write_clear <= op_sweep ? way_domain_match : '0;
+    end
+  end
+
+  // The write-back's set and new way, taken over from the operation register
+  // at the second read. Read only in the cycle after, so an open gate loads
+  // harmlessly.
+  logic [SET_W-1:0] write_set;
+  logic [DOMAIN_W-1:0] write_domain;
+  logic [TAG_W-1:0] write_tag;
+  logic [PAGE_W-1:0] write_value;
+  logic write_clk;
+
+  txg_icg u_write_gate (
+    .clk(clk),
+    .enable(reread),
+    .rst_n(rst_n),
+    .force_gates(force_gates),
+    .scan_en(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_set <= op_set;
+    write_domain <= op_domain;
+    write_tag <= op_page[PAGE_W-1:SET_W];
+    write_value <= op_value;
+  end
+
   // Fill way. The way that already holds the page comes first, so two misses
   // on one page never fill two ways, then an invalid way, then the victim.
   logic [1:0] victim;
@@ -160,51 +213,54 @@ module txg_xlate_stage
 
   always_comb begin
     fill_way = '0;
-    if (hit) begin
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (way_match[w]) begin
-          fill_way = WAYS'(1) << w;
+    if (write_fill) begin
+      if (|write_match) begin
+        for (int w = WAYS - 1; w >= 0; w--) begin
+          if (write_match[w]) begin
+            fill_way = WAYS'(1) << w;
+          end
         end
-      end
-    end else if (!(&way_valid)) begin
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (!way_valid[w]) begin
-          fill_way = WAYS'(1) << w;
+      end else if (!(&write_valid)) begin
+        for (int w = WAYS - 1; w >= 0; w--) begin
+          if (!write_valid[w]) begin
+            fill_way = WAYS'(1) << w;
+          end
         end
+      end else begin
+        fill_way = WAYS'(1) << victim;
       end
-    end else begin
-      fill_way = WAYS'(1) << victim;
     end
   end
 
-  // The victim moves on at every fill, used or not, to keep the read data
-  // off its path.
+  // The victim moves on at every fill, used or not
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim <= '0;
-    end else if (op_fill) begin
+    end else if (write_fill) begin
       victim <= victim + 2'd1;
     end
   end
 
-  // Merged words
+  // Merged words. The set is read a second time, so that the merge starts
+  // from the arrays' outputs at the edge and the compare has a cycle of its
+  // own.
   logic [WAY_W-1:0] fill_tag_way;
   logic [WAY_W-1:0] fill_data_way;
   logic [255:0] merged_tag;
   logic [255:0] merged_data;
 
-  assign fill_tag_way = {1'b1, {(WAY_W - 1 - DOMAIN_W - TAG_W){1'b0}}, op_domain, op_page[PAGE_W-1:SET_W]};
-  assign fill_data_way = {{(WAY_W - PAGE_W){1'b0}}, op_value};
+  assign fill_tag_way = {1'b1, {(WAY_W - 1 - DOMAIN_W - TAG_W){1'b0}}, write_domain, write_tag};
+  assign fill_data_way = {{(WAY_W - PAGE_W){1'b0}}, write_value};
 
   always_comb begin
     merged_tag = tag_rdata;
     merged_data = data_rdata;
     for (int w = 0; w < WAYS; w++) begin
-      if (op_fill && fill_way[w]) begin
+      if (fill_way[w]) begin
         merged_tag[w*WAY_W +: WAY_W] = fill_tag_way;
         merged_data[w*WAY_W +: WAY_W] = fill_data_way;
       end
-      if (op_sweep && way_domain_match[w]) begin
+      if (write_clear[w]) begin
         merged_tag[w*WAY_W + VALID_BIT] = 1'b0;
       end
     end
@@ -213,7 +269,7 @@ module txg_xlate_stage
   // Array ports
   logic write_back;
 
-  assign write_back = op_fill | op_sweep;
+  assign write_back = write_fill | write_sweep;
 
   always_comb begin
     tag_ce = exercise;
@@ -223,6 +279,9 @@ module txg_xlate_stage
     if (write_back) begin
       tag_ce = 1'b1;
       tag_we = 1'b1;
+      tag_addr = write_set;
+    end else if (reread) begin
+      tag_ce = 1'b1;
       tag_addr = op_set;
     end else if (clear_valid) begin
       tag_ce = 1'b1;
@@ -241,9 +300,12 @@ module txg_xlate_stage
     data_we = 1'b0;
     data_addr = exercise_set;
     data_wdata = merged_data;
-    if (op_fill) begin
+    if (write_fill) begin
       data_ce = 1'b1;
       data_we = 1'b1;
+      data_addr = write_set;
+    end else if (op_fill) begin
+      data_ce = 1'b1;
       data_addr = op_set;
     end else if (clear_valid) begin
       data_ce = 1'b1;
@@ -261,7 +323,7 @@ module txg_xlate_stage
     if (rst_n) begin
       assert ($onehot0({lookup_valid, fill_valid, sweep_valid, clear_valid}))
       else $error("txg_xlate_stage: more than one command in a cycle");
-      assert (!(write_back && command))
+      assert (!((reread || write_back) && command))
       else $error("txg_xlate_stage: command during a write-back");
     end
   end
