@@ -26,14 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "jtag_tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false},
-    {"port": "jtag_trst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "txg_tb",
@@ -44,8 +68,12 @@
       "tb/txg_tb_sink.sv",
       "tb/txg_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
     "plusargs": [
       "+test=throughput",
@@ -63,9 +91,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/txg_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/txg_flow.sdc"]},
-  "goal": {"figure": "bench_stream_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/txg_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stream_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

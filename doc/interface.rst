@@ -223,7 +223,7 @@ Errors
      - Written, failed
      - Disabled, cause 6
 
-A chain whose head descriptor could not be read (a fault or read error before any packet opened) disables the queue with no packet on the stream. A chain aborted after its head was taken closes its packet with the error bit, and no used descriptor is written for it. The address recorded in ``ERROR_ADDR`` is the guest address of the failing descriptor, table or used descriptor.
+A chain whose head descriptor could not be read (a fault or read error before any packet opened) disables the queue with no packet on the stream. A chain aborted after its head was taken closes its packet with the error bit, and no used descriptor is written for it. The address recorded in ``ERROR_ADDR`` is the guest address of the failing descriptor or used descriptor. For a read error or translation fault on an indirect table, it is the table's address.
 
 Queue ownership
 ---------------

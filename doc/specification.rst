@@ -596,7 +596,7 @@ The testbench is self-checking against a reference model and is written from thi
      - Single and chained descriptors, indirect tables, zero-length buffers. Rings of 1, 2, 3 and 256 descriptors placed so that fetches meet the ring's end and a 4 KB boundary. IOVA, GPA and HPA all different for rings, tables, buffers and used descriptors. Misses, fills and nested hits.
      - DR-03, DR-04
    * - ``+test=throughput``
-     - Eight busy queues on four contexts, 256-byte packets of one buffer or two buffers split on a 32-byte boundary, translation hits after warm-up, 200-cycle latency, ``tready`` high. Measures at least 12,000 cycles, with budget releases inside the window, and prints ``FIGURE stream_beats_per_kcycle N``. Fails below 875.
+     - Eight busy queues on four contexts, 256-byte packets of one buffer or two buffers split on a 32-byte boundary, translation hits after warm-up, 200-cycle latency, ``tready`` high. Measures at least 12,000 cycles, with budget releases inside the window, and prints ``FIGURE stream_beats_per_kcycle N``. The run fails on any wrong packet, and sign-off's goal holds the figure to 875 or more.
      - DR-05, DR-10, DR-15, DR-23
    * - ``+test=virus``
      - The power workload described above. Its activity gives sign-off's power.

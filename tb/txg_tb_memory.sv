@@ -1,0 +1,324 @@
+// AXI4 subordinate with sparse host memory and protocol checks
+module txg_tb_memory
+  import txg_tb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic arvalid,
+  output logic arready,
+  input  logic [5:0] arid,
+  input  logic [63:0] araddr,
+  input  logic [7:0] arlen,
+  output logic rvalid,
+  input  logic rready,
+  output logic [5:0] rid,
+  output logic [255:0] rdata,
+  output logic [1:0] rresp,
+  output logic rlast,
+
+  input  logic awvalid,
+  output logic awready,
+  input  logic [63:0] awaddr,
+  input  logic wvalid,
+  output logic wready,
+  input  logic [255:0] wdata,
+  input  logic [31:0] wstrb,
+  output logic bvalid,
+  input  logic bready,
+  output logic [1:0] bresp
+);
+
+  // Bursts waiting for R, per ID
+  address_t burst_address[64][$];
+  int burst_beats[64][$];
+  longint burst_due[64][$];
+  int beats_sent[64];
+  bit data_id_busy[DESC_ID_BASE];
+  int descriptor_reads[8];
+  int current_id = -1;
+
+  // Writes
+  address_t write_address[$];
+  beat_t write_data[$];
+  bit [31:0] write_strobe[$];
+  bit write_failed[$];
+  int write_queue[$];
+  longint write_due[$];
+  int writes_outstanding = 0;
+
+  // Last cycle's offers, for the hold checks
+  bit ar_waiting = 0;
+  bit [5:0] held_arid = 0;
+  bit [63:0] held_araddr = 0;
+  bit [7:0] held_arlen = 0;
+  bit aw_waiting = 0;
+  bit [63:0] held_awaddr = 0;
+  bit w_waiting = 0;
+  beat_t held_wdata = 0;
+  bit [31:0] held_wstrb = 0;
+
+  initial begin
+    arready = 0;
+    rvalid = 0;
+    rid = 0;
+    rdata = 0;
+    rresp = 0;
+    rlast = 0;
+    awready = 0;
+    wready = 0;
+    bvalid = 0;
+    bresp = 0;
+    forget_all();
+  end
+
+  task automatic forget_all();
+    for (int i = 0; i < 64; i++) begin
+      burst_address[i].delete();
+      burst_beats[i].delete();
+      burst_due[i].delete();
+      beats_sent[i] = 0;
+    end
+    for (int i = 0; i < DESC_ID_BASE; i++) begin
+      data_id_busy[i] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      descriptor_reads[i] = 0;
+    end
+    current_id = -1;
+    write_address.delete();
+    write_data.delete();
+    write_strobe.delete();
+    write_failed.delete();
+    write_queue.delete();
+    write_due.delete();
+    writes_outstanding = 0;
+    ar_waiting = 0;
+    aw_waiting = 0;
+    w_waiting = 0;
+  endtask
+
+  task automatic check_page(address_t address, string what);
+    if (!host_page_given.exists(address >> 12)) begin
+      bench::fail($sformatf("%s at %h, a host page the bench never gave out", what, address));
+    end else if (forbidden_page.exists(address >> 12)) begin
+      bench::fail($sformatf("%s at %h, a page unmapped by a finished invalidation", what, address));
+    end
+  endtask
+
+  // Read address
+  task automatic accept_read();
+    int id = int'(arid);
+    int beats = int'(arlen) + 1;
+    longint due;
+    if (araddr[4:0] != 0) begin
+      bench::fail($sformatf("AR address %h is not 32-byte aligned", araddr));
+    end
+    if (arlen > 15) begin
+      bench::fail($sformatf("AR length %0d beats is over 16", beats));
+    end
+    if ((araddr & 64'hfff) + 64'(beats * 32) > 4096) begin
+      bench::fail($sformatf("AR at %h for %0d beats crosses 4 KB", araddr, beats));
+    end
+    if (id >= DESC_ID_BASE + WALKERS) begin
+      bench::fail($sformatf("AR ID %0d is out of range", id));
+    end
+    if (id < DESC_ID_BASE) begin
+      if (data_id_busy[id]) begin
+        bench::fail($sformatf("data ID %0d reused while its burst is outstanding", id));
+      end
+      data_id_busy[id] = 1;
+      due = cycle + longint'(bench::random_range(data_latency_min, data_latency_max));
+    end else begin
+      if (arlen > 3) begin
+        bench::fail($sformatf("descriptor fetch of %0d beats", beats));
+      end
+      if (descriptor_reads[id - DESC_ID_BASE] >= 8) begin
+        bench::fail($sformatf("descriptor ID %0d has over eight fetches outstanding", id));
+      end
+      descriptor_reads[id - DESC_ID_BASE]++;
+      due = cycle + longint'(bench::random_range(descriptor_latency_min, descriptor_latency_max));
+    end
+    check_page(araddr, "read");
+
+    // Beats of one ID return in order
+    if (burst_due[id].size() > 0 && burst_due[id][$] > due) begin
+      due = burst_due[id][$];
+    end
+    burst_address[id].push_back(araddr);
+    burst_beats[id].push_back(beats);
+    burst_due[id].push_back(due);
+  endtask
+
+  function automatic bit id_ready(int id);
+    return burst_due[id].size() > 0 && burst_due[id][0] <= cycle;
+  endfunction
+
+  task automatic pick_id(output int chosen);
+    int candidates[$];
+    int oldest = -1;
+    chosen = -1;
+    if (r_idle_percent > 0 && bench::chance(r_idle_percent)) begin
+      return;
+    end
+    if (!r_interleave && current_id >= 0 && beats_sent[current_id] > 0 && id_ready(current_id)) begin
+      chosen = current_id;
+      return;
+    end
+    for (int id = 0; id < 64; id++) begin
+      if (id_ready(id)) begin
+        candidates.push_back(id);
+        if (oldest < 0 || burst_due[id][0] < burst_due[oldest][0]) begin
+          oldest = id;
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      return;
+    end
+    chosen = r_interleave ? candidates[bench::random_range(0, candidates.size() - 1)] : oldest;
+  endtask
+
+  task automatic drive_beat(int id);
+    address_t address = burst_address[id][0] + address_t'(beats_sent[id] * 32);
+    beat_t data = bench::read_beat(address);
+    rvalid <= 1;
+    rid <= id[5:0];
+    rlast <= beats_sent[id] + 1 == burst_beats[id][0];
+    if (read_error_beat.exists(address >> 5)) begin
+      rresp <= 2'b10;
+      rdata <= ~data;
+    end else begin
+      rresp <= bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00;
+      rdata <= data;
+    end
+    current_id = id;
+  endtask
+
+  task automatic beat_taken();
+    int id = int'(rid);
+    beats_sent[id]++;
+    if (beats_sent[id] == burst_beats[id][0]) begin
+      beats_sent[id] = 0;
+      void'(burst_address[id].pop_front());
+      void'(burst_beats[id].pop_front());
+      void'(burst_due[id].pop_front());
+      if (id < DESC_ID_BASE) begin
+        data_id_busy[id] = 0;
+      end else begin
+        descriptor_reads[id - DESC_ID_BASE]--;
+      end
+    end
+  endtask
+
+  // Writes
+  task automatic accept_write_address();
+    if (awaddr[4:0] != 0) begin
+      bench::fail($sformatf("AW address %h is not 32-byte aligned", awaddr));
+    end
+    check_page(awaddr, "write");
+    write_address.push_back(awaddr);
+    writes_outstanding++;
+    if (writes_outstanding > 32) begin
+      bench::fail("over 32 used-descriptor writes outstanding");
+    end
+  endtask
+
+  task automatic pair_writes();
+    while (write_address.size() > 0 && write_data.size() > write_failed.size()) begin
+      int k = write_failed.size();
+      address_t address = write_address.pop_front();
+      bit failed = bench::check_used_write(address, write_data[k], write_strobe[k]);
+      write_failed.push_back(failed);
+      write_queue.push_back(used_queue_number);
+      write_due.push_back(cycle + longint'(bench::random_range(write_latency_min, write_latency_max)));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      forget_all();
+      arready <= 0;
+      rvalid <= 0;
+      awready <= 0;
+      wready <= 0;
+      bvalid <= 0;
+    end else begin
+      // AR hold
+      if (monitors_on && ar_waiting
+          && (!arvalid || arid != held_arid || araddr != held_araddr || arlen != held_arlen)) begin
+        bench::fail("AR changed before it was taken");
+      end
+      if (arvalid && arready) begin
+        accept_read();
+      end
+      ar_waiting = arvalid && !arready;
+      held_arid = arid;
+      held_araddr = araddr;
+      held_arlen = arlen;
+      arready <= bench::chance(ar_ready_percent);
+
+      // R
+      if (rvalid && rready) begin
+        beat_taken();
+      end
+      if (!rvalid || rready) begin
+        int id;
+        pick_id(id);
+        if (id >= 0) begin
+          drive_beat(id);
+        end else begin
+          rvalid <= 0;
+        end
+      end
+
+      // AW and W hold, and offered together
+      if (monitors_on && aw_waiting && (!awvalid || awaddr != held_awaddr)) begin
+        bench::fail("AW changed before it was taken");
+      end
+      if (monitors_on && w_waiting && (!wvalid || wdata != held_wdata || wstrb != held_wstrb)) begin
+        bench::fail("W changed before it was taken");
+      end
+      if (monitors_on && (awvalid && !aw_waiting) != (wvalid && !w_waiting)) begin
+        bench::fail("AW and W of a used descriptor were not offered in the same cycle");
+      end
+      if (awvalid && awready) begin
+        accept_write_address();
+      end
+      if (wvalid && wready) begin
+        write_data.push_back(wdata);
+        write_strobe.push_back(wstrb);
+      end
+      aw_waiting = awvalid && !awready;
+      held_awaddr = awaddr;
+      w_waiting = wvalid && !wready;
+      held_wdata = wdata;
+      held_wstrb = wstrb;
+      pair_writes();
+      awready <= bench::chance(aw_ready_percent);
+      wready <= bench::chance(w_ready_percent);
+
+      // B
+      if (bvalid && bready) begin
+        if (write_queue[0] >= 0) begin
+          responses_due[write_queue[0]]--;
+        end
+        void'(write_queue.pop_front());
+        void'(write_failed.pop_front());
+        void'(write_due.pop_front());
+        void'(write_data.pop_front());
+        void'(write_strobe.pop_front());
+        writes_outstanding--;
+      end
+      if (!bvalid || bready) begin
+        if (write_due.size() > 0 && write_due[0] <= cycle) begin
+          bvalid <= 1;
+          bresp <= write_failed[0] ? 2'b10 : (bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00);
+        end else begin
+          bvalid <= 0;
+        end
+      end
+    end
+  end
+
+endmodule

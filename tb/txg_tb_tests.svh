@@ -1,0 +1,1224 @@
+// Test sequences of txg_tb
+
+  // Eight busy queues on the default contexts, measured over a window with
+  // several budget releases
+  task automatic test_throughput();
+    longint start_cycle;
+    longint start_beats;
+    longint start_requests;
+    longint window_cycles;
+    longint window_beats;
+
+    data_latency_min = 200;
+    data_latency_max = 200;
+    descriptor_latency_min = 200;
+    descriptor_latency_max = 200;
+    r_interleave = 0;
+    iommu_latency_min = 20;
+    iommu_latency_max = 40;
+    stream_ready_percent = 100;
+    chain_kind = 1;
+    ring_fill_limit = 96;
+    cycle_limit = 60000;
+
+    for (int q = 0; q < 8; q++) begin
+      new_queue(q, 256, 0, 1 + q % 2, 9 + q % 3, 8);
+      chains_target[q] = 1000000;
+      active_queues.push_back(q);
+    end
+    wait_xlate_ready();
+
+    fork
+      feed_rings(4);
+    join_none
+
+    // Warm-up: every queue has touched each of its pages, which takes a
+    // budget release on each context
+    for (int q = 0; q < 8; q++) begin
+      while (queue_packets[q] < 16) begin
+        wait_cycles(16);
+      end
+    end
+    start_cycle = cycle;
+    start_beats = stream_beats;
+    start_requests = iommu_requests;
+    wait_cycles(14000);
+    window_cycles = cycle - start_cycle;
+    window_beats = stream_beats - start_beats;
+    $display("window of %0d cycles: %0d beats, %0d IOMMU requests", window_cycles, window_beats,
+             iommu_requests - start_requests);
+    $display("FIGURE stream_beats_per_kcycle %0d", window_beats * 1000 / window_cycles);
+
+    traffic_running = 0;
+    wait_drained(20000);
+  endtask
+
+  // The power workload
+  task automatic test_virus();
+    apb_write(REG_CONTROL, 32'h3);
+    apb_check(REG_CONTROL, 32'h3);
+    data_latency_min = 8;
+    data_latency_max = 24;
+    descriptor_latency_min = 8;
+    descriptor_latency_max = 24;
+    iommu_latency_min = 8;
+    iommu_latency_max = 24;
+    stream_ready_percent = 90;
+    chain_kind = 2;
+    cycle_limit = 40000;
+
+    for (int q = 0; q < 8; q++) begin
+      new_queue(q, 64, 0, 1 + q % 4, 5 + q % 2, 2);
+      chains_target[q] = 60;
+      active_queues.push_back(q);
+    end
+    wait_xlate_ready();
+    feed_rings(4);
+    wait_drained(20000);
+    apb_write(REG_CONTROL, 32'h0);
+    apb_check(REG_CONTROL, 32'h0);
+    check_counters();
+  endtask
+
+  // Model cases, then ring sizes and placements that meet a ring's end and a
+  // 4 KB boundary in one fetch
+  task automatic test_basic();
+    int sizes[5] = '{1, 2, 3, 256, 256};
+    int offsets[5] = '{32'hff0, 32'hfe0, 32'hfe0, 32'h000, 32'h800};
+    int targets[5] = '{6, 9, 12, 300, 280};
+
+    cycle_limit = 200000;
+    run_case("tests/cases/basic.case");
+
+    data_latency_min = 10;
+    data_latency_max = 120;
+    chain_kind = 0;
+    chain_max_buffers = 3;
+    indirect_percent = 25;
+    zero_buffer_percent = 10;
+    long_buffer_percent = 5;
+    active_queues.delete();
+    for (int i = 0; i < 5; i++) begin
+      new_queue(10 + i, sizes[i], offsets[i], 8'h41 + i, 8'h51 + i % 2, 3);
+      chains_target[10 + i] = targets[i];
+      active_queues.push_back(10 + i);
+    end
+
+    // Packets without a byte: only zero-length buffers
+    new_queue(15, 8, 0, 8'h46, 8'h51, 1);
+    bench::chain_start();
+    bench::chain_buffer(data_base[15], 0);
+    bench::chain_buffer(data_base[15] + 64, 0);
+    bench::post_chain(15, 16'h700);
+    bench::chain_start();
+    bench::chain_table(table_base[15] + 64);
+    bench::table_buffer(data_base[15] + 100, 0);
+    bench::post_chain(15, 16'h710);
+    bench::chain_start();
+    bench::chain_buffer(data_base[15] + 33, 1);
+    bench::post_chain(15, 16'h720);
+    ring_doorbell(15);
+
+    feed_rings(8);
+    wait_drained(40000);
+    check_counters();
+  endtask
+
+  // A fresh queue for one directed error case
+  int error_queue = 20;
+
+  task automatic error_case_queue(int size, int page_offset);
+    error_queue++;
+    new_queue(error_queue, size, page_offset, 8'h60 + error_queue % 4, 8'h70 + error_queue % 3, 2);
+  endtask
+
+  task automatic run_error_case(bit disables);
+    ring_doorbell(error_queue);
+    wait_drained(6000);
+    if (disables) begin
+      if (!queue_stopped[error_queue]) begin
+        bench::fail($sformatf("bench error: case on queue %0d predicts no error", error_queue));
+      end
+      check_error(error_queue);
+
+      // A failed queue can be committed again
+      stage_queue(error_queue);
+      apb_write(REG_QUEUE_COMMIT, error_queue);
+    end else begin
+      apb_check(REG_ERROR_INFO, 0);
+      apb_check_pair(REG_QUEUE_ERROR, 0);
+      apb_check_pair(REG_QUEUE_ENABLE, queue_bit(error_queue));
+      apb_write_pair(REG_QUEUE_ENABLE_CLEAR, queue_bit(error_queue));
+    end
+  endtask
+
+  task automatic test_errors();
+    address_t base;
+    address_t page;
+
+    cycle_limit = 200000;
+    run_case("tests/cases/errors.case");
+    apb_write(REG_IRQ_ENABLE, 1);
+    data_latency_min = 10;
+    data_latency_max = 60;
+
+    // Read error on the head descriptor: no packet
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    read_error_beat[bench::host_of(error_queue, queue_base[error_queue]) >> 5] = 1;
+    bench::chain_start();
+    bench::chain_buffer(base, 100);
+    bench::post_chain(error_queue, 16'h10);
+    run_error_case(1);
+
+    // Read error on a continuation in the next beat
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    read_error_beat[bench::host_of(error_queue, queue_base[error_queue] + 32) >> 5] = 1;
+    bench::chain_start();
+    bench::chain_buffer(base, 70);
+    bench::chain_buffer(base + 200, 33);
+    bench::chain_buffer(base + 300, 16);
+    bench::post_chain(error_queue, 16'h20);
+    run_error_case(1);
+
+    // Continuation never available
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    bench::chain_buffer(base + 5, 64);
+    bench::chain_buffer(base + 100, 8);
+    chain_unavailable[1] = 1;
+    bench::post_chain(error_queue, 16'h30);
+    run_error_case(1);
+
+    // Chain longer than the ring
+    error_case_queue(4, 0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    for (int b = 0; b < 4; b++) begin
+      bench::chain_buffer(base + address_t'(b * 64), 24);
+    end
+    chain_extra_flags[3] = FLAG_NEXT;
+    bench::post_chain(error_queue, 16'h40);
+    run_error_case(1);
+
+    // Head descriptor on a faulting ring page: no packet
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    bench::chain_buffer(base, 40);
+    bench::write_chain(error_queue, 16'h50);
+    stage1_table[bench::table_key(queue_domain[error_queue], queue_base[error_queue] >> 12)] = FAULT;
+    bench::predict_chains(error_queue);
+    run_error_case(1);
+
+    // Continuation on a faulting second ring page
+    error_case_queue(8, 32'hfe0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    bench::chain_buffer(base, 40);
+    bench::chain_buffer(base + 64, 40);
+    bench::chain_buffer(base + 128, 40);
+    bench::write_chain(error_queue, 16'h60);
+    page = (queue_base[error_queue] >> 12) + 1;
+    page = stage1_table[bench::table_key(queue_domain[error_queue], page)];
+    stage2_table[bench::table_key(queue_vmid[error_queue], page)] = FAULT;
+    bench::predict_chains(error_queue);
+    run_error_case(1);
+
+    // Indirect table on a faulting page
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    bench::chain_buffer(base + 10, 50);
+    bench::chain_table(table_base[error_queue]);
+    bench::table_buffer(base + 400, 30);
+    bench::write_chain(error_queue, 16'h70);
+    stage1_table[bench::table_key(queue_domain[error_queue], table_base[error_queue] >> 12)] = FAULT;
+    bench::predict_chains(error_queue);
+    run_error_case(1);
+
+    // Read error in an indirect table
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    bench::chain_table(table_base[error_queue] + 64);
+    bench::table_buffer(base + 400, 30);
+    bench::table_buffer(base + 500, 30);
+    bench::table_buffer(base + 600, 30);
+    read_error_beat[bench::host_of(error_queue, table_base[error_queue] + 96) >> 5] = 1;
+    bench::post_chain(error_queue, 16'h80);
+    run_error_case(1);
+
+    // Malformed tables: length 0, length not a multiple of 16, a nested table,
+    // and INDIRECT with NEXT
+    for (int kind = 0; kind < 4; kind++) begin
+      error_case_queue(8, 0);
+      base = data_base[error_queue];
+      bench::chain_start();
+      if (kind == 3) begin
+        bench::chain_buffer(base, 20);
+      end
+      bench::chain_table(table_base[error_queue]);
+      bench::table_buffer(base + 64, 30);
+      bench::table_buffer(base + 128, 30);
+      case (kind)
+        0: table_length_field = 0;
+        1: table_length_field = 24;
+        2: table_entry_flags[1] = FLAG_INDIRECT;
+        default: table_extra_flags = FLAG_NEXT;
+      endcase
+      bench::post_chain(error_queue, 16'h90 + kind);
+      run_error_case(1);
+    end
+
+    // Write error on the used descriptor
+    error_case_queue(8, 32'h20);
+    base = data_base[error_queue];
+    write_error_beat[bench::host_of(error_queue, queue_base[error_queue]) >> 5] = 1;
+    bench::chain_start();
+    bench::chain_buffer(base + 3, 77);
+    bench::post_chain(error_queue, 16'ha0);
+    run_error_case(1);
+
+    // Fault on the used-descriptor page, after the walker has let the queue go
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    stream_hold = 1;
+    bench::chain_start();
+    bench::chain_buffer(base + 7, 300);
+    bench::post_chain(error_queue, 16'hb0);
+    ring_doorbell(error_queue);
+    wait_cycles(600);
+    page = stage1_table[bench::table_key(queue_domain[error_queue], queue_base[error_queue] >> 12)];
+    stage1_table[bench::table_key(queue_domain[error_queue], queue_base[error_queue] >> 12)] = FAULT;
+    apb_write(REG_INVALIDATE, {16'h0, 8'(queue_domain[error_queue]), 8'h1});
+
+    // The packet's reads have ended and its used descriptor is not
+    // translated yet, so nothing holds the invalidation up. We let the
+    // stream go after a while all the same, so that a failure is reported
+    // and does not hang the run.
+    begin
+      bit [31:0] status = 2;
+      for (int i = 0; i < 30 && status[1]; i++) begin
+        apb_read(REG_XLATE_STATUS, status);
+      end
+      if (status[1]) begin
+        bench::fail("invalidation still busy with only a stopped packet left");
+      end
+    end
+    void'(used_queue[error_queue].pop_front());
+    queue_stopped[error_queue] = 1;
+    stop_cause[error_queue] = CAUSE_USED_FAULT;
+    stop_address[error_queue] = queue_base[error_queue];
+    other_stop_address[error_queue] = queue_base[error_queue];
+    stream_hold = 0;
+    wait_invalidate_done();
+    wait_drained(6000);
+    check_error(error_queue);
+    stage1_table[bench::table_key(queue_domain[error_queue], queue_base[error_queue] >> 12)] = page;
+    stage_queue(error_queue);
+    apb_write(REG_QUEUE_COMMIT, error_queue);
+
+    // Buffer errors end the packet but leave the queue running: a fault on
+    // the first byte, a fault on the second page of a buffer and a read error
+    error_case_queue(8, 0);
+    base = data_base[error_queue];
+    page = bench::faulting_page(error_queue, 0);
+    bench::chain_start();
+    bench::chain_buffer(page + 40, 100);
+    bench::post_chain(error_queue, 16'hc0);
+    page = bench::allocate_iova(2);
+    bench::map_page(queue_domain[error_queue], queue_vmid[error_queue], page >> 12);
+    bench::fill_pages(error_queue, page, 1);
+    bench::map_page(queue_domain[error_queue], queue_vmid[error_queue], (page >> 12) + 1);
+    stage2_table[bench::table_key(queue_vmid[error_queue],
+                                  stage1_table[bench::table_key(queue_domain[error_queue], (page >> 12) + 1)])] = FAULT;
+    bench::chain_start();
+    bench::chain_buffer(base + 4000, 90);
+    bench::chain_buffer(page + PAGE - 30, 200);
+    bench::post_chain(error_queue, 16'hc8);
+    read_error_beat[bench::host_of(error_queue, base + 2100) >> 5] = 1;
+    bench::chain_start();
+    bench::chain_buffer(base + 1000, 20);
+    bench::chain_buffer(base + 2000, 200);
+    bench::post_chain(error_queue, 16'hd0);
+    bench::chain_start();
+    bench::chain_buffer(base + 2050, 100);
+    bench::chain_buffer(base + 3000, 40);
+    bench::post_chain(error_queue, 16'hd8);
+    bench::chain_start();
+    bench::chain_buffer(base + 3100, 40);
+    bench::post_chain(error_queue, 16'he0);
+    run_error_case(0);
+
+    // A beat that read with an error waits in the reorder buffer behind a
+    // stopped stream while later beats arrive
+    error_case_queue(16, 0);
+    base = data_base[error_queue];
+    read_error_beat[bench::host_of(error_queue, base + 1600) >> 5] = 1;
+    stream_hold = 1;
+    bench::chain_start();
+    bench::chain_buffer(base + 8, 1000);
+    bench::post_chain(error_queue, 16'hf0);
+    bench::chain_start();
+    bench::chain_buffer(base + 1500, 1000);
+    bench::post_chain(error_queue, 16'hf8);
+    bench::chain_start();
+    bench::chain_buffer(base + 5000, 2000);
+    bench::post_chain(error_queue, 16'h100);
+    ring_doorbell(error_queue);
+    wait_cycles(800);
+    stream_hold = 0;
+    run_error_case(0);
+
+    // Error beats in every reorder-buffer slot, with back-pressure so that
+    // beats wait in their slots while others arrive
+    error_case_queue(256, 0);
+    base = data_base[error_queue];
+    for (int b = 0; b < 2 * PAGE / 32; b += 3) begin
+      read_error_beat[bench::host_of(error_queue, base + address_t'(b * 32)) >> 5] = 1;
+    end
+    stream_ready_percent = 50;
+    for (int c = 0; c < 200; c++) begin
+      int beats = bench::random_range(1, 4);
+      bench::chain_start();
+      bench::chain_buffer(base + address_t'(bench::random_range(0, 2 * PAGE / 32 - beats) * 32), beats * 32);
+      bench::post_chain(error_queue, c);
+    end
+    ring_doorbell(error_queue);
+    wait_drained(20000);
+    stream_ready_percent = 100;
+    run_error_case(0);
+  endtask
+
+  // Budget releases with fetches in flight, one doorbell for a deep ring,
+  // more busy queues than contexts
+  task automatic test_budget();
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] busy_queues = 0;
+
+    cycle_limit = 200000;
+    iommu_latency_min = 50;
+    iommu_latency_max = 300;
+    descriptor_latency_min = 150;
+    descriptor_latency_max = 400;
+    data_latency_min = 20;
+    data_latency_max = 80;
+    chain_kind = 0;
+    chain_min_buffers = 1;
+    chain_max_buffers = 3;
+    long_buffer_percent = 0;
+    zero_buffer_percent = 5;
+    indirect_percent = 10;
+
+    // Deep ring, posted whole, one doorbell
+    new_queue(0, 512, 0, 3, 4, 2);
+    for (int c = 0; c < 420; c++) begin
+      bench::chain_start();
+      if (c % 50 == 49) begin
+        bench::chain_buffer(bench::random_place(0, 40), 40);
+        bench::chain_buffer(bench::random_place(0, 40), 40);
+        bench::chain_buffer(bench::random_place(0, 40), 40);
+      end else begin
+        bench::chain_buffer(bench::random_place(0, 64), bench::random_range(1, 64));
+      end
+      bench::post_chain(0, c * 4);
+    end
+    busy_queues |= queue_bit(0);
+
+    for (int q = 1; q < 6; q++) begin
+      new_queue(q, 256, 32'h400 * q, 3 + q % 2, 4, 2);
+      chains_target[q] = 260;
+      active_queues.push_back(q);
+      busy_queues |= queue_bit(q);
+    end
+    ring_doorbell(0);
+
+    fork
+      feed_rings(6);
+    join_none
+    wait_cycles(3000);
+
+    // Pending and held bits name only busy queues
+    apb_read(REG_QUEUE_PENDING, low);
+    apb_read(REG_QUEUE_PENDING + 12'h4, high);
+    if (({high, low} & ~busy_queues) != 0) begin
+      bench::fail($sformatf("QUEUE_PENDING %h names an idle queue", {high, low}));
+    end
+    apb_read(REG_QUEUE_HELD, low);
+    apb_read(REG_QUEUE_HELD + 12'h4, high);
+    if (({high, low} & ~busy_queues) != 0 || {high, low} == 0) begin
+      bench::fail($sformatf("QUEUE_HELD %h during traffic on %h", {high, low}, busy_queues));
+    end
+
+    wait_traffic_done();
+    wait_drained(60000);
+    wait_not_held(busy_queues);
+    check_counters();
+  endtask
+
+  // Invalidation of each kind with the stream stopped, with misses and used
+  // writes outstanding
+  address_t old_pages[$];
+
+  task automatic post_some(int queue, int count, int low, int high);
+    for (int c = 0; c < count; c++) begin
+      int length = bench::random_range(low, high);
+      bench::chain_start();
+      bench::chain_buffer(bench::random_place(queue, length), length);
+      if (bench::chance(30)) begin
+        bench::chain_buffer(bench::random_place(queue, 100), bench::random_range(1, 100));
+      end
+      bench::post_chain(queue, chain_serial);
+      chain_serial += 4;
+    end
+    ring_doorbell(queue);
+  endtask
+
+  task automatic stopped_invalidation(int queues[$], int kind, int value);
+    bit [31:0] status;
+
+    stream_hold = 1;
+    foreach (queues[i]) begin
+      post_some(queues[i], 10, 300, 900);
+    end
+    wait_cycles(1500);
+
+    // Software changes the tables, then invalidates
+    old_pages.delete();
+    foreach (queues[i]) begin
+      int q = queues[i];
+      if ((kind == 1 && queue_domain[q] != value) || (kind == 2 && queue_vmid[q] != value)) begin
+        continue;
+      end
+      for (int p = 0; p < data_pages[q]; p++) begin
+        address_t iova_page = (data_base[q] >> 12) + address_t'(p);
+        if (kind == 1) begin
+          old_pages.push_back(bench::remap_stage1(queue_domain[q], queue_vmid[q], iova_page));
+        end else begin
+          old_pages.push_back(bench::remap_stage2(queue_vmid[q],
+                                                  stage1_table[bench::table_key(queue_domain[q], iova_page)]));
+        end
+      end
+    end
+    apb_write(REG_INVALIDATE, {16'h0, 8'(value), 6'h0, 2'(kind)});
+    apb_check(REG_XLATE_STATUS, 32'h3);
+    apb_write_refused(REG_INVALIDATE, 32'h0);
+
+    stream_hold = 0;
+    wait_invalidate_done();
+    foreach (old_pages[i]) begin
+      bench::forbid_page(old_pages[i]);
+    end
+    wait_drained(30000);
+
+    // Later traffic may only use the new pages
+    foreach (queues[i]) begin
+      post_some(queues[i], 6, 32, 700);
+    end
+    wait_drained(30000);
+  endtask
+
+  task automatic test_invalidate();
+    address_t ring_page;
+    address_t old_ring_page;
+    int group[$];
+
+    cycle_limit = 250000;
+    data_latency_min = 20;
+    data_latency_max = 100;
+    write_latency_min = 150;
+    write_latency_max = 300;
+
+    // All, by domain, by VMID
+    new_queue(0, 64, 0, 1, 5, 3);
+    new_queue(1, 64, 0, 2, 5, 3);
+    new_queue(2, 64, 0, 3, 6, 3);
+    group = {0, 1, 2};
+    stopped_invalidation(group, 0, 0);
+
+    new_queue(3, 64, 0, 7, 9, 3);
+    new_queue(4, 64, 0, 8, 9, 3);
+    group = {3, 4};
+    stopped_invalidation(group, 1, 7);
+
+    new_queue(5, 64, 0, 11, 10, 3);
+    new_queue(6, 64, 0, 12, 11, 3);
+    group = {5, 6};
+    stopped_invalidation(group, 2, 10);
+
+    // A miss outstanding across the flip: its answer names the old page,
+    // which no access may use
+    iommu_latency_min = 300;
+    iommu_latency_max = 400;
+    new_queue(7, 16, 0, 13, 12, 1);
+    post_some(7, 3, 40, 200);
+    wait_cycles(100);
+    ring_page = queue_base[7] >> 12;
+    old_ring_page = bench::remap_stage2(12, stage1_table[bench::table_key(13, ring_page)]);
+    bench::forbid_page(old_ring_page);
+    apb_write(REG_INVALIDATE, {16'h0, 8'd12, 8'h2});
+    apb_write_refused(REG_INVALIDATE, {16'h0, 8'd13, 8'h1});
+    wait_invalidate_done();
+    wait_drained(30000);
+
+    // In mid-traffic with a slow stream: lookups go on until the
+    // invalidation starts, and segments wait long before their reads
+    iommu_latency_min = 8;
+    iommu_latency_max = 60;
+    stream_ready_percent = 25;
+    chain_kind = 0;
+    chain_min_buffers = 2;
+    chain_max_buffers = 5;
+    long_buffer_percent = 0;
+    zero_buffer_percent = 0;
+    indirect_percent = 20;
+    active_queues.delete();
+    for (int q = 8; q < 12; q++) begin
+      new_queue(q, 64, 0, 20 + q % 2, 21, 6);
+      chains_target[q] = 40;
+      active_queues.push_back(q);
+    end
+    fork
+      feed_rings(3);
+    join_none
+    wait_cycles(2500);
+    old_pages.delete();
+    foreach (active_queues[i]) begin
+      int q = active_queues[i];
+      for (int p = 0; p < data_pages[q]; p++) begin
+        address_t key = bench::table_key(queue_domain[q], (data_base[q] >> 12) + address_t'(p));
+        old_pages.push_back(bench::remap_stage2(queue_vmid[q], stage1_table[key]));
+      end
+    end
+    apb_write(REG_INVALIDATE, 32'h0);
+    wait_invalidate_done();
+    foreach (old_pages[i]) begin
+      bench::forbid_page(old_pages[i]);
+    end
+    wait_traffic_done();
+    stream_ready_percent = 100;
+    wait_drained(40000);
+
+    // Kind 3 is refused
+    apb_write_refused(REG_INVALIDATE, 32'h3);
+    apb_check(REG_XLATE_STATUS, 32'h1);
+    check_counters();
+  endtask
+
+  // Registers, commits, enables and held queues
+  task automatic test_config();
+    int unlisted[10] = '{32'h008, 32'h0fc, 32'h10c, 32'h124, 32'h12c, 32'h16c, 32'h174, 32'h188, 32'h200, 32'hffc};
+    bit [31:0] read_data;
+    bit error;
+    bit [31:0] low;
+    bit [31:0] high;
+
+    cycle_limit = 250000;
+
+    // Reset values
+    apb_check(REG_ID, BLOCK_ID);
+    apb_check(REG_APB_STATUS, 0);
+    apb_check(REG_CONTROL, 0);
+    wait_xlate_ready();
+    apb_check(REG_XLATE_STATUS, 32'h1);
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    apb_check_pair(REG_QUEUE_PENDING, 0);
+    apb_check_pair(REG_QUEUE_HELD, 0);
+    apb_check_pair(REG_QUEUE_ERROR, 0);
+    apb_check(REG_ERROR_INFO, 0);
+    apb_check_pair(REG_ERROR_ADDR, 0);
+    apb_check(REG_IRQ_ENABLE, 0);
+    apb_check(REG_PACKET_COUNT, 0);
+    apb_check(REG_BEAT_COUNT, 0);
+    apb_check(REG_QUEUE_BASE_LO, 0);
+    apb_check(REG_QUEUE_BASE_HI, 0);
+    apb_check(REG_QUEUE_SIZE, 0);
+    apb_check(REG_QUEUE_DOMAIN, 0);
+    foreach (unlisted[i]) begin
+      apb_check(12'(unlisted[i]), 0);
+    end
+
+    // Read-write registers, and writes that must be ignored
+    apb_write(REG_QUEUE_BASE_LO, 32'h1234_5670);
+    apb_write(REG_QUEUE_BASE_HI, 32'h9abc_def0);
+    apb_write(REG_QUEUE_SIZE, 32'h0000_8000);
+    apb_write(REG_QUEUE_DOMAIN, 32'h0000_a5c3);
+    apb_check(REG_QUEUE_BASE_LO, 32'h1234_5670);
+    apb_check(REG_QUEUE_BASE_HI, 32'h9abc_def0);
+    apb_check(REG_QUEUE_SIZE, 32'h0000_8000);
+    apb_check(REG_QUEUE_DOMAIN, 32'h0000_a5c3);
+    apb_write(REG_ID, 0);
+    apb_check(REG_ID, BLOCK_ID);
+    apb_write(REG_PACKET_COUNT, 32'h55);
+    apb_check(REG_PACKET_COUNT, 0);
+    apb_write(REG_XLATE_STATUS, 32'h2);
+    apb_check(REG_XLATE_STATUS, 32'h1);
+    apb_access(1, REG_IRQ_ENABLE, 32'h1, 4'b0111, read_data, error);
+    apb_check(REG_IRQ_ENABLE, 0);
+    apb_write(REG_IRQ_ENABLE, 32'hffff_ffff);
+    apb_check(REG_IRQ_ENABLE, 32'h1, 32'h1);
+    apb_write(REG_IRQ_ENABLE, 0);
+    apb_check(REG_IRQ_ENABLE, 0);
+    apb_write(REG_CONTROL, 32'h1);
+    apb_check(REG_CONTROL, 32'h1);
+    apb_write(REG_CONTROL, 32'h2);
+    apb_check(REG_CONTROL, 32'h2);
+    apb_write(REG_CONTROL, 0);
+    apb_check(REG_CONTROL, 0);
+
+    // Commits with a bad size or base are refused; the largest ring is not
+    apb_write(REG_QUEUE_BASE_HI, 0);
+    apb_write(REG_QUEUE_BASE_LO, 32'h0010_0000);
+    apb_write(REG_QUEUE_SIZE, 0);
+    apb_write_refused(REG_QUEUE_COMMIT, 63);
+    apb_write(REG_QUEUE_SIZE, 32'h8001);
+    apb_write_refused(REG_QUEUE_COMMIT, 63);
+    apb_write(REG_QUEUE_SIZE, 32'h8000);
+    apb_write(REG_QUEUE_BASE_LO, 32'h0010_0008);
+    apb_write_refused(REG_QUEUE_COMMIT, 63);
+    apb_write(REG_QUEUE_BASE_LO, 32'h0010_0010);
+    apb_write(REG_QUEUE_COMMIT, 63);
+
+    // Enable set and clear, every bit and then patterns
+    apb_write_pair(REG_QUEUE_ENABLE_SET, '1);
+    apb_check_pair(REG_QUEUE_ENABLE, '1);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, 64'h5555_5555_5555_5555);
+    apb_check_pair(REG_QUEUE_ENABLE, 64'haaaa_aaaa_aaaa_aaaa);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, '1);
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    apb_write_pair(REG_QUEUE_ENABLE_SET, 64'h5555_5555_5555_5555);
+    apb_check_pair(REG_QUEUE_ENABLE, 64'h5555_5555_5555_5555);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, '1);
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    apb_write(REG_QUEUE_ENABLE_SET, 32'h0000_00f0);
+    apb_write(REG_QUEUE_ENABLE_SET + 12'h4, 32'h8000_0001);
+    apb_check_pair(REG_QUEUE_ENABLE, 64'h8000_0001_0000_00f0);
+    apb_write(REG_QUEUE_ENABLE_CLEAR, 32'h0000_0030);
+    apb_write(REG_QUEUE_ENABLE_CLEAR + 12'h4, 32'h0000_0001);
+    apb_check_pair(REG_QUEUE_ENABLE, 64'h8000_0000_0000_00c0);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, '1);
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+
+    // A doorbell to a disabled queue is dropped
+    data_latency_min = 10;
+    data_latency_max = 60;
+    new_queue(1, 16, 0, 1, 2, 2);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, queue_bit(1));
+    post_some(1, 3, 20, 300);
+    wait_cycles(1500);
+    if (stream_packets != 0 || packet_queue[1].size() != 3) begin
+      bench::fail("a disabled queue sent packets");
+    end
+    apb_write_pair(REG_QUEUE_ENABLE_SET, queue_bit(1));
+    ring_doorbell(1);
+    wait_drained(10000);
+
+    // Every context busy behind a stopped stream; a pending bit is cleared
+    // with its enable and not set again by enabling
+    begin
+      int waiting = 20 + WALKERS;
+      bit [63:0] busy_queues = 0;
+      stream_hold = 1;
+      for (int q = 20; q <= waiting; q++) begin
+        new_queue(q, 16, 0, 1 + q % 3, 2, 3);
+        for (int c = 0; c < 3; c++) begin
+          bench::chain_start();
+          bench::chain_buffer(data_base[q] + address_t'(c * 64), 4000);
+          bench::post_chain(q, chain_serial);
+          chain_serial += 4;
+        end
+        if (q < waiting) begin
+          busy_queues |= queue_bit(q);
+          ring_doorbell(q);
+        end
+      end
+      wait_cycles(1500);
+      ring_doorbell(waiting);
+      wait_cycles(50);
+      apb_check(REG_QUEUE_PENDING, 32'(queue_bit(waiting)));
+      apb_check(REG_QUEUE_HELD, busy_queues[31:0]);
+      apb_write_pair(REG_QUEUE_ENABLE_CLEAR, queue_bit(waiting));
+      apb_check(REG_QUEUE_PENDING, 0);
+      apb_write_pair(REG_QUEUE_ENABLE_SET, queue_bit(waiting));
+      stream_hold = 0;
+      for (int q = 20; q < waiting; q++) begin
+        while (packet_queue[q].size() > 0) begin
+          wait_cycles(16);
+        end
+      end
+      wait_cycles(500);
+      if (packet_queue[waiting].size() != 3) begin
+        bench::fail($sformatf("queue %0d sent packets without a doorbell after its pending bit was cleared",
+                              waiting));
+      end
+      ring_doorbell(waiting);
+      wait_drained(20000);
+    end
+
+    // Held while its packet waits for the B response: the commit is refused
+    // and the ring goes on where it was
+    // Twenty-four packets in flight at once, past any small count: first
+    // behind a stopped stream, then waiting for their B responses
+    write_latency_min = 1500;
+    write_latency_max = 1500;
+    stream_hold = 1;
+    new_queue(7, 32, 0, 2, 3, 1);
+    post_some(7, 24, 32, 64);
+    wait_cycles(1500);
+    apb_check(REG_QUEUE_HELD, 32'h80, 32'h80);
+    stage_queue(7);
+    apb_write_refused(REG_QUEUE_COMMIT, 7);
+    stream_hold = 0;
+    while (packet_queue[7].size() > 0) begin
+      wait_cycles(1);
+    end
+    apb_check(REG_QUEUE_HELD, 32'h80, 32'h80);
+    apb_write(REG_QUEUE_BASE_LO, 32'h0020_0000);
+    apb_write_refused(REG_QUEUE_COMMIT, 7);
+    wait_drained(4000);
+    apb_check(REG_QUEUE_HELD, 32'h80, 32'h80);
+
+    // Held until the last B response: a read that starts and ends with a
+    // response still due must show the queue held
+    while (responses_due[7] > 0) begin
+      int due_before = responses_due[7];
+      apb_read(REG_QUEUE_HELD, low);
+      if (responses_due[7] > 0 && due_before > 0 && !low[7]) begin
+        bench::fail($sformatf("queue 7 not held with %0d B responses due", responses_due[7]));
+      end
+    end
+    write_latency_min = 4;
+    write_latency_max = 40;
+    wait_not_held(queue_bit(7));
+    post_some(7, 2, 20, 200);
+    wait_drained(4000);
+
+    // Held while its released context's segments wait for the splitter
+    stream_hold = 1;
+    new_queue(8, 16, 0, 1, 3, 4);
+    new_queue(9, 16, 0, 2, 3, 1);
+    for (int c = 0; c < 4; c++) begin
+      bench::chain_start();
+      bench::chain_buffer(data_base[8] + address_t'(c * 128), 4000);
+      bench::post_chain(8, chain_serial);
+      chain_serial += 4;
+    end
+    ring_doorbell(8);
+    wait_cycles(1500);
+    post_some(9, 1, 100, 100);
+    wait_cycles(800);
+    apb_check(REG_QUEUE_HELD, 32'h200, 32'h200);
+    stage_queue(9);
+    apb_write_refused(REG_QUEUE_COMMIT, 9);
+    stream_hold = 0;
+    wait_drained(20000);
+    wait_not_held(queue_bit(9));
+    post_some(9, 2, 10, 90);
+    wait_drained(4000);
+
+    // Errors: the first is kept until cleared, irq follows IRQ_ENABLE
+    new_queue(10, 8, 0, 4, 3, 1);
+    new_queue(11, 8, 0, 4, 3, 1);
+    bench::chain_start();
+    bench::chain_buffer(data_base[10], 10);
+    bench::chain_buffer(data_base[10] + 20, 10);
+    chain_unavailable[1] = 1;
+    bench::post_chain(10, 16'h300);
+    ring_doorbell(10);
+    wait_drained(4000);
+    bench::chain_start();
+    bench::chain_table(table_base[11]);
+    table_length_field = 0;
+    bench::post_chain(11, 16'h310);
+    ring_doorbell(11);
+    wait_drained(4000);
+    apb_check(REG_ERROR_INFO, {1'b1, 20'h0, 3'(CAUSE_UNAVAILABLE), 2'b0, 6'd10});
+    apb_check_pair(REG_ERROR_ADDR, stop_address[10]);
+    apb_check_pair(REG_QUEUE_ERROR, queue_bit(10) | queue_bit(11));
+    wait_cycles(8);
+    if (irq) begin
+      bench::fail("irq high with IRQ_ENABLE clear");
+    end
+    apb_write(REG_IRQ_ENABLE, 1);
+    wait_cycles(8);
+    if (!irq) begin
+      bench::fail("irq low with IRQ_ENABLE set and QUEUE_ERROR bits set");
+    end
+    apb_write(REG_ERROR_INFO, 32'h8000_0000);
+    apb_check(REG_ERROR_INFO, 0);
+    apb_write_pair(REG_QUEUE_ERROR, queue_bit(10));
+    apb_check_pair(REG_QUEUE_ERROR, queue_bit(11));
+    wait_cycles(8);
+    if (!irq) begin
+      bench::fail("irq low with one QUEUE_ERROR bit still set");
+    end
+    apb_write_pair(REG_QUEUE_ERROR, queue_bit(11));
+    wait_cycles(8);
+    if (irq) begin
+      bench::fail("irq high after every QUEUE_ERROR bit was cleared");
+    end
+    apb_write(REG_IRQ_ENABLE, 0);
+
+    // An aborted chain's queue is free to commit again
+    wait_not_held(queue_bit(10) | queue_bit(11));
+    recommit_queue(10);
+    post_some(10, 2, 10, 100);
+    wait_drained(4000);
+    check_counters();
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic start_reset_traffic(int pages);
+    active_queues.delete();
+    for (int q = 0; q < 4; q++) begin
+      new_queue(q, 128, 0, 1 + q, 2, pages);
+      post_some(q, 40, 100, 1200);
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] read_data;
+    bit error;
+    bit [31:0] status;
+    longint doorbells_before;
+    bit [63:0] value;
+
+    cycle_limit = 300000;
+    data_latency_min = 20;
+    data_latency_max = 100;
+    apb_check(REG_APB_STATUS, 0);
+
+    // Core reset, with IOMMU misses, reads and used writes outstanding
+    iommu_latency_min = 150;
+    iommu_latency_max = 400;
+    start_reset_traffic(24);
+    wait_packets(20);
+    for (int i = 0; i < 5000 && iommu_outstanding < 2; i++) begin
+      wait_cycles(1);
+    end
+    if (iommu_outstanding < 2) begin
+      bench::fail("bench error: no IOMMU misses outstanding to cut with the core reset");
+    end
+    @(negedge clk);
+    rst_n = 0;
+    apb_access(1, REG_IRQ_ENABLE, 32'h1, 4'hf, read_data, error);
+    if (!error) begin
+      bench::fail("APB write in the first cycle of core reset completed without PSLVERR");
+    end
+    apb_access(0, REG_CONTROL, 0, 4'h0, read_data, error);
+    if (!error || read_data != 0) begin
+      bench::fail($sformatf("APB read in core reset: PSLVERR %0d data %h", error, read_data));
+    end
+    apb_check(REG_APB_STATUS, 32'h1);
+    apb_check(REG_ID, BLOCK_ID);
+    bench::forget_expectations();
+    doorbell_fifo.delete();
+    ring_doorbell(0);
+    wait_cycles(20);
+    doorbells_before = doorbells_taken;
+    if (db_valid != 1) begin
+      bench::fail("bench error: no doorbell offered at the end of core reset");
+    end
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(5);
+    if (doorbells_taken != doorbells_before + 1) begin
+      bench::fail("the doorbell offered across the end of core reset was not taken in its first cycle");
+    end
+    status = 1;
+    while (status[0]) begin
+      apb_read(REG_APB_STATUS, status);
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    apb_check(REG_IRQ_ENABLE, 32'h1);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_check(REG_CONTROL, 0);
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    apb_check_pair(REG_QUEUE_HELD, 0);
+    apb_check_pair(REG_QUEUE_ERROR, 0);
+    apb_check(REG_PACKET_COUNT, 0);
+    apb_check(REG_BEAT_COUNT, 0);
+    stream_packets = 0;
+    stream_beats = 0;
+    iommu_latency_min = 8;
+    iommu_latency_max = 60;
+    wait_xlate_ready();
+
+    // The block works again once reconfigured
+    start_reset_traffic(3);
+    wait_drained(60000);
+    check_counters();
+
+    // APB reset in mid-traffic, cutting an access to a core register. The
+    // access is dropped or done but never repeated, and the core goes on
+    // with its configuration.
+    start_reset_traffic(3);
+    wait_packets(stream_packets + 30);
+    fork
+      apb_access(1, REG_IRQ_ENABLE, 32'h1, 4'hf, read_data, error);
+      begin
+        repeat (2) @(posedge apb_clk);
+        @(negedge apb_clk);
+        apb_rst_n = 0;
+      end
+    join
+    repeat (8) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    @(posedge apb_clk);
+    apb_access(0, REG_ID, 0, 4'h0, read_data, error);
+    if (error || read_data != BLOCK_ID) begin
+      bench::fail($sformatf("APB read as APB reset ends: PSLVERR %0d data %h", error, read_data));
+    end
+    apb_write(REG_IRQ_ENABLE, 0);
+    wait_cycles(300);
+    apb_check(REG_IRQ_ENABLE, 0);
+    apb_check_pair(REG_QUEUE_ENABLE, 64'hf);
+    wait_drained(60000);
+    check_counters();
+
+    // TAP reset: IDCODE is selected again and the core is not touched
+    start_reset_traffic(3);
+    tap_instruction(IR_BYPASS);
+    wait_packets(stream_packets + 30);
+    #3ns;
+    jtag_trst_n = 0;
+    #50ns;
+    jtag_trst_n = 1;
+    tap_idle(1);
+    tap_data(32, 0, value);
+    if (value[31:0] != TAP_IDCODE) begin
+      bench::fail($sformatf("first TAP access after TAP reset read %h, expected IDCODE", value[31:0]));
+    end
+    apb_check_pair(REG_QUEUE_ENABLE, 64'hf);
+    wait_drained(60000);
+    check_counters();
+  endtask
+
+  // Memory BIST through the TAP
+  task automatic test_bist();
+    bit [63:0] value;
+    bit [14:0] status;
+    int polls = 0;
+
+    cycle_limit = 100000;
+
+    // TAP basics: IDCODE at reset, BYPASS one bit long
+    check_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_data(8, 8'b1011_0110, value);
+    if (value[7:0] != 8'b0110_1100) begin
+      bench::fail($sformatf("BYPASS shifted out %b", value[7:0]));
+    end
+    tap_instruction(IR_IDCODE);
+    check_idcode();
+
+    // Pause states: IDCODE in two halves with a pause between, then an
+    // instruction shifted after a pause that follows its capture
+    begin
+      bit [127:0] tms = 0;
+      bit [127:0] tdi = 0;
+      tms[0] = 1;
+      tms[18] = 1;
+      tms[21] = 1;
+      tms[38] = 1;
+      tms[39] = 1;
+      tap_sequence(41, tms, 0);
+      if ({tap_tdo[38:23], tap_tdo[18:3]} != TAP_IDCODE) begin
+        bench::fail($sformatf("IDCODE read across Pause-DR gave %h", {tap_tdo[38:23], tap_tdo[18:3]}));
+      end
+      tms = 0;
+      tms[0] = 1;
+      tms[1] = 1;
+      tms[3] = 1;
+      tms[5] = 1;
+      tms[10] = 1;
+      tms[11] = 1;
+      tdi[10:7] = IR_BYPASS;
+      tap_sequence(13, tms, tdi);
+      if (tap_tdo[8:7] != 2'b01) begin
+        bench::fail($sformatf("instruction register captured %b before Pause-IR", tap_tdo[10:7]));
+      end
+      tap_data(8, 8'b0101_0011, value);
+      if (value[7:0] != 8'b1010_0110) begin
+        bench::fail($sformatf("BYPASS after Pause-IR shifted out %b", value[7:0]));
+      end
+      tap_instruction(IR_IDCODE);
+    end
+
+    // A configured, enabled queue, which BIST must disable
+    new_queue(3, 8, 0, 1, 1, 1);
+    bench::chain_start();
+    bench::chain_buffer(data_base[3], 100);
+    bench::post_chain(3, 16'h30);
+    bench::forget_expectations();
+    apb_check_pair(REG_QUEUE_ENABLE, queue_bit(3));
+
+    // A run to its end
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 1, value);
+    bist_status(status);
+    if (status[0]) begin
+      bench::fail("BIST reports done straight after its start");
+    end
+    while (!status[0] && polls < 40) begin
+      tap_idle(20);
+      bist_status(status);
+      polls++;
+    end
+    if (status != 15'b000_0000_0000_0011) begin
+      bench::fail($sformatf("BIST status %b, expected done and pass with no failing macro", status));
+    end
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 0, value);
+    wait_cycles(20);
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    apb_check_pair(REG_QUEUE_PENDING, 0);
+
+    // A doorbell without a new commit issues nothing
+    begin
+      longint reads_before = reads_issued;
+      longint requests_before = iommu_requests;
+      ring_doorbell(3);
+      wait_cycles(2000);
+      if (reads_issued != reads_before || iommu_requests != requests_before || stream_packets != 0) begin
+        bench::fail("a doorbell after BIST without a new commit made traffic");
+      end
+    end
+
+    // The block works after BIST
+    wait_xlate_ready();
+    new_queue(4, 16, 0, 2, 2, 2);
+    post_some(4, 5, 20, 600);
+    wait_drained(10000);
+
+    // A run aborted through BIST_CONTROL
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 1, value);
+    tap_idle(10);
+    tap_data(1, 0, value);
+    tap_idle(150);
+    bist_status(status);
+    if (status[0]) begin
+      bench::fail($sformatf("BIST status %b after an abort through BIST_CONTROL", status));
+    end
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+
+    // A run aborted by TAP reset with TCK stopped
+    new_queue(5, 16, 0, 3, 2, 2);
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 1, value);
+    tap_idle(15);
+    @(negedge jtag_tck);
+    tck_running = 0;
+    #40ns;
+    jtag_trst_n = 0;
+    #40ns;
+    jtag_trst_n = 1;
+    #40ns;
+    tck_running = 1;
+    tap_idle(1);
+    check_idcode();
+    tap_idle(150);
+    bist_status(status);
+    if (status[0]) begin
+      bench::fail($sformatf("BIST status %b after TAP reset aborted the run", status));
+    end
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    wait_xlate_ready();
+    commit_queue(5);
+    post_some(5, 5, 20, 600);
+    wait_drained(10000);
+    check_counters();
+  endtask
+
+  // Random traffic under the seed
+  task automatic test_random();
+    int queues = bench::random_range(4, 10);
+    bit queue_taken[QUEUES] = '{default: 0};
+
+    cycle_limit = 300000;
+    data_latency_min = bench::random_range(1, 40);
+    data_latency_max = data_latency_min + bench::random_range(0, 200);
+    descriptor_latency_min = bench::random_range(1, 40);
+    descriptor_latency_max = descriptor_latency_min + bench::random_range(0, 200);
+    write_latency_min = bench::random_range(1, 20);
+    write_latency_max = write_latency_min + bench::random_range(0, 100);
+    ar_ready_percent = bench::random_range(40, 100);
+    aw_ready_percent = bench::random_range(40, 100);
+    w_ready_percent = bench::random_range(40, 100);
+    r_idle_percent = bench::random_range(0, 30);
+    r_interleave = bench::chance(70);
+    iommu_latency_min = bench::random_range(2, 30);
+    iommu_latency_max = iommu_latency_min + bench::random_range(0, 120);
+    iommu_ready_percent = bench::random_range(40, 100);
+    stream_ready_percent = bench::random_range(30, 100);
+    chain_kind = 0;
+    chain_min_buffers = 1;
+    chain_max_buffers = bench::random_range(1, 5);
+    indirect_percent = bench::random_range(0, 40);
+    long_buffer_percent = bench::random_range(0, 20);
+    zero_buffer_percent = bench::random_range(0, 10);
+    $display("random: %0d queues, latency %0d to %0d, stream ready %0d%%, indirect %0d%%", queues,
+             data_latency_min, data_latency_max, stream_ready_percent, indirect_percent);
+
+    for (int i = 0; i < queues; i++) begin
+      int sizes[8] = '{1, 2, 3, 4, 8, 16, 64, 256};
+      int q;
+      int size = sizes[bench::random_range(0, 7)];
+      q = bench::random_range(0, 63);
+      while (queue_taken[q]) begin
+        q = (q + 1) % QUEUES;
+      end
+      queue_taken[q] = 1;
+      new_queue(q, size, bench::random_range(0, 255) * 16, bench::random_range(1, 4), bench::random_range(1, 3),
+                bench::chance(50) ? bench::random_range(20, 40) : bench::random_range(1, 4));
+      chains_target[q] = bench::random_range(15, 50);
+      active_queues.push_back(q);
+
+      // Some buffers fault or meet read errors
+      if (bench::chance(20)) begin
+        address_t page = data_base[q] + address_t'(bench::random_range(0, data_pages[q] - 1) * PAGE);
+        stage1_table[bench::table_key(queue_domain[q], page >> 12)] = FAULT;
+      end
+      if (bench::chance(40)) begin
+        repeat (bench::random_range(1, 4 * data_pages[q])) begin
+          int status;
+          address_t host = bench::guest_address_host(q, bench::random_place(q, 32), status);
+          if (status == 0) begin
+            read_error_beat[host >> 5] = 1;
+          end
+        end
+      end
+    end
+
+    fork
+      feed_rings(bench::random_range(1, 30));
+    join_none
+
+    // Every data page moves while lookups go on; the old pages are spoilt
+    // once the invalidation is done
+    wait_cycles(bench::random_range(500, 3000));
+    old_pages.delete();
+    foreach (active_queues[i]) begin
+      int q = active_queues[i];
+      for (int p = 0; p < data_pages[q]; p++) begin
+        address_t key = bench::table_key(queue_domain[q], (data_base[q] >> 12) + address_t'(p));
+        if (!stage1_table[key][63]) begin
+          old_pages.push_back(bench::remap_stage2(queue_vmid[q], stage1_table[key]));
+        end
+      end
+    end
+    apb_write(REG_INVALIDATE, 0);
+    wait_invalidate_done();
+    foreach (old_pages[i]) begin
+      bench::forbid_page(old_pages[i]);
+    end
+    wait_traffic_done();
+    wait_drained(100000);
+    check_counters();
+  endtask
