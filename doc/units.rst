@@ -77,7 +77,7 @@ Stitcher
 Completion writer
 -----------------
 
-``txg_complete`` takes ``completion`` records in order and matches each to the next ``packet_done``. For a record with ``write_used`` it looks up the ring base and domains, translates ring base + 16 x head index, and writes the used descriptor. It pulses ``packet_retire_valid`` with the queue when the B response arrives, when the address faults (and reports ``ERROR_USED_FAULT``), or at ``packet_done`` for a record without ``write_used``. A B error reports ``ERROR_USED_WRITE``: the writer looks the ring base up again to report the guest address, then pulses ``error_valid`` and ``packet_retire_valid`` together, so the queue stays held until the error is recorded. ``retire_valid`` still pulses at the B response.
+``txg_complete`` takes ``completion`` records in order and matches each to the next ``packet_done``. For a record with ``write_used`` it looks up the ring base and domains, and once the packet has left (``packet_done``) it translates ring base + 16 x head index and writes the used descriptor. Translating only then keeps an invalidation from waiting behind a stopped stream and from writing through a removed translation. It pulses ``packet_retire_valid`` with the queue when the B response arrives, when the address faults (and reports ``ERROR_USED_FAULT``), or at ``packet_done`` for a record without ``write_used``. A B error reports ``ERROR_USED_WRITE``: the writer looks the ring base up again to report the guest address, then pulses ``error_valid`` and ``packet_retire_valid`` together, so the queue stays held until the error is recorded. ``retire_valid`` still pulses at the B response.
 
 Registers and crossing
 ----------------------

@@ -1,10 +1,11 @@
 // Completion writer
 //
-// Completion records pass in order through three stages: the ring base is
-// looked up, the used descriptor's guest address is translated, and the
-// record then waits until its packet has left the stream. It is then written,
-// or retired at once when it writes nothing or its address faulted. Writes
-// in flight sit in a table of 32 until their B responses, which come in order.
+// Completion records pass in order through three stages. The ring base is
+// looked up while the packet may still be on its way, the record then waits
+// until its packet has left the stream, and only then is the used
+// descriptor's guest address translated. It is then written, or retired at
+// once when it writes nothing or its address faulted. Writes in flight sit
+// in a table of 32 until their B responses, which come in order.
 module txg_complete
   import txg_pkg::*;
 (
@@ -51,9 +52,10 @@ module txg_complete
   localparam int WRITES = 32;
   localparam int WRITE_POINTER_W = $clog2(WRITES);
 
-  // Packets that have left the stream ahead of their record
+  // Packets that have left the stream ahead of their record's translation
   logic [5:0] done_credit;
   logic credit_used;
+  logic packet_gone;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +165,9 @@ module txg_complete
     end
   end
 
-  // Translate stage
+  // Translate stage. The translation waits for the packet to leave, so an
+  // invalidation is never held up by a used write whose packet is stopped at
+  // the stream port, and a page unmapped meanwhile faults as it should.
   logic translate_valid;
   completion_t translate_record;
   logic [ADDR_W-1:0] translate_guest;
@@ -178,12 +182,14 @@ module txg_complete
   logic translate_clock;
   logic finish_valid;
 
-  assign xlate_req_valid = translate_valid & translate_record.write_used & ~translate_sent;
+  assign packet_gone = done_credit != 6'd0;
+  assign xlate_req_valid = translate_valid & translate_record.write_used & ~translate_sent & packet_gone;
   assign xlate_req.page = translate_guest[ADDR_W-1:OFFSET_W];
   assign xlate_req.domain = translate_domain;
   assign xlate_req.vmid = translate_vmid;
 
   assign translate_done = translate_valid
+                        & packet_gone
                         & (~translate_record.write_used | translate_answered | xlate_rsp_valid);
   assign translate_leave = translate_done & ~finish_valid;
   assign translate_free = ~translate_valid | translate_leave;
@@ -240,7 +246,6 @@ module txg_complete
   logic [PAGE_W-1:0] finish_page;
   logic finish_fault;
   logic finish_epoch;
-  logic finish_ready;
   logic finish_writes;
   logic finish_retires;
   logic finish_write_go;
@@ -302,12 +307,11 @@ module txg_complete
   assign response_ok = used_response_valid & (used_response inside {2'b00, 2'b01});
   assign response_failed = used_response_valid & ~response_ok;
 
-  assign finish_ready = finish_valid & (done_credit != 6'd0);
   assign finish_writes = finish_record.write_used & ~finish_fault;
   assign finish_retires = ~finish_writes;
-  assign finish_write_go = finish_ready & finish_writes & ~used_valid & ~table_full;
+  assign finish_write_go = finish_valid & finish_writes & ~used_valid & ~table_full;
   assign finish_leave = finish_write_go | finish_retire_go;
-  assign credit_used = finish_leave;
+  assign credit_used = translate_leave;
 
   txg_icg u_table_gate (
     .clk(clk),
@@ -411,7 +415,7 @@ module txg_complete
   // One packet retires a cycle. A good response comes first because it
   // cannot wait, then a reported write error, then the finish stage.
   assign handler_retire_go = (handler_state == HANDLER_REPORT) & ~response_ok;
-  assign finish_retire_go = finish_ready & finish_retires & ~response_ok
+  assign finish_retire_go = finish_valid & finish_retires & ~response_ok
                           & (handler_state != HANDLER_REPORT);
 
   always_ff @(posedge clk) begin

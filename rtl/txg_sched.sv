@@ -603,6 +603,23 @@ module txg_sched
     end
   end
 
+  // A commit takes effect only on a queue that is neither held nor being
+  // loaded. The load of an assignment otherwise reads the old ring state and
+  // its context later writes the old ring's index back over the new one.
+  logic assign_loading;
+
+  assign assign_loading = second == SECOND_ASSIGN
+                        || read_issued == READ_ASSIGN_BASE
+                        || read_issued == READ_ASSIGN_INFO
+                        || read_returning == READ_ASSIGN_BASE
+                        || read_returning == READ_ASSIGN_INFO;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   start_commit && !queue_held[commit_held.queue]
+                   |-> !held_now[commit_held.queue]
+                       && !(assign_loading && assign_queue == commit_held.queue))
+    else $error("commit of queue %0d accepted while it is held or being loaded", commit_held.queue);
+
   // Memory port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -144,6 +144,9 @@ module txg_walker
   logic [WINDOW_W-1:0] fill_pointer;
   logic [WINDOW_W:0] reserved;
   logic [WINDOW_W:0] window_free;
+  logic [WINDOW_W:0] lap_limit;
+  logic [WINDOW_W:0] lap_left;
+  logic [WINDOW_W:0] lap_room;
 
   // Fetch planning
   logic [ADDR_W-1:0] fetch_addr;
@@ -395,6 +398,9 @@ module txg_walker
     if (assign_valid) begin
       ring <= assign_state;
       last_index <= INDEX_W'(assign_state.size - 1'b1);
+      lap_limit <= assign_state.size < SIZE_W'(WINDOW)
+                 ? (WINDOW_W + 1)'(assign_state.size)
+                 : (WINDOW_W + 1)'(WINDOW);
     end
   end
 
@@ -723,9 +729,19 @@ module txg_walker
   assign end_limit = fetch_remaining < TABLE_W'(8) ? fetch_remaining[3:0] : 4'd8;
   assign window_free = (WINDOW_W + 1)'(WINDOW) - reserved;
   assign hole_needed = fetch_addr[4] != (read_pointer[0] ^ reserved[0]);
-  assign window_room = window_free > (WINDOW_W + 1)'(hole_needed)
-                     ? window_free - (WINDOW_W + 1)'(hole_needed)
-                     : '0;
+  // A small ring is fetched at most one lap ahead of the head. A slot
+  // fetched two laps ahead can still hold the descriptor of two laps back,
+  // whose wrap bit matches, while that descriptor's used write is in flight.
+  assign lap_room = table_mode ? (WINDOW_W + 1)'(WINDOW) : lap_left;
+
+  always_comb begin
+    window_room = window_free > (WINDOW_W + 1)'(hole_needed)
+                ? window_free - (WINDOW_W + 1)'(hole_needed)
+                : '0;
+    if (lap_room < window_room) begin
+      window_room = lap_room;
+    end
+  end
 
   always_comb begin
     fetch_want = align_limit;
@@ -760,7 +776,9 @@ module txg_walker
   always_ff @(posedge clk) begin
     plan_next_size <= fetch_size;
     plan_hole <= hole_needed;
-    plan_wraps <= !table_mode && fetch_remaining == TABLE_W'(fetch_size);
+    plan_wraps <= !table_mode
+                && fetch_remaining[TABLE_W-1:4] == '0
+                && fetch_remaining[3:0] == fetch_size;
   end
 
   assign fetch_wanted = plan_ready
@@ -978,11 +996,13 @@ module txg_walker
       read_pointer <= '0;
       fill_pointer <= '0;
       reserved <= '0;
+      lap_left <= '0;
     end else if (flush_now) begin
       entry_valid <= '0;
       read_pointer <= {{(WINDOW_W - 1){1'b0}}, flush_parity};
       fill_pointer <= {{(WINDOW_W - 1){1'b0}}, flush_parity};
       reserved <= '0;
+      lap_left <= lap_limit;
     end else begin
       for (int i = 0; i < WINDOW; i++) begin
         if (data_write[i] || flag_write[i]) begin
@@ -1004,8 +1024,19 @@ module txg_walker
       reserved <= reserved
                 + (grant_fetch ? {1'b0, plan_next_size} + (WINDOW_W + 1)'(plan_hole) : '0)
                 - (WINDOW_W + 1)'(consume || skip_hole);
+      if (!table_mode) begin
+        lap_left <= lap_left
+                  - (grant_fetch ? {1'b0, plan_next_size} : '0)
+                  + (WINDOW_W + 1)'(consume);
+      end
     end
   end
+
+  // Never more than one lap of the ring in the window or in flight. The
+  // count left of the lap would wrap past zero.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   context_state == CONTEXT_WALK && !table_mode && !flush_now |-> lap_left <= lap_limit)
+    else $error("context %0d: window holds more than a lap of a ring of %0d", CONTEXT, ring.size);
 
   assert property (@(posedge clk) disable iff (!rst_n) ((data_write | flag_write) & entry_valid) == '0)
     else $error("context %0d: window slot written twice", CONTEXT);
@@ -1130,6 +1161,10 @@ module txg_walker
                        && (!segment.first
                            || segment_last_count != '0
                            || segment_count >= (SEGMENT_W + 1)'(SEGMENTS - 1));
+
+  // A late translation answer would be taken as the next queue's
+  assert property (@(posedge clk) disable iff (!rst_n) free |-> !lookup_active && !xlate_req_valid)
+    else $error("context %0d: free with a translation request outstanding", CONTEXT);
 
   // Free once nothing of the queue is left in flight
   assign drained = pending_count == '0
