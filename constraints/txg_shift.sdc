@@ -44,11 +44,19 @@ proc set_port_budget {ports clock delay} {
 # clk
 # The tester drives and samples every pin 4 ns from its clock
 set core_clock [at_mean_arrival clk]
-set_port_budget {m_axi_* m_axis_* db_* iommu_* irq scan_en test_mode scan_in* scan_out*} $core_clock 4000
+# Scan chains 0 to 14 hold the core flops and chain 15 the APB flops,
+# so each chain's ports are timed on its own clock.
+set core_scan_ports {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set apb_scan_ports {scan_in[15] scan_out[15]}
+set_port_budget [concat {m_axi_* m_axis_* db_* iommu_* irq scan_en test_mode} $core_scan_ports] $core_clock 4000
 
 # apb_clk
 set apb_clock [at_mean_arrival apb_clk]
 set_port_budget {apb_p*} $apb_clock 4000
+set_port_budget $apb_scan_ports $apb_clock 4000
 
 # jtag_tck
 # TDO leaves on the falling edge and is taken on the next rising one
