@@ -90,7 +90,7 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 	signoff run signoff/txg.toml --early $(EARLY_INPUT)
 
 signoff-design:
-	signoff run signoff/txg.toml --only lock,design,bench
+	signoff run signoff/txg.toml --only lock,design,bench,mutants
 
 signoff: $(MACRO_LIBS) $(SYN_DIR)/txg_synth.v $(SIGNOFF_INPUTS)
 	signoff run signoff/txg.toml
