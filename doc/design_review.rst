@@ -136,4 +136,36 @@ Findings
 Model checking
 --------------
 
-The queue ownership rules, ring fetches and translation epochs are checked by small Murphi models at the smallest sizes where requests collide (``make model``, outside CI). Their findings, the decisions their writer had to take and the tests made from their counterexamples are added here as the models are run.
+The queue ownership rules, ring fetches and translation epochs are checked by small Murphi models at the smallest sizes where requests collide (``make model``, outside CI). *Protocol models and reference model* gives what each model covers and leaves out. Their findings are below, in the same form as the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - On a ring of one descriptor with a window of two, the context prefetches the slot of the lap after next while the used write of two laps back is still out. If memory samples that read early, the old descriptor's wrap bit matches and its packet is sent twice.
+     - Serious
+     - The window never holds or requests more than one lap of the ring ahead of the next descriptor to examine, with an assertion in the context.
+     - ``ring_1``, ``laps.json``, the context's assertion
+   * - DR-25
+     - A queue commit in the same cycle as the assignment that loads the queue. The load reads the old ring state and the context later writes its index back over the new configuration.
+     - Serious
+     - A queue whose commit is in progress is not assigned until both words are written. The scheduler already served commits first, and an assertion now states it.
+     - ``walker`` model, ``+test=config``, the scheduler's assertion
+   * - DR-26
+     - A context is released while a translation miss for its next ring fetch is out, then given another queue, and takes the late answer as the new queue's ring translation.
+     - Serious
+     - A context is free only with no translation request outstanding. The context already waited, and an assertion now states it.
+     - ``walker`` model, ``release.json``, the context's assertion
+   * - DR-27
+     - The epoch is attached as a lookup leaves the pipeline, so a lookup that read a removed entry leaves with the new epoch if the flip comes first.
+     - Serious
+     - As DR-19: the pipeline drains before the epoch flips.
+     - ``walker_invalidate`` model, ``invalidate.json``, ``+test=invalidate``
+
+Removing the rule that a doorbell in the same cycle as the assignment's clear wins broke nothing in the model, because a newly assigned context issues all its reads after the assignment. We keep the rule all the same.
