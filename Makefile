@@ -64,7 +64,7 @@ bumps: $(BUMP_DEF)
 
 # Sign-off
 EARLY_INPUT ?= $(SYN_DIR)/txg_synth.v
-SIGNOFF_INPUTS ?=
+SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 
 .PHONY: all lib syn bumps signoff signoff-early signoff-design ci
 

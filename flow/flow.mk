@@ -160,3 +160,172 @@ pnr-picture: $(RESULTS_DIR)/3_4_place.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(REPORTS_DIR)/place_full.png -resize 900x -colors 16 $(PICTURE)
 	@ls -l $(PICTURE)
+
+# Corners from the clock tree on
+# Each stage times the slow and the fast corner together. The typical
+# libraries serve the typical timing view.
+export PNR_CORNERS ?= slow fast
+export FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+export TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
+export SPLIT_ARC_CELLS := XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
+
+# Clock tree
+export CLOCK_WIRE_LAYER := M5
+export MIN_CLOCK_ROUTING_LAYER := M4
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 30
+export CTS_MAX_SKEW := 45
+export MACRO_CLOCK_BUFFER := BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_GAP := 3
+
+# Timing repair
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 10
+
+# Routing
+export GLOBAL_ROUTE_ADJUSTMENT := 0.25
+export MACRO_PIN_STRIP := 0.1
+export FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Layout stages after placement
+export FINAL_DIR ?= $(PNR_DIR)/final
+FINAL := $(FINAL_DIR)/$(DESIGN_NAME)
+
+define corner_stage
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	/usr/bin/time -f '$(1) wall %e s, peak %M kB' -o $(LOG_DIR)/$(1).time \
+	  $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
+	@cat $(LOG_DIR)/$(1).time
+endef
+
+CORNER_SCRIPTS := $(FLOW_DIR)/corners.tcl
+
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_4_place.odb $(FLOW_DIR)/cts.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,cts)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_1_cts.odb $(FLOW_DIR)/global_route.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,global_route)
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,detail_route)
+
+$(RESULTS_DIR)/5_3_repair.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/route_repair.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,route_repair)
+
+$(RESULTS_DIR)/6_final.odb $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).sdc \
+  $(foreach corner,ss tt ff,$(FINAL).$(corner).spef) &: \
+  $(RESULTS_DIR)/5_3_repair.odb $(FLOW_DIR)/finish.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,finish)
+
+# GDS
+# The macros have no layout in the kit and stay empty cells
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+# $(call stream_gds,DEF,GDS,LOG)
+define stream_gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds_merge.py -rd def_file=$(1) -rd design=$(DESIGN_NAME) \
+	  -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(2) > $(3) 2>&1 \
+	  || { tail -n 20 $(3); rm -f $(2); exit 1; }
+	@tail -n 1 $(3)
+endef
+
+$(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds_merge.py
+	$(call stream_gds,$(FINAL).def,$@,$(LOG_DIR)/gds.log)
+
+# ECO
+# A round of repair on the routed database, read with the final SPEF unless
+# ECO_SPEF names sign-off's, into a database and views of its own
+export ECO_DIR ?= $(PNR_DIR)/eco
+export ECO_SPEF ?= $(FINAL).ss.spef
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 15
+ECO := $(ECO_DIR)/$(DESIGN_NAME)
+
+$(ECO).def: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/eco.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,eco)
+
+$(ECO).gds: $(ECO).def $(FLOW_DIR)/gds_merge.py
+	$(call stream_gds,$(ECO).def,$@,$(LOG_DIR)/eco_gds.log)
+
+# Hand-off views
+$(FINAL).lef: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/abstract.tcl
+	$(call pnr_stage,abstract)
+
+# Each timing view is written in a session with its corner alone
+VIEW_CORNERS := ss:slow tt:typical ff:fast
+$(foreach view,$(VIEW_CORNERS),$(eval $(FINAL).$(firstword $(subst :, ,$(view))).lib: PNR_CORNERS = $(lastword $(subst :, ,$(view)))))
+
+$(FINAL).%.lib: $(RESULTS_DIR)/6_final.odb $(FINAL).%.spef $(FLOW_DIR)/views.tcl $(CORNER_SCRIPTS)
+	$(call corner_stage,views)
+	@mv $(LOG_DIR)/views.log $(LOG_DIR)/views_$*.log
+
+HANDOFF := $(FINAL).gds $(FINAL).lef $(foreach corner,ss tt ff,$(FINAL).$(corner).lib $(FINAL).$(corner).spef) \
+  $(FINAL).v $(FINAL).sdc
+
+# Clock skew and SLVT share, which sign-off does not measure
+SKEW_LIMIT_PS ?= 80
+SKEW_SDC ?= constraints/txg_func.sdc
+SKEW_CORNERS := SS:LIB_FILES TT:TYPICAL_LIB_FILES FF:FAST_LIB_FILES
+
+check-skew: $(FINAL).def $(foreach corner,ss tt ff,$(FINAL).$(corner).spef)
+	@mkdir -p $(REPORTS_DIR); pids=""; \
+	for entry in $(SKEW_CORNERS); do \
+	  corner=$${entry%%:*}; libs=$${entry#*:}; lower=$$(echo $$corner | tr A-Z a-z); \
+	  SKEW_DEF=$(FINAL).def SKEW_SPEF=$(FINAL).$$lower.spef SKEW_SDC=$(SKEW_SDC) SKEW_CORNER=$$corner \
+	  SKEW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SKEW_LIBS="$$(printenv $$libs) $(MACRO_LIBS)" \
+	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(OPENROAD) -no_init -exit scripts/report_clock_skew.tcl \
+	    > $(REPORTS_DIR)/skew_$$lower.txt 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in ss tt ff; do grep -E '^(PASS|FAIL) skew|^Error' $(REPORTS_DIR)/skew_$$corner.txt \
+	  || { echo "skew check at $$corner gave no verdict"; failed=1; }; done; \
+	exit $$failed
+
+check-slvt: $(FINAL).v
+	python3 scripts/count_slvt.py $(FINAL).v
+
+# The bad cases must fail, each on its own fault and not by crashing
+check-skew-bad: $(FINAL).def
+	@mkdir -p $(REPORTS_DIR)
+	! SKEW_DEF=$(FINAL).def SKEW_SPEF=$(FINAL).ss.spef SKEW_SDC=$(SKEW_SDC) SKEW_CORNER=SS \
+	  SKEW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SKEW_LIBS="$(LIB_FILES) $(MACRO_LIBS)" \
+	  SKEW_LIMIT_PS=20 $(OPENROAD) -no_init -exit scripts/report_clock_skew.tcl > $(REPORTS_DIR)/skew_bad_limit.txt 2>&1
+	@grep -q '^FAIL skew' $(REPORTS_DIR)/skew_bad_limit.txt || { echo "tight limit not caught"; exit 1; }
+	! SKEW_DEF=tests/cases/skew_detour.def SKEW_SDC=tests/cases/skew_detour.sdc SKEW_CORNER=SS \
+	  SKEW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SKEW_LIBS="$(LIB_FILES) $(MACRO_LIBS)" SKEW_RC=$(SET_RC_TCL) \
+	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(OPENROAD) -no_init -exit scripts/report_clock_skew.tcl > $(REPORTS_DIR)/skew_bad_detour.txt 2>&1
+	@grep -q '^FAIL skew' $(REPORTS_DIR)/skew_bad_detour.txt || { echo "detoured sink not caught"; exit 1; }
+	@echo "report_clock_skew fails both bad cases"
+
+check-slvt-bad:
+	! python3 scripts/count_slvt.py tests/cases/slvt_over.v
+	! python3 scripts/count_slvt.py tests/cases/slvt_unparsed.v
+	python3 scripts/count_slvt.py tests/cases/slvt_under.v
+	@echo "count_slvt fails both bad cases"
+
+# Figures of the stages after placement
+pnr-summary:
+	@for stage in 4_1_cts 5_1_global 5_2_route 5_3_repair 6_final; do \
+	  cat $(REPORTS_DIR)/$${stage}_timing.txt 2>/dev/null || echo "$$stage not run"; done
+	@grep -h "gcell edges over\|router violations\|^Design area" \
+	  $(foreach stage,cts global_route detail_route route_repair finish,$(LOG_DIR)/$(stage).log) 2>/dev/null || true
+	@cat $(LOG_DIR)/*.time 2>/dev/null || true
+
+.PHONY: pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-eco pnr-views pnr-summary check-skew check-slvt \
+  check-skew-bad check-slvt-bad
+pnr-cts: $(RESULTS_DIR)/4_1_cts.odb
+pnr-grt: $(RESULTS_DIR)/5_1_grt.odb
+pnr-route: $(RESULTS_DIR)/5_2_route.odb
+pnr-final: $(FINAL).def
+pnr-gds: $(FINAL).gds
+pnr-eco: $(ECO).def $(ECO).gds
+pnr-views: $(HANDOFF)

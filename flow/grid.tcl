@@ -61,10 +61,24 @@ add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: M5 straps across their M4 supply pins
-define_pdn_grid -name macro_grid -macro -cells {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64} \
-  -voltage_domains Core -halo 0 -grid_over_boundary
-add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid macro_grid -layers {M4 M5}
-add_pdn_connect -grid macro_grid -layers {M5 M6}
+# Each macro's straps continue the core's M5 straps. A macro grid counts its
+# offset from the macro's own edge, and a strap that stops a fraction of a
+# pitch beside the next one breaks end-of-line spacing at the macro's edge.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_x [expr {double([[$inst getBBox] xMin]) / $dbu - $core_x}]
+  set macro_offset [expr {fmod(0.54 - $macro_x, 2.16)}]
+  if {$macro_offset < 0} {
+    set macro_offset [expr {$macro_offset + 2.16}]
+  }
+  set grid_name "macro_[string map {. _ [ _ ] _} [$inst getName]]"
+  define_pdn_grid -name $grid_name -macro -instances [$inst getName] \
+    -voltage_domains Core -halo 0 -grid_over_boundary
+  add_pdn_stripe -grid $grid_name -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset $macro_offset
+  add_pdn_connect -grid $grid_name -layers {M4 M5}
+  add_pdn_connect -grid $grid_name -layers {M5 M6}
+}
 
 pdngen
