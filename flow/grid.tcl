@@ -73,8 +73,12 @@ foreach inst [$block getInsts] {
   if {$macro_offset < 0} {
     set macro_offset [expr {$macro_offset + 2.16}]
   }
-  set grid_name "macro_[string map {. _ [ _ ] _} [$inst getName]]"
-  define_pdn_grid -name $grid_name -macro -instances [$inst getName] \
+  # The grid takes a regular expression, read as a Tcl list, so every
+  # character of the name that is not a word character matches as '.'.
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] . name_pattern
+  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ grid_name
+  set grid_name "macro_$grid_name"
+  define_pdn_grid -name $grid_name -macro -instances "^$name_pattern\$" \
     -voltage_domains Core -halo 0 -grid_over_boundary
   add_pdn_stripe -grid $grid_name -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset $macro_offset
   add_pdn_connect -grid $grid_name -layers {M4 M5}
