@@ -7,8 +7,8 @@ PYTHON ?= python3
 # Layout under test
 # The final netlist and DEF when the flow has written them, else the placed
 # database, with a netlist written from its DEF.
-FINAL_NETLIST ?= build/pnr/final/txg.v
-FINAL_DEF ?= build/pnr/final/txg.def
+FINAL_NETLIST ?= $(FINAL).v
+FINAL_DEF ?= $(FINAL).def
 PLACED_DEF ?= $(RESULTS_DIR)/3_4_place.def
 CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 PLACED_NETLIST := $(CHECK_DIR)/placed/$(notdir $(basename $(PLACED_DEF))).v
