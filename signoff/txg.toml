@@ -78,22 +78,11 @@ from = ["jtag_trst_n"]
 to = ["u_tap.*"]
 reason = "TRST clears the TAP asynchronously, as IEEE 1149.1 has it, and is released while TCK is stopped or TMS is high, so the controller stays in Test-Logic-Reset"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "apb_rst_n", "jtag_trst_n"]
-reason = "with test_mode high the resets pass their synchronizers, and the tester holds them inactive while it shifts"
-
 # Structure
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low, and the layout stitches the chains to them"
-
-[[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "the RTL leaves the scan inputs open, and the layout stitches the chains to them"
+names = ["apb_penable"]
+reason = "the APB subordinate starts a transfer on PSEL and always answers in the access phase or later, so PENABLE carries nothing it needs"
 
 [[allow]]
 what = "unread_input"

@@ -2,43 +2,46 @@
 
 TXG is the virtio packed-ring transmit gather engine of a virtualization-offload DPU, one for each 200 Gb/s port. A doorbell wakes one of 64 transmit queues, walker contexts fetch the queue's descriptors over a 256-bit AXI4 manager port, a two-stage translation cache maps guest I/O addresses to host pages, the buffers are read into a reorder buffer and stitched into whole packets on a 256-bit AXI4-Stream, and used descriptors are written back. It is one flat block in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) with 13 SRAM macros.
 
-![Placed layout](runs/txg_place.png)
+![Routed layout](runs/txg_routed.png)
 
-The picture is the placed design of run `place-2` (commit `ac9b354`): the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west.
+The picture is the routed design of run `route-2` (commit `f34f384`): the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, with the lower metal layers shown.
 
-**The design is not signed off.** It has been synthesized and placed on its floorplan; clock tree, routing and the whole sign-off are still open.
+**The design is not signed off.** The whole sign-off ran once on the routed layout of `route-2` (run `signoff-1`); what it left open is in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 943 ps | WNS +7.0 ps after placement, ideal clocks (estimate) | `place-2`, `ac9b354` |
-| Stream throughput | 875 beats per 1,000 cycles or more | 889 | bench `+test=throughput`, `ac9b354` |
-| Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench, `ac9b354` |
-| Ring-index loop | one cycle | held by an assertion in every bench run | bench, `ac9b354` |
-| SLVT cells | 25% or less | 0.2% after synthesis | `syn-1`, `ac9b354` |
-| Outline | 1.6:1 at 52% starting utilization | core 288.36 x 180.36 um (1.599:1), 52.0% | `place-2`, `ac9b354` |
-| Cells | about 50,000 (estimate) | 112,564 after synthesis, `WALKERS` = 4 | `syn-1`, `ac9b354` |
-| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | in the constraints; met after placement with ideal clocks | `place-2` |
-| Core clock skew | 80 ps or less | open: no clock tree on this commit | |
-| Static IR drop at 1.25 times virus power | 3% per rail, 2% at clock-tree cells | open: no routed layout on this commit | |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest is open | `ac9b354` |
+| Core clock, setup and hold | 943 ps at SS, every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics); the flow's own final figures are +46.0 ps setup at SS and +11.7 ps hold at FF | `signoff-1`, `route-2`, `f34f384` |
+| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | within the slack above | `signoff-1` |
+| Stream throughput | 875 beats per 1,000 cycles or more | 889 | bench `+test=throughput`, `signoff-1` |
+| Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench, `signoff-1` |
+| Ring-index loop | one cycle | held by an assertion in every bench run | bench, `signoff-1` |
+| Core clock skew | 80 ps or less | 35.3 ps at SS, 29.5 ps at TT, 26.8 ps at FF, over every flip-flop and macro clock pin | `route-2` |
+| SLVT cells | 25% or less | 0.02% (31 of 134,430 standard cells) | `route-2` |
+| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.32% (clock tree 1.32%), VSS 1.41% (clock tree 1.28%), at 105 mW; estimate | `route-2` with the power of `signoff-1` |
+| Outline | 1.6:1 at 52% starting utilization | core 288.36 x 180.36 um (1.599:1), 52.0% | `route-2` |
+| Cells | about 50,000 (estimate) | 112,564 after synthesis, 134,430 standard cells routed, `WALKERS` = 4 | `syn-1`, `route-2` |
+| Sign-off | SIGNOFF PASS | not yet: see Open below | `signoff-1` |
 
-Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage for the throughput, as `runs/first-synthesis.rst` explains.
+Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The IR map is `runs/txg_ir_map_estimate.png`.
 
 ## Status
 
 Done:
-- Specification, interface and unit documents, the review table with its 23 findings (`doc/`).
+- Specification, interface and unit documents, the review table with its 27 findings, integration notes (`doc/`).
 - Murphi models of the ring protocol and the walker pipeline, and the Python reference model with its cases (`model/`, `tests/cases/`).
 - The whole RTL at full size with all 13 macros behind wrappers (`rtl/`).
-- The self-checking testbench, 11 runs, all passing, and the mutant check (`tb/`).
-- Constraints by mode, the sign-off configuration, synthesis, and the flow through placement on the designed floorplan with scan (`constraints/`, `signoff/`, `flow/`).
-- The floorplan check, equivalence of the placed netlist with the RTL, and the project's IR, scan-shift, four-state and netlist BIST checks (`scripts/`, `tools/`).
+- The self-checking testbench, 11 runs, all passing, with coverage and the mutant check passing (`tb/`).
+- Constraints by mode, the sign-off configuration, synthesis, and the whole flow from floorplan to GDS with scan, clock tree, routing, an ECO stage and the hand-off views (`constraints/`, `signoff/`, `flow/`, `tools/`).
+- The project's checks: floorplan, equivalence of the placed netlist with the RTL, clock skew, SLVT, IR, scan shift, four-state and netlist BIST, each seen to fail on its bad case (`scripts/`, `tools/`).
+- One whole sign-off run on the routed layout (`runs/first-signoff.rst`).
 
 Open:
-- Clock tree, routing, GDS, the hand-off views and the whole sign-off in both modes.
-- Coverage and RTL freeze.
+- Gate simulation of the synthesized netlist fails three runs while the routed netlist passes them all; the cause is not found yet.
+- The structure and crossings checks were mended in the configuration after `signoff-1` and have not been run again.
+- The run has not been recorded in `runs/signoff.csv`, and RTL freeze is not declared.
+- The DRC, routing, clocks, mutants and goals checks of `signoff-1` had not reported when these figures were taken.
 - Every miss is listed in `signoff/pending`.
 
 ## Building
