@@ -1,6 +1,6 @@
 # Testbench: Verilator build and every run of design.json
 
-TB_DIR := build/tb
+TB_DIR ?= build/tb
 TB_FILES := tb/txg_tb_pkg.sv tb/txg_tb_memory.sv tb/txg_tb_iommu.sv tb/txg_tb_sink.sv tb/txg_tb.sv
 TB_HEADERS := tb/txg_tb_tests.svh
 TB_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \

@@ -194,6 +194,7 @@ module txg_tb;
   int core_reset_cycles = 0;
   int core_run_cycles = 0;
   longint reads_issued = 0;
+  longint data_reads_issued = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -206,6 +207,9 @@ module txg_tb;
     end
     if (m_axi_arvalid && m_axi_arready) begin
       reads_issued <= reads_issued + 1;
+      if (m_axi_arid < 6'(DESC_ID_BASE)) begin
+        data_reads_issued <= data_reads_issued + 1;
+      end
     end
   end
 

@@ -70,7 +70,11 @@ module txg_tb_iommu
     end
     tag_fault[tag] = answer[63];
     tag_page[tag] = answer[63] ? address_t'(bench::random_word()) : answer;
-    tag_due[tag] = cycle + longint'(bench::random_range(iommu_latency_min, iommu_latency_max));
+    if (req_stage == 0 && slow_stage1.exists(key)) begin
+      tag_due[tag] = cycle + slow_stage1[key];
+    end else begin
+      tag_due[tag] = cycle + longint'(bench::random_range(iommu_latency_min, iommu_latency_max));
+    end
   endtask
 
   task automatic pick_tag(output int chosen);

@@ -30,9 +30,8 @@ module txg_tb_memory
 );
 
   // Bursts waiting for R, per ID
-  address_t burst_address[64][$];
-  int burst_beats[64][$];
-  longint burst_due[64][$];
+  read_burst bursts[64][$];
+  read_burst unsampled[$];
   int beats_sent[64];
   bit data_id_busy[DESC_ID_BASE];
   int descriptor_reads[8];
@@ -42,6 +41,7 @@ module txg_tb_memory
   address_t write_address[$];
   beat_t write_data[$];
   bit [31:0] write_strobe[$];
+  address_t write_target[$];
   bit write_failed[$];
   int write_queue[$];
   longint write_due[$];
@@ -74,11 +74,10 @@ module txg_tb_memory
 
   task automatic forget_all();
     for (int i = 0; i < 64; i++) begin
-      burst_address[i].delete();
-      burst_beats[i].delete();
-      burst_due[i].delete();
+      bursts[i].delete();
       beats_sent[i] = 0;
     end
+    unsampled.delete();
     for (int i = 0; i < DESC_ID_BASE; i++) begin
       data_id_busy[i] = 0;
     end
@@ -89,6 +88,7 @@ module txg_tb_memory
     write_address.delete();
     write_data.delete();
     write_strobe.delete();
+    write_target.delete();
     write_failed.delete();
     write_queue.delete();
     write_due.delete();
@@ -111,6 +111,7 @@ module txg_tb_memory
     int id = int'(arid);
     int beats = int'(arlen) + 1;
     longint due;
+    read_burst burst;
     if (araddr[4:0] != 0) begin
       bench::fail($sformatf("AR address %h is not 32-byte aligned", araddr));
     end
@@ -142,16 +143,76 @@ module txg_tb_memory
     check_page(araddr, "read");
 
     // Beats of one ID return in order
-    if (burst_due[id].size() > 0 && burst_due[id][$] > due) begin
-      due = burst_due[id][$];
+    if (bursts[id].size() > 0 && bursts[id][$].due > due) begin
+      due = bursts[id][$].due;
     end
-    burst_address[id].push_back(araddr);
-    burst_beats[id].push_back(beats);
-    burst_due[id].push_back(due);
+    burst = new;
+    burst.address = araddr;
+    burst.beats = beats;
+    burst.due = due;
+    burst.sampled = 0;
+    burst.late = late_sampling;
+    if (late_sampling) begin
+      for (int b = 0; b < beats; b++) begin
+        burst.sample_due.push_back(cycle + longint'(bench::random_range(0, int'(due - cycle))));
+        burst.data.push_back('0);
+      end
+      unsampled.push_back(burst);
+    end
+    bursts[id].push_back(burst);
   endtask
 
+  // Late sampling: each beat of a read takes the memory's contents at its
+  // own random cycle between AR and the burst's first R beat
+  task automatic sample_reads();
+    int k = 0;
+    while (k < unsampled.size()) begin
+      read_burst burst = unsampled[k];
+      bit done = 1;
+      for (int b = 0; b < burst.beats; b++) begin
+        if (burst.sample_due[b] == cycle) begin
+          burst.data[b] = bench::read_beat(burst.address + address_t'(b * 32));
+        end
+        if (burst.sample_due[b] > cycle) begin
+          done = 0;
+        end
+      end
+      if (done) begin
+        burst.sampled = 1;
+        unsampled.delete(k);
+      end else begin
+        k++;
+      end
+    end
+  endtask
+
+  // After a finished invalidation, no read or write still in flight may
+  // use a page that it removed
+  function automatic void check_outstanding();
+    for (int id = 0; id < 64; id++) begin
+      foreach (bursts[id][k]) begin
+        if (forbidden_page.exists(bursts[id][k].address >> 12)) begin
+          bench::fail($sformatf("read of ID %0d at %h still in flight after the invalidation that removed its page",
+                                id, bursts[id][k].address));
+        end
+      end
+    end
+    foreach (write_address[k]) begin
+      if (forbidden_page.exists(write_address[k] >> 12)) begin
+        bench::fail($sformatf("write to %h still in flight after the invalidation that removed its page",
+                              write_address[k]));
+      end
+    end
+    foreach (write_target[k]) begin
+      if (forbidden_page.exists(write_target[k] >> 12)) begin
+        bench::fail($sformatf("write to %h waits for its B response after the invalidation that removed its page",
+                              write_target[k]));
+      end
+    end
+  endfunction
+
   function automatic bit id_ready(int id);
-    return burst_due[id].size() > 0 && burst_due[id][0] <= cycle;
+    return bursts[id].size() > 0 && bursts[id][0].due <= cycle && (bursts[id][0].sampled || !bursts[id][0].late);
   endfunction
 
   task automatic pick_id(output int chosen);
@@ -168,7 +229,7 @@ module txg_tb_memory
     for (int id = 0; id < 64; id++) begin
       if (id_ready(id)) begin
         candidates.push_back(id);
-        if (oldest < 0 || burst_due[id][0] < burst_due[oldest][0]) begin
+        if (oldest < 0 || bursts[id][0].due < bursts[oldest][0].due) begin
           oldest = id;
         end
       end
@@ -180,11 +241,15 @@ module txg_tb_memory
   endtask
 
   task automatic drive_beat(int id);
-    address_t address = burst_address[id][0] + address_t'(beats_sent[id] * 32);
-    beat_t data = bench::read_beat(address);
+    read_burst burst = bursts[id][0];
+    address_t address = burst.address + address_t'(beats_sent[id] * 32);
+    beat_t data = burst.late ? burst.data[beats_sent[id]] : bench::read_beat(address);
+    if (burst.late && data != bench::read_beat(address)) begin
+      stale_beats++;
+    end
     rvalid <= 1;
     rid <= id[5:0];
-    rlast <= beats_sent[id] + 1 == burst_beats[id][0];
+    rlast <= beats_sent[id] + 1 == burst.beats;
     if (read_error_beat.exists(address >> 5)) begin
       rresp <= 2'b10;
       rdata <= ~data;
@@ -198,11 +263,9 @@ module txg_tb_memory
   task automatic beat_taken();
     int id = int'(rid);
     beats_sent[id]++;
-    if (beats_sent[id] == burst_beats[id][0]) begin
+    if (beats_sent[id] == bursts[id][0].beats) begin
       beats_sent[id] = 0;
-      void'(burst_address[id].pop_front());
-      void'(burst_beats[id].pop_front());
-      void'(burst_due[id].pop_front());
+      void'(bursts[id].pop_front());
       if (id < DESC_ID_BASE) begin
         data_id_busy[id] = 0;
       end else begin
@@ -229,6 +292,7 @@ module txg_tb_memory
       int k = write_failed.size();
       address_t address = write_address.pop_front();
       bit failed = bench::check_used_write(address, write_data[k], write_strobe[k]);
+      write_target.push_back(address);
       write_failed.push_back(failed);
       write_queue.push_back(used_queue_number);
       write_due.push_back(cycle + longint'(bench::random_range(write_latency_min, write_latency_max)));
@@ -259,6 +323,9 @@ module txg_tb_memory
       arready <= bench::chance(ar_ready_percent);
 
       // R
+      if (unsampled.size() > 0) begin
+        sample_reads();
+      end
       if (rvalid && rready) begin
         beat_taken();
       end
@@ -300,10 +367,12 @@ module txg_tb_memory
 
       // B
       if (bvalid && bready) begin
+        responses_given++;
         if (write_queue[0] >= 0) begin
           responses_due[write_queue[0]]--;
         end
         void'(write_queue.pop_front());
+        void'(write_target.pop_front());
         void'(write_failed.pop_front());
         void'(write_due.pop_front());
         void'(write_data.pop_front());
@@ -311,7 +380,7 @@ module txg_tb_memory
         writes_outstanding--;
       end
       if (!bvalid || bready) begin
-        if (write_due.size() > 0 && write_due[0] <= cycle) begin
+        if (write_due.size() > 0 && write_due[0] <= cycle && !response_hold) begin
           bvalid <= 1;
           bresp <= write_failed[0] ? 2'b10 : (bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00);
         end else begin

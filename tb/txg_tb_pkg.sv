@@ -111,6 +111,18 @@ package txg_tb_pkg;
     bit write_error;
   endclass
 
+  // A read burst at the memory. With late sampling each beat takes the
+  // memory's contents at a cycle of its own between AR and R.
+  class read_burst;
+    address_t address;
+    int beats;
+    longint due;
+    bit late;
+    bit sampled;
+    longint sample_due[$];
+    beat_t data[$];
+  endclass
+
   expected_packet packet_queue[QUEUES][$];
   expected_used used_queue[QUEUES][$];
 
@@ -126,12 +138,15 @@ package txg_tb_pkg;
   int w_ready_percent = 100;
   int r_idle_percent = 0;
   bit r_interleave = 1;
+  bit late_sampling = 0;
   int exclusive_okay_percent = 10;
   int iommu_latency_min = 8;
   int iommu_latency_max = 60;
   int iommu_ready_percent = 100;
+  longint slow_stage1[address_t];
   int stream_ready_percent = 100;
   bit stream_hold = 0;
+  bit response_hold = 0;
 
   // Observed traffic since the last core reset
   longint stream_beats = 0;
@@ -140,6 +155,10 @@ package txg_tb_pkg;
   longint used_writes = 0;
   longint error_packets = 0;
   longint iommu_requests = 0;
+
+  // Totals over the run
+  longint responses_given = 0;
+  longint stale_beats = 0;
 
   // Used writes of each queue whose B response has not been given yet
   int responses_due[QUEUES];
@@ -916,10 +935,21 @@ package txg_tb_pkg;
       end
     endfunction
 
+    // Direct chains of one to three small buffers, never longer than the ring
+    static function void make_short_chain(int queue);
+      int buffers = random_range(1, queue_size[queue] < 3 ? queue_size[queue] : 3);
+      chain_start();
+      for (int b = 0; b < buffers; b++) begin
+        int length = random_range(1, 64);
+        chain_buffer(random_place(queue, length), length);
+      end
+    endfunction
+
     static function void make_chain(int queue);
       case (chain_kind)
         1: make_wide_chain(queue);
         2: make_virus_chain(queue);
+        3: make_short_chain(queue);
         default: make_random_chain(queue);
       endcase
     endfunction

@@ -87,8 +87,20 @@
     int offsets[5] = '{32'hff0, 32'hfe0, 32'hfe0, 32'h000, 32'h800};
     int targets[5] = '{6, 9, 12, 300, 280};
 
+    address_t slow_page;
+    longint stale_before;
+
     cycle_limit = 200000;
     run_case("tests/cases/basic.case");
+
+    // Rings of one and two over six laps, with read data sampled late
+    late_sampling = 1;
+    descriptor_latency_min = 20;
+    descriptor_latency_max = 300;
+    run_case("tests/cases/laps.case");
+    late_sampling = 0;
+    descriptor_latency_min = 20;
+    descriptor_latency_max = 60;
 
     data_latency_min = 10;
     data_latency_max = 120;
@@ -121,6 +133,127 @@
 
     feed_rings(8);
     wait_drained(40000);
+
+    // Rings of one, two and three, each slot posted again as soon as its
+    // used descriptor is written, with read data sampled late. A window
+    // wider than one lap would take a descriptor of two laps back and send
+    // its packet twice.
+    late_sampling = 1;
+    descriptor_latency_min = 10;
+    descriptor_latency_max = 250;
+    data_latency_min = 10;
+    data_latency_max = 60;
+    write_latency_min = 2;
+    write_latency_max = 20;
+    ar_ready_percent = 70;
+    aw_ready_percent = 60;
+    w_ready_percent = 60;
+    chain_kind = 3;
+    active_queues.delete();
+    for (int i = 0; i < 6; i++) begin
+      new_queue(20 + i, 1 + i % 3, 32'h100 * i, 8'h47, 8'h52, 1);
+      chains_target[20 + i] = 40;
+      active_queues.push_back(20 + i);
+    end
+    stale_before = stale_beats;
+    feed_rings(1);
+    wait_drained(40000);
+    late_sampling = 0;
+    ar_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    $display("late sampling: %0d beats older than the memory they were read from", stale_beats - stale_before);
+    if (stale_beats == stale_before) begin
+      bench::fail("bench error: late sampling returned no stale beat on the short rings");
+    end
+
+    // Heads whose AVAIL and USED both equal the wrap counter are not
+    // available, first as a queue's first head and then as the head after
+    // a chain, on a queue for each context. Once the driver clears USED
+    // they are.
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int q = 34; q < 34 + WALKERS; q++) begin
+        if (slot == 0) begin
+          new_queue(q, 4, 0, 8'h4b, 8'h53, 1);
+        end else begin
+          bench::chain_start();
+          bench::chain_buffer(data_base[q] + 200, 50);
+          bench::post_chain(q, 16'ha40 + q);
+        end
+        bench::chain_start();
+        bench::chain_buffer(data_base[q] + 16, 80);
+        bench::write_chain(q, 16'ha00 + q);
+        bench::guest_write_descriptor(q, queue_base[q] + address_t'(slot * 2 * DESCRIPTOR), data_base[q] + 16, 80,
+                                      16'ha00 + q, FLAG_AVAIL | FLAG_USED);
+        ring_doorbell(q);
+      end
+      wait_cycles(1500);
+      for (int q = 34; q < 34 + WALKERS; q++) begin
+        bench::guest_write_descriptor(q, queue_base[q] + address_t'(slot * 2 * DESCRIPTOR), data_base[q] + 16, 80,
+                                      16'ha00 + q, FLAG_AVAIL);
+        bench::predict_chains(q);
+        ring_doorbell(q);
+      end
+      wait_drained(6000);
+    end
+
+    // A chain that waits for a slow translation must not hold up the
+    // splitter, so the packets of other queues leave before it
+    new_queue(30, 8, 0, 8'h48, 8'h53, 1);
+    new_queue(31, 64, 0, 8'h49, 8'h53, 1);
+    new_queue(32, 64, 0, 8'h49, 8'h53, 1);
+    post_some(30, 2, 20, 200);
+    post_some(31, 4, 20, 200);
+    post_some(32, 4, 20, 200);
+    wait_drained(10000);
+    slow_page = bench::allocate_iova(1);
+    bench::map_page(queue_domain[30], queue_vmid[30], slow_page >> 12);
+    bench::fill_pages(30, slow_page, 1);
+    slow_stage1[bench::table_key(queue_domain[30], slow_page >> 12)] = 3000;
+    bench::chain_start();
+    bench::chain_buffer(data_base[30] + 64, 100);
+    bench::chain_buffer(slow_page + 200, 100);
+    bench::post_chain(30, 16'h800);
+    ring_doorbell(30);
+    wait_cycles(300);
+    post_some(31, 30, 20, 200);
+    post_some(32, 30, 20, 200);
+    while (packet_queue[30].size() > 0) begin
+      wait_cycles(4);
+    end
+    if (packet_queue[31].size() + packet_queue[32].size() > 0) begin
+      bench::fail($sformatf("%0d packets of queues 31 and 32 waited behind a chain still being walked",
+                            packet_queue[31].size() + packet_queue[32].size()));
+    end
+    wait_drained(10000);
+
+    // Chains of many buffers and tables of sixteen entries behind a stopped
+    // stream, so that segments wait while the walk goes on. One buffer in
+    // the middle of a chain faults.
+    new_queue(33, 64, 0, 8'h4a, 8'h53, 3);
+    stream_hold = 1;
+    for (int c = 0; c < 6; c++) begin
+      bench::chain_start();
+      for (int b = 0; b < 5 + c; b++) begin
+        int length = bench::random_range(1, 300);
+        bench::chain_buffer(bench::random_place(33, length), length);
+      end
+      if (c % 2 == 1) begin
+        bench::chain_table(table_base[33] + address_t'(c * 256));
+        for (int e = 0; e < 16; e++) begin
+          int length = bench::random_range(0, 200);
+          bench::table_buffer(bench::random_place(33, length), length);
+        end
+      end
+      if (c == 4) begin
+        chain_address[3] = bench::faulting_page(33, 1) + 100;
+      end
+      bench::post_chain(33, 16'h900 + c * 32);
+    end
+    ring_doorbell(33);
+    wait_cycles(1500);
+    stream_hold = 0;
+    wait_drained(10000);
     check_counters();
   endtask
 
@@ -282,6 +415,44 @@
     bench::post_chain(error_queue, 16'ha0);
     run_error_case(1);
 
+    // A B error among good responses that come back to back, while other
+    // queues keep writing used descriptors. It falls on ring index 27, so
+    // ERROR_ADDR shows most of the index bits.
+    error_case_queue(32, 32'h50);
+    base = data_base[error_queue];
+    for (int c = 0; c < 27; c++) begin
+      bench::chain_start();
+      bench::chain_buffer(base + address_t'(c * 100), bench::random_range(1, 100));
+      bench::post_chain(error_queue, 16'h1000 + c * 4);
+    end
+    ring_doorbell(error_queue);
+    wait_drained(6000);
+    write_error_beat[bench::host_of(error_queue, queue_base[error_queue] + 27 * DESCRIPTOR) >> 5] = 1;
+    for (int q = 50; q < 53; q++) begin
+      new_queue(q, 64, 0, 8'h66, 8'h72, 1);
+      post_some(q, 20, 20, 120);
+    end
+    write_latency_min = 1;
+    write_latency_max = 3;
+    wait_cycles(300);
+    response_hold = 1;
+    bench::chain_start();
+    bench::chain_buffer(base + 9, 60);
+    bench::post_chain(error_queue, 16'ha8);
+    ring_doorbell(error_queue);
+    for (int q = 50; q < 53; q++) begin
+      post_some(q, 10, 20, 120);
+    end
+    wait_cycles(400);
+    response_hold = 0;
+    wait_drained(8000);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, 64'h7 << 50);
+    check_error(error_queue);
+    stage_queue(error_queue);
+    apb_write(REG_QUEUE_COMMIT, error_queue);
+    write_latency_min = 4;
+    write_latency_max = 40;
+
     // Fault on the used-descriptor page, after the walker has let the queue go
     error_case_queue(8, 0);
     base = data_base[error_queue];
@@ -391,6 +562,29 @@
     wait_drained(20000);
     stream_ready_percent = 100;
     run_error_case(0);
+
+    // Two-beat packets, half of whose beats read with an error, through
+    // the reorder buffer six times over with a slow stream. A slot's error
+    // flag must stay its own while later beats are written to other slots.
+    error_case_queue(256, 0);
+    base = data_base[error_queue];
+    for (int b = 0; b < 2 * PAGE / 32; b++) begin
+      if (bench::chance(50)) begin
+        read_error_beat[bench::host_of(error_queue, base + address_t'(b * 32)) >> 5] = 1;
+      end
+    end
+    stream_ready_percent = 40;
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 200; c++) begin
+        bench::chain_start();
+        bench::chain_buffer(base + address_t'(bench::random_range(0, 2 * PAGE / 32 - 2) * 32), 64);
+        bench::post_chain(error_queue, c);
+      end
+      ring_doorbell(error_queue);
+      wait_drained(20000);
+    end
+    stream_ready_percent = 100;
+    run_error_case(0);
   endtask
 
   // Budget releases with fetches in flight, one doorbell for a deep ring,
@@ -401,6 +595,15 @@
     bit [63:0] busy_queues = 0;
 
     cycle_limit = 200000;
+
+    // Contexts released while their fetch or miss of the next ring page is
+    // out. The case waits 4096 cycles between phases, which the misses of
+    // eight queues on four tags must fit in.
+    iommu_latency_min = 60;
+    iommu_latency_max = 140;
+    run_case("tests/cases/release.case");
+    run_case("tests/cases/budget.case");
+
     iommu_latency_min = 50;
     iommu_latency_max = 300;
     descriptor_latency_min = 150;
@@ -460,9 +663,17 @@
     check_counters();
   endtask
 
-  // Invalidation of each kind with the stream stopped, with misses and used
-  // writes outstanding
+  // Host pages that the current invalidation removes
   address_t old_pages[$];
+
+  // Once INVALIDATE_BUSY reads 0 the old pages are spoilt, and no read or
+  // write still in flight may use one
+  task automatic forbid_old_pages();
+    foreach (old_pages[i]) begin
+      bench::forbid_page(old_pages[i]);
+    end
+    memory.check_outstanding();
+  endtask
 
   task automatic post_some(int queue, int count, int low, int high);
     for (int c = 0; c < count; c++) begin
@@ -478,6 +689,8 @@
     ring_doorbell(queue);
   endtask
 
+  // Invalidation of each kind with the stream stopped, with misses and used
+  // writes outstanding
   task automatic stopped_invalidation(int queues[$], int kind, int value);
     bit [31:0] status;
 
@@ -510,9 +723,7 @@
 
     stream_hold = 0;
     wait_invalidate_done();
-    foreach (old_pages[i]) begin
-      bench::forbid_page(old_pages[i]);
-    end
+    forbid_old_pages();
     wait_drained(30000);
 
     // Later traffic may only use the new pages
@@ -528,6 +739,8 @@
     int group[$];
 
     cycle_limit = 250000;
+    run_case("tests/cases/invalidate.case");
+
     data_latency_min = 20;
     data_latency_max = 100;
     write_latency_min = 150;
@@ -596,11 +809,71 @@
     end
     apb_write(REG_INVALIDATE, 32'h0);
     wait_invalidate_done();
-    foreach (old_pages[i]) begin
-      bench::forbid_page(old_pages[i]);
-    end
+    forbid_old_pages();
     wait_traffic_done();
     stream_ready_percent = 100;
+    wait_drained(40000);
+
+    // Lookups go on up to each invalidation at a light load. Reads issued
+    // from 55 to 80 cycles after the write starts, by round, take 900
+    // cycles, so a lookup that hit a removed entry during the sweep leaves
+    // its read in flight when INVALIDATE_BUSY falls. The delay stands for
+    // the epoch flip. A wrong one weakens the check but cannot fail a
+    // correct design, because every old-epoch read ends before done.
+    descriptor_latency_min = 10;
+    descriptor_latency_max = 40;
+    write_latency_min = 4;
+    write_latency_max = 40;
+    iommu_latency_min = 8;
+    iommu_latency_max = 40;
+    chain_kind = 3;
+    ring_fill_limit = 3;
+    active_queues.delete();
+    for (int q = 12; q < 18; q++) begin
+      int set = 52 + 2 * (q - 12);
+      bench::build_queue(q, 64, 0, 24 + q % 2, 25);
+
+      // Data pages in the last sets of both stages, swept late if the
+      // sweep runs upwards
+      next_iova_page += address_t'((set - int'(next_iova_page % 64) + 64) % 64);
+      next_gpa_page += address_t'((set - int'(next_gpa_page % 64) + 64) % 64);
+      bench::build_data(q, 2);
+      bench::build_tables(q);
+      commit_queue(q);
+      chains_posted[q] = 0;
+      chains_target[q] = 1000000;
+      active_queues.push_back(q);
+    end
+    fork
+      feed_rings(2);
+    join_none
+    for (int round = 0; round < 6; round++) begin
+      data_latency_min = 10;
+      data_latency_max = 40;
+      wait_cycles(2000);
+      old_pages.delete();
+      foreach (active_queues[i]) begin
+        int q = active_queues[i];
+        for (int p = 0; p < data_pages[q]; p++) begin
+          address_t key = bench::table_key(queue_domain[q], (data_base[q] >> 12) + address_t'(p));
+          old_pages.push_back(bench::remap_stage2(queue_vmid[q], stage1_table[key]));
+        end
+      end
+      fork
+        apb_write(REG_INVALIDATE, 32'h0);
+        begin
+          wait_cycles(55 + 5 * round);
+          data_latency_min = 900;
+          data_latency_max = 900;
+        end
+      join
+      wait_invalidate_done();
+      forbid_old_pages();
+    end
+    data_latency_min = 10;
+    data_latency_max = 40;
+    traffic_running = 0;
+    ring_fill_limit = 1 << 16;
     wait_drained(40000);
 
     // Kind 3 is refused
@@ -868,7 +1141,139 @@
     recommit_queue(10);
     post_some(10, 2, 10, 100);
     wait_drained(4000);
+
+    // Every queue number with seventeen packets in flight at once
+    for (int first = 0; first < QUEUES; first += 3) begin
+      held_batch(first, first + 3 <= QUEUES ? 3 : QUEUES - first);
+    end
+    write_latency_min = 4;
+    write_latency_max = 40;
+
+    // Pending bits of queues 8 to 63, while the contexts are busy with
+    // queues 0 to 7 behind a stopped stream. Each queue was committed above
+    // and has no chain left, so it is released as soon as it is walked.
+    stream_hold = 1;
+    apb_write_pair(REG_QUEUE_ENABLE_SET, '1);
+    for (int q = 0; q < 8; q++) begin
+      for (int c = 0; c < 3; c++) begin
+        bench::chain_start();
+        bench::chain_buffer(data_base[q] + address_t'(c * 40), 4000);
+        bench::post_chain(q, chain_serial);
+        chain_serial += 4;
+      end
+      ring_doorbell(q);
+    end
+    wait_cycles(1500);
+    for (int q = 8; q < QUEUES; q++) begin
+      ring_doorbell(q);
+    end
+    wait_cycles(100);
+    apb_check(REG_QUEUE_PENDING, 32'hffff_ff00, 32'hffff_ff00);
+    apb_check(REG_QUEUE_PENDING + 12'h4, 32'hffff_ffff);
+    stream_hold = 0;
+    wait_drained(20000);
+    begin
+      bit [31:0] low = '1;
+      bit [31:0] high = '1;
+      for (int i = 0; i < 100 && {high, low} != 0; i++) begin
+        apb_read(REG_QUEUE_PENDING, low);
+        apb_read(REG_QUEUE_PENDING + 12'h4, high);
+      end
+      if ({high, low} != 0) begin
+        bench::fail($sformatf("QUEUE_PENDING %h after every queue was walked", {high, low}));
+      end
+    end
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, '1);
     check_counters();
+  endtask
+
+  // Queues of the batch with packets in flight, taken by the splitter and
+  // not yet retired by a B response
+  function automatic bit [63:0] in_flight_mask(bit [63:0] batch);
+    bit [63:0] mask = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (batch[q] && (packet_queue[q].size() + used_queue[q].size() + responses_due[q]) > 0) begin
+        mask[q] = 1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // A few queues with seventeen one-beat packets each, all taken by the
+  // splitter before the first B response comes back. Each queue must read
+  // held from then until its last B response.
+  task automatic held_batch(int first, int count);
+    bit [63:0] batch = 0;
+    longint reads_before = data_reads_issued;
+    longint responses_before;
+    bit [31:0] held;
+    int waited = 0;
+
+    write_latency_min = 1200;
+    write_latency_max = 1200;
+    for (int q = first; q < first + count; q++) begin
+      bench::build_queue(q, 32, 0, 8'h33, 8'h34);
+      bench::build_data(q, 1);
+      chains_posted[q] = 0;
+      chains_target[q] = 0;
+      batch[q] = 1;
+    end
+
+    // Base, size and domains are staged once where the queues share them
+    apb_write(REG_QUEUE_BASE_HI, queue_base[first][63:32]);
+    apb_write(REG_QUEUE_SIZE, 32);
+    apb_write(REG_QUEUE_DOMAIN, {16'h0, 8'h34, 8'h33});
+    for (int q = first; q < first + count; q++) begin
+      if (queue_base[q][63:32] != queue_base[first][63:32]) begin
+        bench::fail("bench error: a batch of queues spans a 4 GB boundary");
+      end
+      apb_write(REG_QUEUE_BASE_LO, queue_base[q][31:0]);
+      apb_write(REG_QUEUE_COMMIT, q);
+    end
+    apb_write_pair(REG_QUEUE_ENABLE_SET, batch);
+
+    responses_before = responses_given;
+    for (int q = first; q < first + count; q++) begin
+      for (int c = 0; c < 17; c++) begin
+        int length = bench::random_range(1, 32);
+        bench::chain_start();
+        bench::chain_buffer(data_base[q] + address_t'(c * 64 + bench::random_range(0, 32 - length)), length);
+        bench::post_chain(q, chain_serial);
+        chain_serial += 4;
+      end
+      ring_doorbell(q);
+    end
+    while (data_reads_issued - reads_before < longint'(count * 17) && waited < 4000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (data_reads_issued - reads_before < longint'(count * 17) || responses_given != responses_before) begin
+      bench::fail($sformatf("bench error: %0d of %0d packets taken before the first B response",
+                            data_reads_issued - reads_before, count * 17));
+    end
+    write_latency_min = 4;
+    write_latency_max = 40;
+
+    // A queue with packets in flight before and after a read must read held
+    while (in_flight_mask(batch) != 0) begin
+      for (int word = 0; word < 2; word++) begin
+        bit [63:0] earlier = in_flight_mask(batch);
+        bit [63:0] later;
+        if (earlier[word * 32 +: 32] == 0) begin
+          continue;
+        end
+        apb_read(REG_QUEUE_HELD + 12'(word * 4), held);
+        later = in_flight_mask(batch);
+        for (int i = 0; i < 32; i++) begin
+          if (earlier[word * 32 + i] && later[word * 32 + i] && !held[i]) begin
+            bench::fail($sformatf("queue %0d not held with %0d B responses due", word * 32 + i,
+                                  responses_due[word * 32 + i]));
+          end
+        end
+      end
+    end
+    wait_not_held(batch);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, batch);
   endtask
 
   // Each reset alone in mid-traffic
@@ -997,6 +1402,68 @@
     apb_check_pair(REG_QUEUE_ENABLE, 64'hf);
     wait_drained(60000);
     check_counters();
+
+    // An APB reset must not repeat the last core-register access, whichever
+    // way the crossing's toggles stand. Both passes start from an APB reset
+    // and the second makes one access more. The last access is a commit of
+    // a queue at index 0, and a repeat after its first packet would take
+    // the ring back to a used slot, so the next packet would never leave.
+    apb_reset_pulse();
+    for (int extra = 0; extra < 2; extra++) begin
+      int queue = 40 + extra;
+      new_queue(queue, 8, 0, 5, 3, 1);
+      if (extra == 1) begin
+        apb_check(REG_CONTROL, 0);
+      end
+      bench::chain_start();
+      bench::chain_buffer(data_base[queue] + 8, 50);
+      bench::post_chain(queue, 16'h400 + extra * 16);
+      apb_write(REG_QUEUE_COMMIT, queue);
+      ring_doorbell(queue);
+      wait_drained(4000);
+      while (responses_due[queue] > 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(300);
+      apb_reset_pulse();
+      post_some(queue, 2, 20, 100);
+      wait_drained(4000);
+    end
+    check_counters();
+
+    // A core-register read cut by a core reset completes with PSLVERR and
+    // reads 0
+    fork
+      apb_access(0, REG_QUEUE_ENABLE + 12'h4, 0, 4'h0, read_data, error);
+      begin
+        repeat (2) @(posedge apb_clk);
+        @(negedge clk);
+        rst_n = 0;
+      end
+    join
+    if (!error || read_data != 0) begin
+      bench::fail($sformatf("APB read cut by core reset: PSLVERR %0d data %h", error, read_data));
+    end
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1;
+    stream_packets = 0;
+    stream_beats = 0;
+    status = 1;
+    while (status[0]) begin
+      apb_read(REG_APB_STATUS, status);
+    end
+    apb_check_pair(REG_QUEUE_ENABLE, 0);
+    check_counters();
+  endtask
+
+  task automatic apb_reset_pulse();
+    @(negedge apb_clk);
+    apb_rst_n = 0;
+    repeat (6) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    repeat (2) @(posedge apb_clk);
   endtask
 
   // Memory BIST through the TAP
@@ -1049,6 +1516,10 @@
       end
       tap_instruction(IR_IDCODE);
     end
+
+    // A data register captured and updated without a shift
+    tap_sequence(5, 128'b01101, 0);
+    check_idcode();
 
     // A configured, enabled queue, which BIST must disable
     new_queue(3, 8, 0, 1, 1, 1);
@@ -1157,6 +1628,7 @@
     iommu_latency_max = iommu_latency_min + bench::random_range(0, 120);
     iommu_ready_percent = bench::random_range(40, 100);
     stream_ready_percent = bench::random_range(30, 100);
+    late_sampling = 1;
     chain_kind = 0;
     chain_min_buffers = 1;
     chain_max_buffers = bench::random_range(1, 5);
@@ -1215,9 +1687,7 @@
     end
     apb_write(REG_INVALIDATE, 0);
     wait_invalidate_done();
-    foreach (old_pages[i]) begin
-      bench::forbid_page(old_pages[i]);
-    end
+    forbid_old_pages();
     wait_traffic_done();
     wait_drained(100000);
     check_counters();
