@@ -66,7 +66,7 @@ bumps: $(BUMP_DEF)
 EARLY_INPUT ?= $(SYN_DIR)/txg_synth.v
 SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 
-.PHONY: all lib syn bumps signoff signoff-early signoff-design ci
+.PHONY: all lib syn bumps signoff signoff-run signoff-early signoff-design ci
 
 # Continuous integration
 # The bench on the RTL, synthesis, the flow through global placement with
@@ -92,5 +92,13 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 signoff-design:
 	signoff run signoff/txg.toml --only lock,design,bench,mutants
 
-signoff: $(MACRO_LIBS) $(SYN_DIR)/txg_synth.v $(SIGNOFF_INPUTS)
-	signoff run signoff/txg.toml
+# The whole sign-off and the project's own checks on one build from the
+# committed files. Each step runs and reports even when one before it failed.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := pnr-views signoff-run check-floorplan-placed check-skew check-slvt checks
+
+signoff:
+	STEP_LOG_DIR=build/signoff-steps bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-run: $(MACRO_LIBS) $(SYN_DIR)/txg_synth.v $(SIGNOFF_INPUTS)
+	signoff run signoff/txg.toml $(SIGNOFF_FLAGS)

@@ -2,7 +2,7 @@
 # Run make targets in turn, log each, and close with a count
 set -u
 
-log_dir=build/ci
+log_dir=${STEP_LOG_DIR:-build/ci}
 mkdir -p "$log_dir"
 passed=0
 failed=0
