@@ -332,6 +332,11 @@ module txg_tb;
   bit apb_error = 0;
   bit apb_aborted = 0;
 
+  // The APB inputs change 1 ns after the clock edge. A netlist simulated
+  // without delays has its clock behind cells, and inputs that change in the
+  // edge's own time step reach some of its registers before the edge.
+  localparam time APB_DRIVE_DELAY = 1ns;
+
   initial begin
     forever begin
       bit write;
@@ -350,6 +355,7 @@ module txg_tb;
       check = request_check[0];
       waited = 0;
       @(posedge apb_clk);
+      #(APB_DRIVE_DELAY);
       apb_psel <= 1;
       apb_penable <= 0;
       apb_pwrite <= write;
@@ -357,6 +363,7 @@ module txg_tb;
       apb_pwdata <= write ? data : 32'h0;
       apb_pstrb <= write ? request_strobe[0] : 4'h0;
       @(posedge apb_clk);
+      #(APB_DRIVE_DELAY);
       apb_penable <= 1;
 
       // The host shares the APB reset, so a reset abandons the access
@@ -378,6 +385,7 @@ module txg_tb;
       end
       apb_read_data = apb_aborted ? 32'h0 : apb_prdata;
       apb_error = apb_aborted ? 1'b0 : apb_pslverr;
+      #(APB_DRIVE_DELAY);
       apb_psel <= 0;
       apb_penable <= 0;
       apb_pwrite <= 0;
