@@ -407,6 +407,31 @@ The core is a 1.6:1 rectangle, wide from east to west, at 52% starting utilizati
 
 Outside the macros the cells fill 9,000 / (34,290 - 8,832) = 35% of the area, which leaves room for hold and repair buffers near the macro pins. The outline is fixed at RTL freeze from the scan netlist's cell area and then joins the locked targets.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``689b5bd`` with ``WALKERS`` = 4. The RTL and ``design.json`` have not changed since, and a later RTL change needs a reason from a sign-off report, a review finding or a failing test. From freeze on, CI also runs the coverage check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after synthesis
+     - 112,564 (112,551 standard cells and 13 macros)
+   * - Standard cells after placement, taps aside
+     - 122,079
+   * - Standard cells after routing, taps and fill aside
+     - 134,430
+   * - Cell area of the scan netlist
+     - 18,212 um2, with 8,833 um2 of macros
+   * - Core at 52% and 1.6:1
+     - (18,212 + 8,833) / 0.52 = 52,009 um2, 288.36 x 180.36 um (1.599:1)
+   * - Die
+     - 295.27 x 184.68 um, 54,531 um2
+
+The estimate above assumed 9,000 um2 of cells. The scan netlist has twice that, mostly flip-flop storage (the contexts' descriptor windows and the segment and completion records that cover the memory latency), so the core is half as large again as planned.
+
 Bands
 ~~~~~
 
@@ -593,7 +618,7 @@ The testbench is self-checking against a reference model and is written from thi
      - What it shows
      - Review items
    * - ``+test=basic``
-     - Single and chained descriptors, indirect tables, zero-length buffers. Rings of 1, 2, 3 and 256 descriptors placed so that fetches meet the ring's end and a 4 KB boundary. IOVA, GPA and HPA all different for rings, tables, buffers and used descriptors. Misses, fills and nested hits.
+     - Single and chained descriptors, indirect tables, zero-length buffers. Rings of 1, 2, 3 and 256 descriptors placed so that fetches meet the ring's end and a 4 KB boundary. IOVA, GPA and HPA all different for rings, tables, buffers and used descriptors. Misses, fills and nested hits. Rings of 1 and 2 over six laps while memory samples each read beat at a random cycle between AR and R, so that a fetch issued a lap too early returns the old descriptor.
      - DR-03, DR-04
    * - ``+test=throughput``
      - Eight busy queues on four contexts, 256-byte packets of one buffer or two buffers split on a 32-byte boundary, translation hits after warm-up, 200-cycle latency, ``tready`` high. Measures at least 12,000 cycles, with budget releases inside the window, and prints ``FIGURE stream_beats_per_kcycle N``. The run fails on any wrong packet, and sign-off's goal holds the figure to 875 or more.
@@ -605,7 +630,7 @@ The testbench is self-checking against a reference model and is written from thi
      - Every cause in *TXG interface*, section Errors: read errors on descriptors, tables and buffers, faults on ring, table, buffer and used-descriptor pages, a fault on a packet's first byte, a continuation that never becomes available, a chain longer than the ring, a malformed table and a B error. Checks ``ERROR_INFO``, ``ERROR_ADDR`` and ``irq``, and that each failed queue is no longer held.
      - DR-06, DR-13, DR-22
    * - ``+test=budget``
-     - A deep ring with a single doorbell while other queues are busy, so that budget releases happen with fetches in flight. Every packet arrives once, in ring order, and a released queue is not assigned again while its packets are in the block.
+     - A deep ring with a single doorbell while other queues are busy, so that budget releases happen with fetches in flight. Rings that cross a page four slots in, with IOMMU answers of 60 to 140 cycles, so that contexts release with fetches and misses of the next page still out. Every packet arrives once, in ring order, and a released queue is not assigned again while its packets are in the block.
      - DR-01, DR-02, DR-18
    * - ``+test=invalidate``
      - Invalidations of each kind with ``tready`` low and segments queued, with IOMMU misses and used-descriptor writes outstanding, and a second invalidation while one is busy. After done, the mapping changes and no access may use the old page.
