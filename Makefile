@@ -69,9 +69,10 @@ SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 .PHONY: all lib syn bumps signoff signoff-run signoff-early signoff-design ci
 
 # Continuous integration
-# The bench on the RTL, synthesis, the flow through global placement with
-# its floorplan checks, the equivalence of that netlist with the RTL, the
-# early sign-off on the placed design, and the reference model's cases.
+# The bench on the RTL with mutants and coverage, synthesis, the flow
+# through global placement with its floorplan checks, the equivalence of that
+# netlist with the RTL, the early sign-off on the placed design, and the
+# reference model's cases.
 CI_STEPS := signoff-design syn pnr-ci equiv signoff-early-placed cases
 
 ci:
@@ -90,7 +91,7 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 	signoff run signoff/txg.toml --early $(EARLY_INPUT)
 
 signoff-design:
-	signoff run signoff/txg.toml --only lock,design,bench,mutants
+	signoff run signoff/txg.toml --only lock,design,bench,mutants,coverage
 
 # The whole sign-off and the project's own checks on one build from the
 # committed files. Each step runs and reports even when one before it failed.
