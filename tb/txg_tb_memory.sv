@@ -129,7 +129,11 @@ module txg_tb_memory
         bench::fail($sformatf("data ID %0d reused while its burst is outstanding", id));
       end
       data_id_busy[id] = 1;
-      due = cycle + longint'(bench::random_range(data_latency_min, data_latency_max));
+      if (slow_host_page.exists(araddr >> 12)) begin
+        due = cycle + slow_host_page[araddr >> 12];
+      end else begin
+        due = cycle + longint'(bench::random_range(data_latency_min, data_latency_max));
+      end
     end else begin
       if (arlen > 3) begin
         bench::fail($sformatf("descriptor fetch of %0d beats", beats));

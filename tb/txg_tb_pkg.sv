@@ -144,6 +144,7 @@ package txg_tb_pkg;
   int iommu_latency_max = 60;
   int iommu_ready_percent = 100;
   longint slow_stage1[address_t];
+  longint slow_host_page[address_t];
   int stream_ready_percent = 100;
   bit stream_hold = 0;
   bit response_hold = 0;

@@ -87,7 +87,6 @@
     int offsets[5] = '{32'hff0, 32'hfe0, 32'hfe0, 32'h000, 32'h800};
     int targets[5] = '{6, 9, 12, 300, 280};
 
-    address_t slow_page;
     longint stale_before;
 
     cycle_limit = 200000;
@@ -198,34 +197,12 @@
     end
 
     // A chain that waits for a slow translation must not hold up the
-    // splitter, so the packets of other queues leave before it
-    new_queue(30, 8, 0, 8'h48, 8'h53, 1);
-    new_queue(31, 64, 0, 8'h49, 8'h53, 1);
-    new_queue(32, 64, 0, 8'h49, 8'h53, 1);
-    post_some(30, 2, 20, 200);
-    post_some(31, 4, 20, 200);
-    post_some(32, 4, 20, 200);
-    wait_drained(10000);
-    slow_page = bench::allocate_iova(1);
-    bench::map_page(queue_domain[30], queue_vmid[30], slow_page >> 12);
-    bench::fill_pages(30, slow_page, 1);
-    slow_stage1[bench::table_key(queue_domain[30], slow_page >> 12)] = 3000;
-    bench::chain_start();
-    bench::chain_buffer(data_base[30] + 64, 100);
-    bench::chain_buffer(slow_page + 200, 100);
-    bench::post_chain(30, 16'h800);
-    ring_doorbell(30);
-    wait_cycles(300);
-    post_some(31, 30, 20, 200);
-    post_some(32, 30, 20, 200);
-    while (packet_queue[30].size() > 0) begin
-      wait_cycles(4);
+    // splitter, so the packets of other queues leave before it. In each
+    // round more queues waiting on shorter translations take contexts
+    // first, so over the rounds the slow chain is walked on every context.
+    for (int holders = 0; holders < WALKERS; holders++) begin
+      slow_chain_round(holders);
     end
-    if (packet_queue[31].size() + packet_queue[32].size() > 0) begin
-      bench::fail($sformatf("%0d packets of queues 31 and 32 waited behind a chain still being walked",
-                            packet_queue[31].size() + packet_queue[32].size()));
-    end
-    wait_drained(10000);
 
     // Chains of many buffers and tables of sixteen entries behind a stopped
     // stream, so that segments wait while the walk goes on. One buffer in
@@ -254,7 +231,199 @@
     wait_cycles(1500);
     stream_hold = 0;
     wait_drained(10000);
+
+    // Tables of 48 entries behind a stopped stream. The reorder buffer
+    // fills, so the walk stops with the window full and table reads
+    // still to come.
+    new_queue(38, 16, 0, 8'h4a, 8'h53, 4);
+    stream_hold = 1;
+    for (int c = 0; c < 3; c++) begin
+      bench::chain_start();
+      bench::chain_buffer(bench::random_place(38, 100), 100);
+      bench::chain_table(table_base[38] + address_t'(c * 1024));
+      for (int e = 0; e < 48; e++) begin
+        int length = bench::random_range(300, 600);
+        bench::table_buffer(bench::random_place(38, length), length);
+      end
+      bench::post_chain(38, chain_serial);
+      chain_serial += 4;
+    end
+    ring_doorbell(38);
+    wait_cycles(2000);
+    stream_hold = 0;
+    wait_drained(20000);
+
+    odd_rings();
+    shared_page_race();
     check_counters();
+  endtask
+
+  // A chain of a quick buffer and one whose stage-1 answer is slow
+  task automatic post_slow_chain(int queue, int latency);
+    address_t page = bench::allocate_iova(1);
+    bench::map_page(queue_domain[queue], queue_vmid[queue], page >> 12);
+    bench::fill_pages(queue, page, 1);
+    slow_stage1[bench::table_key(queue_domain[queue], page >> 12)] = latency;
+    bench::chain_start();
+    bench::chain_buffer(data_base[queue] + 64, 100);
+    bench::chain_buffer(page + 200, 100);
+    bench::post_chain(queue, chain_serial);
+    chain_serial += 4;
+    ring_doorbell(queue);
+  endtask
+
+  // The slow chain after the given number of holders, and then other
+  // queues whose pages are not yet translated
+  task automatic slow_chain_round(int holders);
+    bit [63:0] mask = queue_bit(30) | queue_bit(31) | queue_bit(32);
+
+    new_queue(30, 8, 0, 8'h48, 8'h53, 1);
+    new_queue(31, 64, 0, 8'h49, 8'h53, 1);
+    new_queue(32, 64, 0, 8'h49, 8'h53, 1);
+    for (int h = 0; h < holders; h++) begin
+      new_queue(56 + h, 8, 0, 8'h48, 8'h53, 1);
+      mask |= queue_bit(56 + h);
+      post_slow_chain(56 + h, 600);
+      wait_cycles(200);
+    end
+    post_slow_chain(30, 3000);
+    wait_cycles(300);
+    for (int h = 0; h < holders; h++) begin
+      while (packet_queue[56 + h].size() > 0) begin
+        wait_cycles(4);
+      end
+    end
+    post_some(31, 30, 20, 200);
+    post_some(32, 30, 20, 200);
+    while (packet_queue[30].size() > 0) begin
+      wait_cycles(4);
+    end
+    if (packet_queue[31].size() + packet_queue[32].size() > 0) begin
+      bench::fail($sformatf("%0d packets of queues 31 and 32 waited behind a chain still being walked",
+                            packet_queue[31].size() + packet_queue[32].size()));
+    end
+    wait_drained(10000);
+    wait_not_held(mask);
+  endtask
+
+  // One chain of one short buffer
+  task automatic post_short(int queue);
+    int length = bench::random_range(1, 64);
+    bench::chain_start();
+    bench::chain_buffer(bench::random_place(queue, length), length);
+    bench::post_chain(queue, chain_serial);
+    chain_serial += 4;
+  endtask
+
+  // Odd rings up to two windows long, each filled whole from index 0 and
+  // filled again after the wrap. Descriptor reads are slow, so the head
+  // often waits for the beat that carries the wrap.
+  task automatic odd_rings();
+    int sizes[8] = '{3, 5, 7, 9, 11, 13, 15, 31};
+
+    descriptor_latency_min = 150;
+    descriptor_latency_max = 250;
+    for (int k = 0; k < 8; k++) begin
+      new_queue(48 + k, sizes[k], 0, 8'h4c, 8'h54, 1);
+    end
+    for (int lap = 0; lap < 2; lap++) begin
+      for (int q = 48; q < 56; q++) begin
+        for (int c = 0; c < queue_size[q]; c++) begin
+          post_short(q);
+        end
+        ring_doorbell(q);
+      end
+      wait_drained(20000);
+    end
+    descriptor_latency_min = 20;
+    descriptor_latency_max = 60;
+  endtask
+
+  // Four contexts miss at once on one guest-physical page, each through a
+  // stage-1 page of its own, while three other pages of the same stage-2
+  // set are installed. The set then holds all four pages, so once every
+  // answer is in, the same pages are not asked of the IOMMU again.
+  task automatic shared_page_race();
+    int first = 44;
+    int vmid = 8'h55;
+    address_t shared_gpa;
+    address_t shared_iova[4];
+    address_t set_iova[3];
+    longint requests_before;
+
+    apb_write(REG_INVALIDATE, 32'h0);
+    wait_invalidate_done();
+    for (int i = 0; i < 4; i++) begin
+      new_queue(first + i, 16, 0, 8'h4d + i, vmid, 1);
+    end
+
+    // Guest-physical pages of one set, away from the sets of the queues'
+    // own pages
+    shared_gpa = next_gpa_page + 32;
+    for (int k = 0; k < 3; k++) begin
+      address_t gpa = shared_gpa + address_t'(64 * (k + 1));
+      set_iova[k] = bench::allocate_iova(1);
+      stage1_table[bench::table_key(queue_domain[first], set_iova[k] >> 12)] = gpa;
+      stage2_table[bench::table_key(vmid, gpa)] = bench::new_host_page();
+      bench::fill_pages(first, set_iova[k], 1);
+    end
+    stage2_table[bench::table_key(vmid, shared_gpa)] = bench::new_host_page();
+    for (int i = 0; i < 4; i++) begin
+      shared_iova[i] = bench::allocate_iova(1);
+      stage1_table[bench::table_key(queue_domain[first + i], shared_iova[i] >> 12)] = shared_gpa;
+    end
+    bench::fill_pages(first, shared_iova[0], 1);
+    next_gpa_page = shared_gpa + 256;
+
+    // Rings, data pages and the three set pages installed
+    for (int k = 0; k < 3; k++) begin
+      bench::chain_start();
+      bench::chain_buffer(set_iova[k] + address_t'(64 * k), 100);
+      bench::post_chain(first, chain_serial);
+      chain_serial += 4;
+    end
+    for (int i = 0; i < 4; i++) begin
+      post_short(first + i);
+      ring_doorbell(first + i);
+    end
+    wait_drained(10000);
+
+    // A quick first chain lets the next context start, and the second
+    // misses on the shared page in both stages
+    iommu_latency_min = 400;
+    iommu_latency_max = 400;
+    for (int i = 0; i < 4; i++) begin
+      post_short(first + i);
+      bench::chain_start();
+      bench::chain_buffer(shared_iova[i] + address_t'(200 * i), 150);
+      bench::post_chain(first + i, chain_serial);
+      chain_serial += 4;
+      ring_doorbell(first + i);
+    end
+    wait_drained(10000);
+    iommu_latency_min = 8;
+    iommu_latency_max = 60;
+
+    requests_before = iommu_requests;
+    for (int i = 0; i < 4; i++) begin
+      if (i < 3) begin
+        bench::chain_start();
+        bench::chain_buffer(set_iova[i] + 1000, 200);
+        bench::post_chain(first, chain_serial);
+        chain_serial += 4;
+      end
+      bench::chain_start();
+      bench::chain_buffer(shared_iova[i] + 2000, 300);
+      bench::post_chain(first + i, chain_serial);
+      chain_serial += 4;
+      post_short(first + i);
+      ring_doorbell(first + i);
+    end
+    wait_drained(10000);
+    if (iommu_requests != requests_before) begin
+      bench::fail($sformatf("%0d IOMMU requests for pages that four-way sets already held",
+                            iommu_requests - requests_before));
+    end
   endtask
 
   // A fresh queue for one directed error case
@@ -585,6 +754,34 @@
     end
     stream_ready_percent = 100;
     run_error_case(0);
+
+    // Buffer faults on four contexts at once, answered in any order, then
+    // a good chain on each queue
+    for (int q = 56; q < 60; q++) begin
+      new_queue(q, 16, 0, 8'h68 + q % 4, 8'h74, 1);
+      post_short(q);
+      ring_doorbell(q);
+    end
+    wait_drained(6000);
+    iommu_latency_min = 300;
+    iommu_latency_max = 300;
+    for (int q = 56; q < 60; q++) begin
+      address_t page = bench::faulting_page(q, 0);
+      post_short(q);
+      bench::chain_start();
+      bench::chain_buffer(page + 100, 60);
+      bench::post_chain(q, chain_serial);
+      chain_serial += 4;
+      post_short(q);
+      ring_doorbell(q);
+    end
+    wait_drained(6000);
+    iommu_latency_min = 8;
+    iommu_latency_max = 60;
+    apb_check(REG_ERROR_INFO, 0);
+    apb_check_pair(REG_QUEUE_ERROR, 0);
+    apb_check_pair(REG_QUEUE_ENABLE, 64'hf << 56);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, 64'hf << 56);
   endtask
 
   // Budget releases with fetches in flight, one doorbell for a deep ring,
@@ -660,7 +857,87 @@
     wait_traffic_done();
     wait_drained(60000);
     wait_not_held(busy_queues);
+    budget_rotation();
     check_counters();
+  endtask
+
+  // Five deep rings on four contexts, each posted whole with one doorbell.
+  // The queue left waiting gets a context only once another queue has
+  // walked its budget, and each of the first four is released at its
+  // budget and seen pending again before its ring runs empty.
+  task automatic budget_rotation();
+    int first = 8;
+    int count = 5;
+    int chains = 400;
+    int budget = 256;
+    int order[$];
+    bit started[QUEUES];
+    bit seen_pending[QUEUES];
+    bit [31:0] pending;
+    longint give_up;
+
+    descriptor_latency_min = 250;
+    descriptor_latency_max = 400;
+    data_latency_min = 20;
+    data_latency_max = 80;
+    iommu_latency_min = 8;
+    iommu_latency_max = 60;
+    for (int q = first; q < first + count; q++) begin
+      new_queue(q, 512, 0, 5 + q % 2, 6, 1);
+      for (int c = 0; c < chains; c++) begin
+        int length = bench::random_range(1, 64);
+        bench::chain_start();
+        bench::chain_buffer(bench::random_place(q, length), length);
+        bench::post_chain(q, chain_serial);
+        chain_serial += 4;
+      end
+      started[q] = 0;
+      seen_pending[q] = 0;
+    end
+    for (int q = first; q < first + count; q++) begin
+      ring_doorbell(q);
+    end
+    give_up = cycle + 40000;
+
+    fork
+      // Order in which the queues send their first packet
+      while (order.size() < count && cycle < give_up) begin
+        for (int q = first; q < first + count; q++) begin
+          if (queue_packets[q] > 0 && !started[q]) begin
+            longint most = 0;
+            foreach (order[i]) begin
+              if (queue_packets[order[i]] > most) begin
+                most = queue_packets[order[i]];
+              end
+            end
+            if (order.size() == count - 1 && most < budget) begin
+              bench::fail($sformatf("queue %0d started after at most %0d packets of any busy queue", q, most));
+            end
+            started[q] = 1;
+            order.push_back(q);
+          end
+        end
+        wait_cycles(1);
+      end
+
+      // Pending bits while the rings are walked
+      while (bench::expected_left() > 0 && cycle < give_up) begin
+        apb_read(REG_QUEUE_PENDING, pending);
+        for (int q = first; q < first + count; q++) begin
+          if (pending[q] && queue_packets[q] > 0 && queue_packets[q] < chains) begin
+            seen_pending[q] = 1;
+          end
+        end
+      end
+    join
+    wait_drained(20000);
+
+    for (int i = 0; i < count - 1 && i < order.size(); i++) begin
+      if (!seen_pending[order[i]]) begin
+        bench::fail($sformatf("queue %0d was never pending again while its ring of %0d chains was walked",
+                              order[i], chains));
+      end
+    end
   endtask
 
   // Host pages that the current invalidation removes
@@ -876,10 +1153,75 @@
     ring_fill_limit = 1 << 16;
     wait_drained(40000);
 
+    // Nearly every read ID in use across the flip, behind an old-epoch read
+    // of 3,000 cycles. New-epoch reads take the IDs left, and
+    // INVALIDATE_BUSY must still fall once the slow read has ended.
+    slow_read_invalidation(20, 55);
+    slow_read_invalidation(22, 52);
+
     // Kind 3 is refused
     apb_write_refused(REG_INVALIDATE, 32'h3);
     apb_check(REG_XLATE_STATUS, 32'h1);
     check_counters();
+  endtask
+
+  // One queue's reads take the given number of read IDs, the first of them
+  // slow, and a second queue starts once the invalidation is written. Ten
+  // buffers of 17 beats take two reads each, so that the reads need fewer
+  // packets and reorder-buffer slots.
+  task automatic slow_read_invalidation(int queue, int reads);
+    address_t slow_page;
+    address_t place;
+    longint issued_before;
+    int issued = 1;
+    int long_buffers = 0;
+    int waited = 0;
+
+    new_queue(queue, 64, 0, 8'h30, 8'h31, 2);
+    new_queue(queue + 1, 16, 0, 8'h30, 8'h31, 1);
+    slow_page = bench::allocate_iova(1);
+    bench::map_page(queue_domain[queue], queue_vmid[queue], slow_page >> 12);
+    bench::fill_pages(queue, slow_page, 1);
+    slow_host_page[bench::host_of(queue, slow_page) >> 12] = 3000;
+
+    issued_before = data_reads_issued;
+    bench::chain_start();
+    bench::chain_buffer(slow_page + 64, 32);
+    bench::post_chain(queue, chain_serial);
+    chain_serial += 4;
+    place = data_base[queue];
+    while (issued < reads) begin
+      bench::chain_start();
+      for (int b = 0; b < 2 && issued < reads; b++) begin
+        int beats = long_buffers < 10 && reads - issued >= 2 ? 17 : 1;
+        if ((place & 12'hfff) + address_t'(beats * 32) > PAGE) begin
+          place = (place + PAGE) & ~address_t'(PAGE - 1);
+        end
+        bench::chain_buffer(place, beats * 32);
+        place += address_t'(beats * 32);
+        issued += beats > 16 ? 2 : 1;
+        long_buffers += beats > 16 ? 1 : 0;
+      end
+      bench::post_chain(queue, chain_serial);
+      chain_serial += 4;
+    end
+    ring_doorbell(queue);
+    while (data_reads_issued - issued_before < longint'(reads) && waited < 2500) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (data_reads_issued - issued_before < longint'(reads)) begin
+      bench::fail($sformatf("bench error: %0d of %0d reads issued before the invalidation",
+                            data_reads_issued - issued_before, reads));
+    end
+
+    apb_write(REG_INVALIDATE, 32'h0);
+    for (int c = 0; c < 4; c++) begin
+      post_short(queue + 1);
+    end
+    ring_doorbell(queue + 1);
+    wait_invalidate_done();
+    wait_drained(10000);
   endtask
 
   // Registers, commits, enables and held queues
@@ -1688,7 +2030,13 @@
     apb_write(REG_INVALIDATE, 0);
     wait_invalidate_done();
     forbid_old_pages();
+
+    // The rest of the traffic runs with every clock gate open and the
+    // macros exercised, which must not change what the ports show
+    apb_write(REG_CONTROL, 32'h3);
     wait_traffic_done();
     wait_drained(100000);
+    apb_check(REG_CONTROL, 32'h3);
+    apb_write(REG_CONTROL, 32'h0);
     check_counters();
   endtask
