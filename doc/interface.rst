@@ -31,7 +31,7 @@ Clocks and resets
      - in
      - TAP reset, active low. It acts without a ``jtag_tck`` edge and must be asserted at power-up.
 
-Each synchronized reset takes effect within three cycles of its own clock after the input falls, and the logic leaves reset three cycles after the input rises. A port accepts its first transfer in the first cycle after its reset ends and none while the logic behind it is in reset.
+Each synchronized reset takes effect within three cycles of its own clock after the input falls, and the logic leaves reset three cycles after the input rises. A reset input must stay low for at least three cycles of every clock that samples it: ``rst_n`` and ``apb_rst_n`` for three ``apb_clk`` cycles (30 ns), because the APB half of the register crossing samples both, and ``jtag_trst_n`` for three ``clk`` cycles. A port accepts its first transfer in the first cycle after its reset ends and none while the logic behind it is in reset.
 
 Doorbell
 --------
