@@ -2,6 +2,10 @@
 include = ["signoff/txg.limits.toml", "signoff/txg_bumps.toml"]
 design = "design.json"
 
+# The timing audit of each mode reads every port and path group twice at
+# 134,000 cells, which took longer than the default hour.
+patience = 4
+
 [vars]
 layout = "build/pnr/final/txg.def"
 
