@@ -77,7 +77,42 @@ Each run that decided something has a record here. Figures come from the stage's
      -
      - `first-signoff.rst`_
 
+   * - ``gatesim-1``
+     - ``d81b30d``
+     - gate simulation of the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - `gate-simulation.rst`_
+   * - ``gatesim-2``
+     - ``37235e6``
+     - gate simulation of both netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - `gate-simulation.rst`_
+   * - ``signoff-2``
+     - ``6330d85``
+     - ``make signoff`` from a clean checkout, recorded
+     - +53.2
+     - 0
+     - +11.2 (FF)
+     -
+     - 0
+     - 54,531 um2 die, 20,255 um2 cells
+     - `clean-signoff.rst`_
+
+``runs/signoff.csv`` holds the figures of ``signoff-2``, written by the sign-off command's ``--record`` option.
+
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst
 .. _first-route.rst: first-route.rst
 .. _first-signoff.rst: first-signoff.rst
+.. _gate-simulation.rst: gate-simulation.rst
+.. _clean-signoff.rst: clean-signoff.rst
