@@ -50,6 +50,13 @@ Open:
 - Three mutants of the default draw survive with no effect that we could find at the ports (`runs/clean-signoff.rst`).
 - Every miss is listed in `signoff/pending`.
 
+Known weaknesses, found by reasoning or in the logs and not yet acted on:
+- The completion writer retires about 0.11 packets a cycle, and 256-byte packets at seven beats in eight cycles need 0.109, so it has little margin at the throughput target.
+- The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
+- The flow inserts about 7,300 hold buffers (clock-tree and routing stages). Scan chains are ordered by location only, not by clock-tree leaf, and shift paths between leaves are a likely share of those buffers; the share was not measured.
+- `flow/flow.mk` is a prerequisite of every layout stage, so any edit to it reruns the flow from the floorplan, and the netlist checks' cell models (`build/checks/cells.v`) are rebuilt by date, not by content.
+- The bench drives the core-side ports on the core clock's edge (`tb/README.rst`, Known gaps).
+
 ## Building
 
 `make` synthesizes the block. `make pnr-place` runs the layout through detailed placement, `make bench` runs the testbench, `make ci` runs what CI runs (the test command of `.ci/run`), `make pnr-views` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC), and `make signoff` rebuilds everything to GDS, runs the whole sign-off and then the project's own checks. Build results go to `build/`, which may be a link to a cache folder.
