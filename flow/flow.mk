@@ -68,28 +68,33 @@ export PLACE_DENSITY := 0.62
 PNR_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/grid.tcl
 
+# A stage is redone when the contents of its own scripts change, not their
+# dates, or when the stage before it was redone. $(call stage_stamp,NAME,FILES)
+# is a file that is rewritten only when the contents of FILES change.
+stage_stamp = $(call content_stamp,$(RESULTS_DIR)/.$(1).inputs,$(1),$(2))
+
 define pnr_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	$(PNR) $(PNR_FLAGS) $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SCRIPTS) $(FLOORPLAN_SCRIPTS)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan,$(PNR_SDC) $(PNR_SCRIPTS) $(FLOORPLAN_SCRIPTS))
 	$(call pnr_stage,floorplan)
 
-$(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/scan_swap.tcl
+$(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(call stage_stamp,scan_swap,$(FLOW_DIR)/scan_swap.tcl)
 	$(call pnr_stage,scan_swap)
 
-$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_2_scan.odb $(FLOW_DIR)/global_place.tcl
+$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_2_scan.odb $(call stage_stamp,global_place,$(FLOW_DIR)/global_place.tcl)
 	$(call pnr_stage,global_place)
 
-$(RESULTS_DIR)/3_2_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(FLOW_DIR)/scan_stitch.tcl
+$(RESULTS_DIR)/3_2_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(call stage_stamp,scan_stitch,$(FLOW_DIR)/scan_stitch.tcl)
 	$(call pnr_stage,scan_stitch)
 
-$(RESULTS_DIR)/3_3_repair.odb: $(RESULTS_DIR)/3_2_stitch.odb $(FLOW_DIR)/repair.tcl
+$(RESULTS_DIR)/3_3_repair.odb: $(RESULTS_DIR)/3_2_stitch.odb $(call stage_stamp,repair,$(FLOW_DIR)/repair.tcl)
 	$(call pnr_stage,repair)
 
-$(RESULTS_DIR)/3_4_place.odb: $(RESULTS_DIR)/3_3_repair.odb $(FLOW_DIR)/detail_place.tcl
+$(RESULTS_DIR)/3_4_place.odb: $(RESULTS_DIR)/3_3_repair.odb $(call stage_stamp,detail_place,$(FLOW_DIR)/detail_place.tcl)
 	$(call pnr_stage,detail_place)
 
 # The clock tree stage reads 3_4_place.odb, routing 4_cts.odb, and an ECO
@@ -204,21 +209,21 @@ endef
 
 CORNER_SCRIPTS := $(FLOW_DIR)/corners.tcl
 
-$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_4_place.odb $(FLOW_DIR)/cts.tcl $(CORNER_SCRIPTS)
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_4_place.odb $(call stage_stamp,cts,$(FLOW_DIR)/cts.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,cts)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_1_cts.odb $(FLOW_DIR)/global_route.tcl $(CORNER_SCRIPTS)
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_1_cts.odb $(call stage_stamp,global_route,$(FLOW_DIR)/global_route.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,global_route)
 
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(CORNER_SCRIPTS)
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(call stage_stamp,detail_route,$(FLOW_DIR)/detail_route.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,detail_route)
 
-$(RESULTS_DIR)/5_3_repair.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/route_repair.tcl $(CORNER_SCRIPTS)
+$(RESULTS_DIR)/5_3_repair.odb: $(RESULTS_DIR)/5_2_route.odb $(call stage_stamp,route_repair,$(FLOW_DIR)/route_repair.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,route_repair)
 
 $(RESULTS_DIR)/6_final.odb $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).sdc \
   $(foreach corner,ss tt ff,$(FINAL).$(corner).spef) &: \
-  $(RESULTS_DIR)/5_3_repair.odb $(FLOW_DIR)/finish.tcl $(CORNER_SCRIPTS)
+  $(RESULTS_DIR)/5_3_repair.odb $(call stage_stamp,finish,$(FLOW_DIR)/finish.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,finish)
 
 # GDS
@@ -237,7 +242,7 @@ define stream_gds
 	@tail -n 1 $(3)
 endef
 
-$(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds_merge.py
+$(FINAL).gds: $(FINAL).def $(call stage_stamp,gds,$(FLOW_DIR)/gds_merge.py)
 	$(call stream_gds,$(FINAL).def,$@,$(LOG_DIR)/gds.log)
 
 # ECO
@@ -249,21 +254,21 @@ export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 15
 ECO := $(ECO_DIR)/$(DESIGN_NAME)
 
-$(ECO).def: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/eco.tcl $(CORNER_SCRIPTS)
+$(ECO).def: $(RESULTS_DIR)/6_final.odb $(call stage_stamp,eco,$(FLOW_DIR)/eco.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,eco)
 
-$(ECO).gds: $(ECO).def $(FLOW_DIR)/gds_merge.py
+$(ECO).gds: $(ECO).def $(call stage_stamp,gds,$(FLOW_DIR)/gds_merge.py)
 	$(call stream_gds,$(ECO).def,$@,$(LOG_DIR)/eco_gds.log)
 
 # Hand-off views
-$(FINAL).lef: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/abstract.tcl
+$(FINAL).lef: $(RESULTS_DIR)/6_final.odb $(call stage_stamp,abstract,$(FLOW_DIR)/abstract.tcl)
 	$(call pnr_stage,abstract)
 
 # Each timing view is written in a session with its corner alone
 VIEW_CORNERS := ss:slow tt:typical ff:fast
 $(foreach view,$(VIEW_CORNERS),$(eval $(FINAL).$(firstword $(subst :, ,$(view))).lib: PNR_CORNERS = $(lastword $(subst :, ,$(view)))))
 
-$(FINAL).%.lib: $(RESULTS_DIR)/6_final.odb $(FINAL).%.spef $(FLOW_DIR)/views.tcl $(CORNER_SCRIPTS)
+$(FINAL).%.lib: $(RESULTS_DIR)/6_final.odb $(FINAL).%.spef $(call stage_stamp,views,$(FLOW_DIR)/views.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,views)
 	@mv $(LOG_DIR)/views.log $(LOG_DIR)/views_$*.log
 

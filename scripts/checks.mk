@@ -28,14 +28,14 @@ checks: ir scan-shift four-state netlist-bist
 checks-bad: ir-bad scan-shift-bad four-state-bad netlist-bist-bad
 
 # Placed netlist
-$(PLACED_NETLIST): $(PLACED_DEF) scripts/placed_netlist.tcl
+$(PLACED_NETLIST): $(PLACED_DEF) $(call content_stamp,$(CHECK_DIR)/placed/.inputs,placed,scripts/placed_netlist.tcl)
 	@mkdir -p $(dir $@)
 	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$@ $(PNR) $(PNR_FLAGS) scripts/placed_netlist.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
 
 # Cell models
 # Liberty gives the logic of every cell, the clock gate aside.
-$(CHECK_DIR)/cells.v: $(CHECK_NETLIST) scripts/netlist_cells.py $(MACRO_MODELS) $(CELL_MODELS)
+$(CHECK_DIR)/cells.v: $(CHECK_NETLIST) $(call content_stamp,$(CHECK_DIR)/.cells.inputs,cells,scripts/netlist_cells.py $(MACRO_MODELS) $(CELL_MODELS))
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/netlist_cells.py $(CHECK_NETLIST) --liberty-dir $(LIB_DIR) \
 	  --have $(MACRO_MODELS) $(CELL_MODELS) --out $@
@@ -161,7 +161,7 @@ IR_MACROS := --macro-mw fakeram7_64x256=2.0 --macro-mw fakeram7_128x64=1.2 --mac
 IR_KIT := --tech-lef $(TECH_LEF) $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
   --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules
 
-$(IR_STANDIN): $(CHECK_DEF) scripts/ir_power.tcl $(MACRO_LIBS)
+$(IR_STANDIN): $(CHECK_DEF) $(MACRO_LIBS) $(call content_stamp,$(CHECK_DIR)/ir/.inputs,standin,scripts/ir_power.tcl)
 	@mkdir -p $(dir $@)
 	IR_DEF=$(CHECK_DEF) IR_LIBS="$(IR_TYPICAL_LIBS)" IR_SDC=constraints/txg_func.sdc IR_ACTIVITY=$(IR_STANDIN_ACTIVITY) \
 	  IR_POWER=$@ $(PNR) $(PNR_FLAGS) scripts/ir_power.tcl > $@.log 2>&1 \

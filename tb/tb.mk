@@ -13,7 +13,7 @@ TB_THREADS ?= 4
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") \
   for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-$(TB_BINARY): $(TB_FILES) $(TB_HEADERS) $(TB_RTL) design.json
+$(TB_BINARY): $(call content_stamp,$(TB_DIR)/.inputs,bench,$(TB_FILES) $(TB_HEADERS) $(TB_RTL) design.json)
 	mkdir -p $(TB_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(TB_THREADS) \
 	  --top-module txg_tb -Itb -Mdir $(TB_DIR)/obj -o Vtxg_tb $(TB_RTL) $(TB_FILES) \

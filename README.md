@@ -54,7 +54,7 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - The completion writer retires about 0.11 packets a cycle, and 256-byte packets at seven beats in eight cycles need 0.109, so it has little margin at the throughput target.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
 - The flow inserts about 7,300 hold buffers (clock-tree and routing stages). Scan chains are ordered by location only, not by clock-tree leaf, and shift paths between leaves are a likely share of those buffers; the share was not measured.
-- `flow/flow.mk` is a prerequisite of every layout stage, so any edit to it reruns the flow from the floorplan, and the netlist checks' cell models (`build/checks/cells.v`) are rebuilt by date, not by content.
+- Every setting of the layout flow stands in `flow/flow.mk`, whose contents the floorplan stage depends on, so any edit to it reruns the flow from the floorplan.
 - The bench drives the core-side ports on the core clock's edge (`tb/README.rst`, Known gaps).
 
 ## Building
