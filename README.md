@@ -10,7 +10,7 @@ The picture is the routed design of run `route-2` (commit `f34f384`): the reorde
 
 ## Targets and results
 
-Figures come from run `signoff-2` (commit `6330d85`) unless the table names another.
+Figures come from run `signoff-2` (commit `6330d85`) unless the table names another. Later commits change the bench, the documents, the sign-off's time-out and the build's stamps, not the RTL, the constraints or the layout scripts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
