@@ -100,3 +100,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_stream_beats_per_kcycle"
 min = 875
+
+# outline at RTL freeze: 1.6:1 at 52% starting utilization gives a
+# 288.36 x 180.36 um core in a 295.27 x 184.68 um die
+[[goal]]
+figure = "die_area_um2"
+max = 54531
