@@ -430,6 +430,8 @@ The RTL is frozen at commit ``689b5bd`` with ``WALKERS`` = 4. The RTL and ``desi
    * - Die
      - 295.27 x 184.68 um, 54,531 um2
 
+The floorplan takes this core and die from the flow settings (``CORE_AREA`` and ``DIE_AREA``) and no longer derives them from the netlist, so a later netlist keeps the outline. The floorplan check fails on any other outline, and the die area is a locked goal of at most 54,531 um2.
+
 The estimate above assumed 9,000 um2 of cells. The scan netlist has twice that, mostly flip-flop storage (the contexts' descriptor windows and the segment and completion records that cover the memory latency), so the core is half as large again as planned.
 
 Bands

@@ -27,30 +27,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core of the planned utilization and outline, in whole rows and sites
+# Placement site
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
     break
   }
 }
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set rows [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 
-# Margins in the same proportion keep the die at the core's ratio
-set margin_y $::env(CORE_MARGIN)
-set margin_x [expr {round($margin_y / $::env(CORE_ASPECT_RATIO) / (2 * $site_width)) * 2 * $site_width}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# Frozen outline
+# The core must hold the scan netlist at the planned 52% utilization.
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 source $::env(MAKE_TRACKS)
 
 source $::env(FLOW_DIR)/macros.tcl

@@ -42,9 +42,11 @@ export NUM_CORES := 8
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
 
 # Floorplan
-export CORE_UTILIZATION := 52
-export CORE_ASPECT_RATIO := 0.625
-export CORE_MARGIN := 2.16
+# The outline was fixed at RTL freeze (specification, section Outline): 668
+# rows by 5,340 sites, with margins of 3.456 um east and west and 2.16 um
+# north and south.
+export DIE_AREA := 0 0 295.272 184.68
+export CORE_AREA := 3.456 2.16 291.816 182.52
 export PLACE_SITE := asap7sc7p5t
 export MACRO_ROWS_HALO_X := 2
 export MACRO_ROWS_HALO_Y := 2

@@ -10,6 +10,10 @@ import traceback
 import odb
 
 # Targets from the plan, section Floorplan
+# The outline was fixed at RTL freeze, in um (x0, y0, x1, y1)
+FROZEN_DIE_UM = (0.0, 0.0, 295.272, 184.68)
+FROZEN_CORE_UM = (3.456, 2.16, 291.816, 182.52)
+OUTLINE_TOLERANCE_UM = 0.001
 UTILIZATION_PCT = 52.0
 # Rows are whole (0.27 um in about 150 um) and sites whole (0.054 um in about
 # 240 um), so rounding moves utilization by under 0.05 points and the ratio
@@ -74,6 +78,21 @@ def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
+def numbers(text):
+    try:
+        return tuple(float(word) for word in text.split())
+    except ValueError:
+        return ()
+
+
+def same_box(box, frozen):
+    return len(box) == 4 and all(abs(value - target) <= OUTLINE_TOLERANCE_UM for value, target in zip(box, frozen))
+
+
+def box_um(block, box):
+    return tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
 # Settings
 def check_settings(settings):
     low = settings.get("MIN_ROUTING_LAYER")
@@ -81,11 +100,9 @@ def check_settings(settings):
     report("routing_layers", low in ROUTING_LAYERS and high == ROUTING_LAYERS[-1]
            and ROUTING_LAYERS.index(low) <= ROUTING_LAYERS.index(high),
            f"signals on {low} to {high}, allowed {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]}")
-    report("settings_utilization", settings.get("CORE_UTILIZATION") == f"{UTILIZATION_PCT:g}",
-           f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}")
-    aspect = settings.get("CORE_ASPECT_RATIO", "0")
-    report("settings_aspect", abs(1 / float(aspect) - ASPECT) < 1e-6 if float(aspect) else False,
-           f"CORE_ASPECT_RATIO {aspect} (height over width)")
+    for name, frozen in (("DIE_AREA", FROZEN_DIE_UM), ("CORE_AREA", FROZEN_CORE_UM)):
+        report("settings_outline", same_box(numbers(settings.get(name, "")), frozen),
+               f"{name} {settings.get(name)}, frozen {' '.join(f'{value:g}' for value in frozen)}")
     report("settings_pin_layers", set(settings.get("IO_PLACER_H", "").split()) == PIN_LAYERS["east"]
            and set(settings.get("IO_PLACER_V", "").split()) == PIN_LAYERS["north"],
            f"horizontal {settings.get('IO_PLACER_H')}, vertical {settings.get('IO_PLACER_V')}")
@@ -106,7 +123,8 @@ def check_start(block):
     core_height = microns(block, core.dy())
     die_ratio = die.dx() / die.dy()
     core_ratio = core.dx() / core.dy()
-    report("outline", abs(core_ratio / ASPECT - 1) <= ASPECT_TOLERANCE and abs(die_ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
+    report("outline", abs(core_ratio / ASPECT - 1) <= ASPECT_TOLERANCE and abs(die_ratio / ASPECT - 1) <= ASPECT_TOLERANCE
+           and same_box(box_um(block, die), FROZEN_DIE_UM) and same_box(box_um(block, core), FROZEN_CORE_UM),
            f"core {core_width:.3f} x {core_height:.3f} um ({core_ratio:.4f}:1), "
            f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um ({die_ratio:.4f}:1)")
 

@@ -3,9 +3,9 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN txg ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100000 60000 ) ;
-ROW ROW_0 asap7sc7p5t 3456 2160 N DO 1720 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 3456 57570 FS DO 1720 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 96012 60000 ) ;
+ROW ROW_0 asap7sc7p5t 3456 2160 N DO 1650 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 3456 57570 FS DO 1650 BY 1 STEP 54 0 ;
 TRACKS X 16 DO 1562 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 937 STEP 64 LAYER M7 ;
 COMPONENTS 4 ;

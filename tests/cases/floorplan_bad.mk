@@ -1,6 +1,6 @@
 # Flow settings that break the floorplan targets
-export CORE_UTILIZATION := 60
-export CORE_ASPECT_RATIO := 0.625
+export DIE_AREA := 0 0 266.4 166.32
+export CORE_AREA := 3.456 2.16 262.944 164.16
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M8
 export IO_PLACER_H := M4 M6
