@@ -418,17 +418,19 @@ The RTL is frozen at commit ``689b5bd`` with ``WALKERS`` = 4. The RTL and ``desi
    * - Figure
      - Value
    * - Cells after synthesis
-     - 112,564 (112,551 standard cells and 13 macros)
+     - 112,216 (112,203 standard cells and 13 macros)
    * - Standard cells after placement, taps aside
-     - 122,079
+     - 121,804
    * - Standard cells after routing, taps and fill aside
-     - 134,430
+     - 133,640
    * - Cell area of the scan netlist
-     - 18,212 um2, with 8,833 um2 of macros
+     - 18,199 um2, with 8,833 um2 of macros
    * - Core at 52% and 1.6:1
      - (18,212 + 8,833) / 0.52 = 52,009 um2, 288.36 x 180.36 um (1.599:1)
    * - Die
      - 295.27 x 184.68 um, 54,531 um2
+
+Synthesis is timing-driven and reads the flow constraints. When the crossing exceptions were restated to name their launching registers, it mapped the same RTL to 112,216 cells in place of 112,564, and the counts above are those of that netlist. The core was fixed from the first netlist, 18,212 um2 of scan cells, and holds the second at 51.98%.
 
 The floorplan takes this core and die from the flow settings (``CORE_AREA`` and ``DIE_AREA``) and no longer derives them from the netlist, so a later netlist keeps the outline. The floorplan check fails on any other outline, and the die area is a locked goal of at most 54,531 um2.
 
