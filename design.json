@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

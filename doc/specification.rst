@@ -282,7 +282,7 @@ A 256-byte packet takes 8 beats, so the target is 0.875 / 8 = 0.109 packets a cy
 
 At 32 descriptors the stream stays below the target (about 0.86 with a partly filled window), so the budget is 256 descriptors. The margin that remains, 0.883 against 0.875, is less than 1%, and the test mix of one- and two-buffer packets gives more (0.909 at an average of 1.5 descriptors a packet). Any bubble on R eats into it directly.
 
-*Budget releases.* Each context carries a quarter of the rate, 0.027 packets a cycle, so it reaches 256 descriptors after 256 / (2 x 0.027) = 4,680 cycles, and across four contexts a release falls about every 1,170 cycles (1,560 at 1.5 descriptors a packet). The throughput run measures over at least 12,000 cycles, which holds about eight to ten releases.
+*Budget releases.* Each context carries a quarter of the rate, 0.027 packets a cycle, so it reaches 256 descriptors after 256 / (2 x 0.027) = 4,680 cycles, and across four contexts a release falls about every 1,170 cycles (1,560 at 1.5 descriptors a packet). The throughput run measures 256-byte packets over 14,000 cycles, which holds about ten releases. Larger packets release far less often, so their windows of 12,000 to 14,000 cycles hold few or none, and a 100,000-cycle window (``+window=100000``) gave figures within one beat of the short ones.
 
 *Reorder buffer.* A slot is taken when its burst is issued and freed when the stitcher reads it, about 213 cycles later at a 200-cycle latency. At 0.875 data beats a cycle that is 0.875 x 213 = 186 slots in use, which the 256 slots hold with 70 to spare.
 
@@ -625,7 +625,7 @@ The testbench is self-checking against a reference model and is written from thi
      - Single and chained descriptors, indirect tables, zero-length buffers. Rings of 1, 2, 3 and 256 descriptors placed so that fetches meet the ring's end and a 4 KB boundary. IOVA, GPA and HPA all different for rings, tables, buffers and used descriptors. Misses, fills and nested hits. Rings of 1 and 2 over six laps while memory samples each read beat at a random cycle between AR and R, so that a fetch issued a lap too early returns the old descriptor.
      - DR-03, DR-04
    * - ``+test=throughput``
-     - Eight busy queues on four contexts, 256-byte packets of one buffer or two buffers split on a 32-byte boundary, translation hits after warm-up, 200-cycle latency, ``tready`` high. Measures at least 12,000 cycles, with budget releases inside the window, and prints ``FIGURE stream_beats_per_kcycle N``. The run fails on any wrong packet, and sign-off's goal holds the figure to 875 or more.
+     - Eight busy queues on four contexts, packets of 256, 512, 1,500, 4,096 and 9,000 bytes in turn, each of one buffer or two in alternation, on any 32-byte boundary and crossing 4 KB pages where they fall, translation hits after warm-up, 200-cycle latency, ``tready`` high. Each size has its own window and prints its figure, and ``FIGURE stream_beats_per_kcycle N`` gives the least of them. The run fails on any wrong packet, on an IOMMU request inside a window and on any size under 875 beats per 1,000 cycles, and sign-off's goal holds the figure to 875 or more.
      - DR-05, DR-10, DR-15, DR-23
    * - ``+test=virus``
      - The power workload described above. Its activity gives sign-off's power.
@@ -651,6 +651,9 @@ The testbench is self-checking against a reference model and is written from thi
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic, ring layouts, misses, errors, invalidations and register accesses against the reference model.
      - All ordering rules
+   * - ``+test=sweep``
+     - Invalidations of a stage-1 domain and of a VMID that no queue uses, in mid-traffic with every page cached. Lookups are held through each sweep and hit after it, so the IOMMU must see no request.
+     - DR-07
 
 .. list-table::
    :header-rows: 1

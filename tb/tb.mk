@@ -2,7 +2,7 @@
 
 TB_DIR ?= build/tb
 TB_FILES := tb/txg_tb_pkg.sv tb/txg_tb_memory.sv tb/txg_tb_iommu.sv tb/txg_tb_sink.sv tb/txg_tb.sv
-TB_HEADERS := tb/txg_tb_tests.svh
+TB_HEADERS := tb/txg_tb_tests.svh tb/txg_tb_mutant_tests.svh
 TB_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   $(wildcard rtl/models/*.sv) $(wildcard tb/cells/*.sv)
 TB_BINARY := $(TB_DIR)/obj/Vtxg_tb

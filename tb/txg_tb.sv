@@ -917,6 +917,7 @@ module txg_tb;
 
   // Tests
   `include "txg_tb_tests.svh"
+  `include "txg_tb_mutant_tests.svh"
 
   // Watchdog
   longint cycle_limit = 400000;
@@ -969,6 +970,7 @@ module txg_tb;
       "resets": test_resets();
       "bist": test_bist();
       "random": test_random();
+      "sweep": test_sweep();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
 

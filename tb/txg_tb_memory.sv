@@ -83,7 +83,10 @@ module txg_tb_memory
     end
     for (int i = 0; i < 8; i++) begin
       descriptor_reads[i] = 0;
+      fetch_queue[i] = -1;
     end
+    data_ids_in_use = 0;
+    data_beats_returned = data_beats_requested;
     current_id = -1;
     write_address.delete();
     write_data.delete();
@@ -129,6 +132,8 @@ module txg_tb_memory
         bench::fail($sformatf("data ID %0d reused while its burst is outstanding", id));
       end
       data_id_busy[id] = 1;
+      data_ids_in_use++;
+      data_beats_requested += beats;
       if (slow_host_page.exists(araddr >> 12)) begin
         due = cycle + slow_host_page[araddr >> 12];
       end else begin
@@ -142,6 +147,7 @@ module txg_tb_memory
         bench::fail($sformatf("descriptor ID %0d has over eight fetches outstanding", id));
       end
       descriptor_reads[id - DESC_ID_BASE]++;
+      count_queue_change(id - DESC_ID_BASE, araddr);
       due = cycle + longint'(bench::random_range(descriptor_latency_min, descriptor_latency_max));
     end
     check_page(araddr, "read");
@@ -165,6 +171,15 @@ module txg_tb_memory
     end
     bursts[id].push_back(burst);
   endtask
+
+  // A context that fetches from another ring than before has been given
+  // a new queue
+  function automatic void count_queue_change(int walker, address_t address);
+    if (ring_host_queue.exists(address >> 12) && ring_host_queue[address >> 12] != fetch_queue[walker]) begin
+      fetch_queue[walker] = ring_host_queue[address >> 12];
+      queue_changes++;
+    end
+  endfunction
 
   // Late sampling: each beat of a read takes the memory's contents at its
   // own random cycle between AR and the burst's first R beat
@@ -267,11 +282,17 @@ module txg_tb_memory
   task automatic beat_taken();
     int id = int'(rid);
     beats_sent[id]++;
+    if (id < DESC_ID_BASE) begin
+      data_beats_returned++;
+    end else begin
+      descriptor_beats_returned++;
+    end
     if (beats_sent[id] == bursts[id][0].beats) begin
       beats_sent[id] = 0;
       void'(bursts[id].pop_front());
       if (id < DESC_ID_BASE) begin
         data_id_busy[id] = 0;
+        data_ids_in_use--;
       end else begin
         descriptor_reads[id - DESC_ID_BASE]--;
       end
@@ -368,6 +389,11 @@ module txg_tb_memory
       pair_writes();
       awready <= bench::chance(aw_ready_percent);
       wready <= bench::chance(w_ready_percent);
+
+      // Occupancy sums
+      data_ids_sum += longint'(data_ids_in_use);
+      read_flight_sum += data_beats_requested - data_beats_returned;
+      reorder_slots_sum += data_beats_requested - stream_beats;
 
       // B
       if (bvalid && bready) begin

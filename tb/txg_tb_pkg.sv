@@ -85,6 +85,7 @@ package txg_tb_pkg;
   int chains_posted[QUEUES];
   int chain_serial = 0;
   int ring_fill_limit = 1 << 16;
+  int wide_bytes = 256;
 
   // Case file being run
   string case_lines[$];
@@ -156,6 +157,20 @@ package txg_tb_pkg;
   longint used_writes = 0;
   longint error_packets = 0;
   longint iommu_requests = 0;
+
+  // Port activity behind the throughput figures. The sums grow by the
+  // current count every cycle, so a window's average is its growth over
+  // the window's cycles.
+  longint data_beats_requested = 0;
+  longint data_beats_returned = 0;
+  longint descriptor_beats_returned = 0;
+  int data_ids_in_use = 0;
+  longint data_ids_sum = 0;
+  longint read_flight_sum = 0;
+  longint reorder_slots_sum = 0;
+  longint queue_changes = 0;
+  int ring_host_queue[address_t];
+  int fetch_queue[8] = '{default: -1};
 
   // Totals over the run
   longint responses_given = 0;
@@ -449,6 +464,9 @@ package txg_tb_pkg;
       address_t base = allocate_iova((page_offset + ring_bytes + PAGE - 1) / PAGE) + address_t'(page_offset);
       map_range(domain, vmid, base, ring_bytes);
       setup_queue(queue, base, size, domain, vmid);
+      for (address_t page = base >> 12; page <= (base + address_t'(ring_bytes) - 1) >> 12; page++) begin
+        ring_host_queue[host_of(queue, page << 12) >> 12] = queue;
+      end
       clear_ring(queue);
     endfunction
 
@@ -869,19 +887,35 @@ package txg_tb_pkg;
       return write_error_beat.exists(address >> 5);
     endfunction
 
-    // Throughput chains: one 256-byte buffer or two 128-byte buffers, each
-    // inside one page and on a 32-byte boundary. Packet k of a queue starts
-    // in page k mod the area's pages, so the first few packets warm every page.
+    // Throughput chains of wide_bytes: one buffer on a queue's even chains,
+    // two cut on a 32-byte boundary on its odd ones. The shape follows the
+    // chain's number because the driver makes a chain again when the ring
+    // lacks room, and a fresh draw would favour the shorter chain. Buffers
+    // start on any 32-byte boundary of the data area and cross pages where
+    // they fall. Chain k starts in page k while k is below the page count,
+    // so the first packets warm every page.
     static function void make_wide_chain(int queue);
-      int page = chains_posted[queue] % data_pages[queue];
-      address_t page_base = data_base[queue] + address_t'(page * PAGE);
+      int first = wide_bytes;
       chain_start();
-      if (chance(50)) begin
-        chain_buffer(page_base + address_t'(random_range(0, 15) * 256), 256);
-      end else begin
-        chain_buffer(page_base + address_t'(random_range(0, 31) * 128), 128);
-        chain_buffer(page_base + address_t'(random_range(0, 31) * 128), 128);
+      if (wide_bytes > 32 && chains_posted[queue] % 2 == 1) begin
+        first = random_range(1, (wide_bytes - 1) / 32) * 32;
       end
+      chain_buffer(wide_place(queue, first, chains_posted[queue]), first);
+      if (first < wide_bytes) begin
+        chain_buffer(wide_place(queue, wide_bytes - first, -1), wide_bytes - first);
+      end
+    endfunction
+
+    static function address_t wide_place(int queue, int length, int page);
+      int last = (data_pages[queue] * PAGE - length) / 32;
+      int start = random_range(0, last);
+      if (page >= 0 && page < data_pages[queue]) begin
+        start = page * (PAGE / 32) + random_range(0, PAGE / 32 - 1);
+      end
+      if (start > last) begin
+        start = last;
+      end
+      return data_base[queue] + address_t'(start * 32);
     endfunction
 
     // Power workload chains: buffers of 33 to 63 bytes at any offset

@@ -1,13 +1,13 @@
 // Test sequences of txg_tb
 
-  // Eight busy queues on the default contexts, measured over a window with
-  // several budget releases
+  // Eight busy queues on the default contexts, with one window at each
+  // packet size
   task automatic test_throughput();
-    longint start_cycle;
-    longint start_beats;
-    longint start_requests;
-    longint window_cycles;
-    longint window_beats;
+    int sizes[5] = '{256, 512, 1500, 4096, 9000};
+    int windows[5] = '{14000, 14000, 12000, 12000, 12000};
+    int fills[5] = '{96, 48, 32, 24, 24};
+    int window_override = 0;
+    longint least = -1;
 
     data_latency_min = 200;
     data_latency_max = 200;
@@ -18,39 +18,82 @@
     iommu_latency_max = 40;
     stream_ready_percent = 100;
     chain_kind = 1;
-    ring_fill_limit = 96;
-    cycle_limit = 60000;
+
+    // +window=N gives every size a window of N cycles, to check that the
+    // short ones are steady
+    void'($value$plusargs("window=%d", window_override));
+    cycle_limit = 250000 + 5 * longint'(window_override);
 
     for (int q = 0; q < 8; q++) begin
-      new_queue(q, 256, 0, 1 + q % 2, 9 + q % 3, 8);
+      new_queue(q, 256, 0, 1 + q % 2, 9 + q % 3, 16);
       chains_target[q] = 1000000;
       active_queues.push_back(q);
     end
     wait_xlate_ready();
 
-    fork
-      feed_rings(4);
-    join_none
+    // The rings are drained between sizes, so that no packet of one size
+    // is still waiting on an idle queue when the next window opens
+    foreach (sizes[s]) begin
+      longint figure;
+      wide_bytes = sizes[s];
+      ring_fill_limit = fills[s];
+      fork
+        feed_rings(4);
+      join_none
 
-    // Warm-up: every queue has touched each of its pages, which takes a
-    // budget release on each context
-    for (int q = 0; q < 8; q++) begin
-      while (queue_packets[q] < 16) begin
-        wait_cycles(16);
+      // Warm-up: every queue walked and every data page translated, which
+      // takes budget releases on each context
+      if (s == 0) begin
+        for (int q = 0; q < 8; q++) begin
+          while (queue_packets[q] < data_pages[q]) begin
+            wait_cycles(16);
+          end
+        end
       end
-    end
-    start_cycle = cycle;
-    start_beats = stream_beats;
-    start_requests = iommu_requests;
-    wait_cycles(14000);
-    window_cycles = cycle - start_cycle;
-    window_beats = stream_beats - start_beats;
-    $display("window of %0d cycles: %0d beats, %0d IOMMU requests", window_cycles, window_beats,
-             iommu_requests - start_requests);
-    $display("FIGURE stream_beats_per_kcycle %0d", window_beats * 1000 / window_cycles);
+      wait_cycles(3000);
+      measure_throughput(sizes[s], window_override > 0 ? window_override : windows[s], figure);
+      if (least < 0 || figure < least) begin
+        least = figure;
+      end
 
-    traffic_running = 0;
-    wait_drained(20000);
+      traffic_running = 0;
+      wait_drained(100000);
+    end
+    $display("FIGURE stream_beats_per_kcycle %0d", least);
+  endtask
+
+  // One window at one packet size, with the port activity behind it
+  task automatic measure_throughput(int size, int length, output longint figure);
+    longint start_cycle = cycle;
+    longint start_beats = stream_beats;
+    longint start_packets = stream_packets;
+    longint start_requests = iommu_requests;
+    longint start_changes = queue_changes;
+    longint start_data = data_beats_returned;
+    longint start_descriptors = descriptor_beats_returned;
+    longint start_ids = data_ids_sum;
+    longint start_flight = read_flight_sum;
+    longint start_slots = reorder_slots_sum;
+    real span;
+
+    wait_cycles(length);
+    span = real'(cycle - start_cycle);
+    figure = (stream_beats - start_beats) * 1000 / (cycle - start_cycle);
+    $display("throughput %0d bytes: %0d beats per 1000 cycles over %0d cycles, %0d packets, %0d queue changes",
+             size, figure, cycle - start_cycle, stream_packets - start_packets, queue_changes - start_changes);
+    $display("  R carried %0d data and %0d descriptor beats (%0.1f%% of cycles)", data_beats_returned - start_data,
+             descriptor_beats_returned - start_descriptors,
+             100.0 * real'(data_beats_returned - start_data + descriptor_beats_returned - start_descriptors) / span);
+    $display("  on average %0.1f data IDs and %0.1f data beats in flight, %0.1f reorder slots taken",
+             real'(data_ids_sum - start_ids) / span, real'(read_flight_sum - start_flight) / span,
+             real'(reorder_slots_sum - start_slots) / span);
+    if (iommu_requests != start_requests) begin
+      bench::fail($sformatf("%0d IOMMU requests in the %0d-byte window, which must see translation hits only",
+                            iommu_requests - start_requests, size));
+    end
+    if (figure < 875) begin
+      bench::fail($sformatf("%0d-byte packets: %0d stream beats per 1000 cycles, under 875", size, figure));
+    end
   endtask
 
   // The power workload
