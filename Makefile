@@ -62,11 +62,20 @@ BUMP_DEF ?= $(PNR_DIR)/results/2_1_floorplan.def
 bumps: $(BUMP_DEF)
 	python3 scripts/make_bump_sources.py $(BUMP_DEF) --out signoff/txg_bumps.toml
 
+# Picture of the routed layout for the README
+ROUTED_PICTURE ?= runs/txg_routed.png
+
+pnr-picture-routed: $(RESULTS_DIR)/6_final.odb
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$(abspath $(REPORTS_DIR))/routed_full.png PICTURE_WIDTH=2000 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1
+	convert $(REPORTS_DIR)/routed_full.png -resize 900x -colors 16 $(ROUTED_PICTURE)
+	@ls -l $(ROUTED_PICTURE)
+
 # Sign-off
 EARLY_INPUT ?= $(SYN_DIR)/txg_synth.v
 SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 
-.PHONY: all lib syn bumps signoff signoff-run signoff-early signoff-design ci
+.PHONY: all lib syn bumps signoff signoff-run signoff-early signoff-design ci pnr-picture-routed
 
 # Continuous integration
 # The bench on the RTL with mutants and coverage, synthesis, the flow
