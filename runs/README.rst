@@ -107,8 +107,28 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 54,531 um2 die, 20,255 um2 cells
      - `clean-signoff.rst`_
+   * - ``route-3``
+     - ``df42554``
+     - GDS, with the restated crossing exceptions
+     - +39.8
+     - 0
+     - +11.5
+     -
+     -
+     - 56%, 133,640 cells
+     - `closure.rst`_
+   * - ``signoff-3``
+     - ``91a5178``
+     - ``make signoff`` from a clean checkout, recorded, SIGNOFF PASS
+     - +41.6
+     - 0
+     - +10.5 (FF)
+     -
+     - 0
+     - 54,531 um2 die, 20,135 um2 cells
+     - `closure.rst`_
 
-``runs/signoff.csv`` holds the figures of ``signoff-2``, written by the sign-off command's ``--record`` option.
+``runs/signoff.csv`` holds the figures of ``signoff-3``, written by the sign-off command's ``--record`` option. The layout of ``route-3`` and ``signoff-3`` is one and the same.
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst
@@ -116,3 +136,4 @@ Each run that decided something has a record here. Figures come from the stage's
 .. _first-signoff.rst: first-signoff.rst
 .. _gate-simulation.rst: gate-simulation.rst
 .. _clean-signoff.rst: clean-signoff.rst
+.. _closure.rst: closure.rst

@@ -1,12 +1,16 @@
 name,figure,value
 txg,bench_cycles,11115
-txg,bench_stream_beats_per_kcycle,889
-txg,cell_area_um2,20254.7
+txg,bench_stream_beats_per_kcycle,888
+txg,cell_area_um2,20134.8
 txg,core_area_um2,52008.6
 txg,die_area_um2,54530.8
-txg,hold_slack_ns,0.011222
+txg,excepted_endpoints,6980
+txg,exceptions,32
+txg,hold_slack_ns,0.010522
+txg,max_delays_ns,0.943
 txg,period_ns,0.943
-txg,power_mw,81.3064
-txg,setup_slack_ns,0.053225
-txg,synth_cells,112551
-txg,wire_length_um,976050
+txg,power_mw,81.9828
+txg,setup_slack_ns,0.041632
+txg,synth_cells,112203
+txg,timed_endpoints,115181
+txg,wire_length_um,970594

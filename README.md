@@ -4,34 +4,34 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 ![Routed layout](runs/txg_routed.png)
 
-The picture is the routed design of run `route-2` (commit `f34f384`): the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, with the lower metal layers shown. The clean rebuild of `signoff-2` gave the same layout.
+The picture is the routed design of run `signoff-3` (commit `91a5178`), drawn by `make pnr-picture-routed`: the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, with the lower metal layers shown.
 
-**The design is not signed off.** `make signoff` from a clean checkout of commit `6330d85` (run `signoff-2`) passed 24 checks of the sign-off and failed four that read one timing audit, which ran past its time-out. Those four are in `signoff/pending`.
+**The design is signed off.** `make signoff` from a clean checkout of commit `91a5178` (run `signoff-3`) ended in SIGNOFF PASS, with 28 checks passing and none failing, and the project's own checks all passed on the same layout. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from run `signoff-2` (commit `6330d85`) unless the table names another. Later commits change the bench, the documents, the sign-off's time-out and the build's stamps, not the RTL, the constraints or the layout scripts.
+Figures come from run `signoff-3` (commit `91a5178`), recorded in `runs/signoff.csv`. The commits after it change only the README, the run records and the picture's make target.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup and hold | 943 ps at SS, every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +53.2 ps at SS, hold +11.2 ps at FF | `signoff-2` |
-| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | within the slack above; sign-off's port-budget audit (sdc) timed out | `signoff-2` |
-| Stream throughput | 875 beats per 1,000 cycles or more | 889 | bench `+test=throughput`, `signoff-2` |
+| Core clock, setup and hold | 943 ps at SS, every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +41.6 ps at SS, hold +10.5 ps at FF | `signoff-3` |
+| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | within the slack above; the constraints audit (clocks, sdc, constrained, exceptions) passes | `signoff-3` |
+| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `signoff-3` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
-| Core clock skew | 80 ps or less | 35.3 ps at SS, 29.5 ps at TT, 26.8 ps at FF, over every flip-flop and macro clock pin | `signoff-2` |
-| SLVT cells | 25% or less | 0.02% of 134,430 standard cells | `signoff-2` |
-| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.32% (clock tree 1.32%), VSS 1.41% (clock tree 1.28%), at 104.9 mW; estimate | `signoff-2` |
-| Outline | 1.6:1 at 52% starting utilization | core 288.36 x 180.36 um (1.599:1), 52.0%; die 295.27 x 184.68 um | `signoff-2` |
-| Cells | about 50,000 (estimate) | 112,564 after synthesis, 122,079 standard cells placed, 134,430 routed, `WALKERS` = 4 | `signoff-2` |
-| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,410 flops); four-state: no control output unknown after reset | `signoff-2` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks, sdc, constrained and exceptions not judged (audit time-out) | `signoff-2` |
+| Core clock skew | 80 ps or less | 32.9 ps at SS, 24.3 ps at TT, 25.5 ps at FF, over every flip-flop and macro clock pin | `signoff-3` |
+| SLVT cells | 25% or less | 0.01% of the standard cells | `signoff-3` |
+| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.40% (clock tree 1.29%), at 105.8 mW; estimate | `signoff-3` |
+| Outline | 1.6:1 at 52% starting utilization, die at most 54,531 um2 | core 288.36 x 180.36 um (1.599:1), 51.98%; die 295.27 x 184.68 um (54,531 um2) | `signoff-3` |
+| Cells | about 50,000 (estimate) | 112,216 after synthesis, 121,804 standard cells placed, 133,640 routed, `WALKERS` = 4 | `signoff-3` |
+| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,410 flops); four-state: no control output unknown after reset | `signoff-3` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, none failed | `signoff-3` |
 
-Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The IR map of `signoff-2` is `runs/txg_ir_map_estimate.png`, written by `scripts/ir_drop.py`.
+Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. Sign-off's own static drop at 1.0 times the virus power (82.0 mW) is 0.86% on VDD and 0.83% on VSS. `runs/closure.rst` holds the record of `signoff-3`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `689b5bd` with `WALKERS` = 4, and has not changed since. The outline for that netlist is a 288.36 x 180.36 um core (52,009 um2) in a 295.27 x 184.68 um die (54,531 um2). From freeze on, CI also runs the coverage check, and an RTL change needs a reason from a report, a review finding or a failing test. The specification gives the derivation.
+The RTL is frozen at commit `689b5bd` with `WALKERS` = 4, and has not changed since. The outline is a 288.36 x 180.36 um core (52,009 um2) in a 295.27 x 184.68 um die (54,531 um2), which the floorplan takes from the flow settings and the locked limits hold as a goal. When the crossing exceptions were restated, synthesis, which reads the flow constraints, mapped the same RTL to 112,216 cells in place of 112,564. From freeze on, CI also runs the coverage check, and an RTL change needs a reason from a report, a review finding or a failing test. The specification gives the derivation.
 
 ## Status
 
@@ -39,22 +39,22 @@ Done:
 - Specification, interface and unit documents, the review table with its 27 findings, integration notes (`doc/`).
 - Murphi models of the ring protocol and the walker pipeline, and the Python reference model with its cases (`model/`, `tests/cases/`).
 - The whole RTL at full size with all 13 macros behind wrappers (`rtl/`), frozen.
-- The self-checking testbench, 11 runs, all passing on the RTL and on both netlists, with coverage and the mutant check passing (`tb/`).
-- Constraints by mode, the sign-off configuration, synthesis, and the whole flow from floorplan to GDS with scan, clock tree, routing, an ECO stage and the hand-off views (`constraints/`, `signoff/`, `flow/`, `tools/`).
-- The project's checks: floorplan, equivalence of the placed netlist with the RTL, clock skew, SLVT, IR, scan shift, four-state and netlist BIST, each seen to fail on its bad case (`scripts/`, `tools/`).
-- `make signoff` from a clean checkout, recorded in `runs/signoff.csv` (`runs/clean-signoff.rst`). The bench's later cases (commit `7dba819`) passed bench, coverage, mutants and gate simulation of both netlists on the same layout.
+- The self-checking testbench, 12 runs, all passing on the RTL and on both netlists, with coverage and the mutant check passing (`tb/`). The throughput run measures five packet sizes, and a sweep run catches a lookup let through during an invalidation.
+- Constraints by mode, the sign-off configuration, synthesis, and the whole flow from floorplan to GDS with scan, clock tree, routing, an ECO stage and the hand-off views (`constraints/`, `signoff/`, `flow/`, `tools/`). Each crossing exception names its launching registers, and `scripts/crossing_bounds.tcl` showed the same bound on every path between clocks before and after that change.
+- The project's checks: floorplan (with the frozen outline), equivalence of the placed netlist with the RTL, clock skew, SLVT, IR, scan shift, four-state and netlist BIST, each seen to fail on its bad case (`scripts/`, `tools/`).
+- `make signoff` from a clean checkout ends in SIGNOFF PASS, recorded in `runs/signoff.csv` (`runs/closure.rst`).
 
 Open:
-- The sign-off's timing audit (checks clocks, sdc, constrained and exceptions) ran past its one-hour time-out in `signoff-2`. The configuration now allows four hours, and that run had not finished when these figures were taken.
-- The cell count is 2.25 times the specification's estimate; it passes the sign-off's size check.
-- Three mutants of the default draw survive with no effect that we could find at the ports (`runs/clean-signoff.rst`).
-- Every miss is listed in `signoff/pending`.
+- The cell count is 2.24 times the specification's estimate; it passes the sign-off's size check.
+- Two mutants of the default draw survive. `runs/closure.rst` shows why neither can change an output in a reachable state: the completion writer's table index away from its scan state, and `EXERCISE_MACROS` writes to idle reorder-buffer slots.
 
 Known weaknesses, found by reasoning or in the logs and not yet acted on:
-- The completion writer retires about 0.11 packets a cycle, and 256-byte packets at seven beats in eight cycles need 0.109, so it has little margin at the throughput target.
+- Throughput at 256 bytes has 13 beats of margin (888 against 875). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build, and with every packet in two buffers the figure was 878 to 880. That queue is the place to add margin.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
-- The flow inserts about 7,300 hold buffers (clock-tree and routing stages). Scan chains are ordered by location only, not by clock-tree leaf, and shift paths between leaves are a likely share of those buffers; the share was not measured.
+- The flow's repair reports list about 7,000 hold buffers (clock-tree and routing stages), and 10,299 cells of the final layout carry the hold repair's name. Scan chains are ordered by location only, not by clock-tree leaf, and shift paths between leaves are a likely share of those buffers; the share was not measured.
 - Every setting of the layout flow stands in `flow/flow.mk`, whose contents the floorplan stage depends on, so any edit to it reruns the flow from the floorplan.
+- Synthesis is timing-driven and reads the flow constraints, so a change to them that keeps every bound can still change the netlist, as the restated exceptions did.
+- The sign-off's constraints audit takes about 70 minutes a mode at this size, longer than its default time-out, so the configuration keeps `patience = 4`.
 - The bench drives the core-side ports on the core clock's edge (`tb/README.rst`, Known gaps).
 
 ## Building
