@@ -21,6 +21,14 @@ SIMULATE := $(SIMULATOR) sim
 simulate_bench = $(SIMULATE) -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(3)
 SIMULATE_NO_ASSERT := --no-assert
 
+# Testbench build, with the simulator's Verilator interface
+# $(call build_bench,OBJ_DIR,BINARY,THREADS,FILES)
+build_bench = $(SIMULATOR) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(3) \
+  --top-module txg_tb -Itb -Mdir $(1) -o $(2) $(4)
+
+# Cell models from Liberty, for the netlist checks
+LIBERTY_MODELS := tools/liberty_models.sh
+
 # Equivalence
 EQUIVALENCE := eqcheck
 EQUIVALENCE_FLAGS := --threads $(THREADS)
