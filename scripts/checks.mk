@@ -35,9 +35,9 @@ $(PLACED_NETLIST): $(PLACED_DEF) $(call content_stamp,$(CHECK_DIR)/placed/.input
 
 # Cell models
 # Liberty gives the logic of every cell, the clock gate aside.
-$(CHECK_DIR)/cells.v: $(CHECK_NETLIST) $(call content_stamp,$(CHECK_DIR)/.cells.inputs,cells,scripts/netlist_cells.py $(MACRO_MODELS) $(CELL_MODELS))
+$(CHECK_DIR)/cells.v: $(CHECK_NETLIST) $(call content_stamp,$(CHECK_DIR)/.cells.inputs,cells,scripts/netlist_cells.py $(LIBERTY_MODELS) $(MACRO_MODELS) $(CELL_MODELS))
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/netlist_cells.py $(CHECK_NETLIST) --liberty-dir $(LIB_DIR) \
+	$(PYTHON) scripts/netlist_cells.py $(CHECK_NETLIST) --liberty-dir $(LIB_DIR) --liberty-models $(LIBERTY_MODELS) \
 	  --have $(MACRO_MODELS) $(CELL_MODELS) --out $@
 
 # $(call netlist_files,LIST,NETLIST,MACRO_MODELS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes simulation models for every cell of a layout netlist, for Verilator."""
+"""Writes simulation models for every cell of a layout netlist, for the simulator."""
 
 import argparse
 import os
@@ -64,6 +64,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--liberty-dir", required=True)
+    parser.add_argument("--liberty-models", required=True, help="command that writes Verilog models of Liberty cells")
     parser.add_argument("--have", nargs="*", default=[], help="files whose modules need no model")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -81,18 +82,17 @@ def main():
             have.update(MODULE.findall(handle.read()))
 
     # Logic and flip-flops from the kit's Liberty functions
-    commands = []
+    libraries = []
     for flavour in FLAVOURS:
         for group in LIBERTY_GROUPS:
             path = os.path.join(arguments.liberty_dir, "asap7sc7p5t_" + group.format(vt=flavour))
             if not os.path.isfile(path):
                 fail(f"no Liberty {path}")
-            commands.append(f"read_liberty -ignore_miss_func -ignore_miss_dir {path}")
+            libraries.append(path)
     logic_file = arguments.out + ".liberty.v"
-    commands.append(f"write_verilog -noattr {logic_file}")
-    result = subprocess.run(["yosys", "-q", "-p", "; ".join(commands)], capture_output=True, text=True)
-    if result.returncode != 0:
-        fail("yosys could not read the Liberty:\n" + result.stderr[-2000:])
+    result = subprocess.run([arguments.liberty_models, logic_file, *libraries], capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(logic_file):
+        fail("the cell models could not be written from the Liberty:\n" + result.stderr[-2000:])
     with open(logic_file) as handle:
         logic_text = handle.read()
     from_liberty = set(MODULE.findall(logic_text))

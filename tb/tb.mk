@@ -1,4 +1,4 @@
-# Testbench: Verilator build and every run of design.json
+# Testbench: simulator build and every run of design.json
 
 TB_DIR ?= build/tb
 TB_FILES := tb/txg_tb_pkg.sv tb/txg_tb_memory.sv tb/txg_tb_iommu.sv tb/txg_tb_sink.sv tb/txg_tb.sv
@@ -13,10 +13,9 @@ TB_THREADS ?= 4
 TB_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") \
   for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-$(TB_BINARY): $(call content_stamp,$(TB_DIR)/.inputs,bench,$(TB_FILES) $(TB_HEADERS) $(TB_RTL) design.json)
+$(TB_BINARY): $(call content_stamp,$(TB_DIR)/.inputs,bench,$(TB_FILES) $(TB_HEADERS) $(TB_RTL) design.json tools/tools.mk)
 	mkdir -p $(TB_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(TB_THREADS) \
-	  --top-module txg_tb -Itb -Mdir $(TB_DIR)/obj -o Vtxg_tb $(TB_RTL) $(TB_FILES) \
+	$(call build_bench,$(TB_DIR)/obj,Vtxg_tb,$(TB_THREADS),$(TB_RTL) $(TB_FILES)) \
 	  > $(TB_DIR)/build.log 2>&1 || { grep -m 20 -i error $(TB_DIR)/build.log; exit 1; }
 
 # A run passes only when its last line is BENCH PASS. The simulator's own
