@@ -1,7 +1,65 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, for the DPU's four transmit ports. Each instance needs the same clocks, resets, bumps and routing reservation, and each is handed over with the views listed at the end of this page. The ports and registers are specified in *TXG interface* and the design in *TXG specification*.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Measured figures on this page come from run ``signoff-3`` (commit ``91a5178``), the build that passed sign-off, unless another run is named.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 295.272 x 184.68 um (54,531 um2), fixed at RTL freeze (*TXG specification*, section RTL freeze). The M7 reservation and the bump lattice described below both count from its south-west corner, so a mirrored or rotated placement moves them and must be checked against the chip's grids.
+
+Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``signoff-3``. The full list, with directions, is in *TXG interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layers
+     - Pins
+     - Position along the edge (um from the south-west corner)
+   * - AXI4 manager (``m_axi_``)
+     - South
+     - M3, M5
+     - 707
+     - x = 3.6 to 203.3
+   * - AXI4-Stream (``m_axis_``)
+     - North
+     - M3, M5
+     - 298
+     - x = 61.3 to 147.4
+   * - IOMMU (``iommu_``)
+     - East
+     - M4, M6
+     - 122
+     - y = 51.0 to 70.9
+   * - Doorbell (``db_``)
+     - East
+     - M4, M6
+     - 8
+     - y = 77.7 to 81.6
+   * - APB, with ``apb_clk`` and ``apb_rst_n``
+     - West
+     - M4, M6
+     - 87
+     - y = 64.3 to 80.0, except ``apb_penable`` (not read by the block) at 0.7
+   * - ``irq``, ``rst_n``, ``clk``
+     - West
+     - M6, M4, M6
+     - 3
+     - y = 67.8, 72.9 and 92.4
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - West
+     - M4
+     - 34
+     - y = 83.9 to 183.9
+   * - TAP (``jtag_``)
+     - West
+     - M4, M6
+     - 5
+     - y = 111.5 to 115.4
+
+Every port of the AXI4, AXI4-Stream, doorbell and IOMMU interfaces is registered inside the block. The budget that each interface leaves outside the block is given in *TXG specification*, section Port budgets, and counts from the mean clock arrival at the registers given in the next section. The minimum input delay is 0, because hold is repaired inside the block. The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, so a longer wire outside needs a buffer near the pin.
 
 Clocks
 ------
@@ -10,111 +68,186 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - What the chip supplies
+     - ``func``
+     - ``shift``
+     - Relation
    * - ``clk``
-     - 1.06 GHz (943 ps)
-     - The core clock. The AXI4, AXI4-Stream, doorbell and IOMMU partners must run on it. The block's own tree keeps its skew within 80 ps, and the timing model gives the latency from the pin to the port registers, which the chip's tree balances against the partners.
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - Core clock of the AXI4, AXI4-Stream, doorbell and IOMMU partners
    * - ``apb_clk``
-     - 100 MHz (10 ns)
-     - The APB clock, asynchronous to ``clk``.
+     - 10 ns
+     - 10 ns
+     - Asynchronous to ``clk``
    * - ``jtag_tck``
-     - 50 MHz (20 ns) or slower
-     - The TAP clock, asynchronous to both. It may be stopped.
+     - 20 ns or slower
+     - 20 ns
+     - Asynchronous to both, and may be stopped
 
-In scan shift every clock runs at 10 ns, except ``jtag_tck`` at 20 ns.
+Every clock has a setup uncertainty of 28 ps and a hold uncertainty of 8 ps in both modes.
+
+The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``signoff-3`` with extracted parasitics to place the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``apb_clk``
+     - ``jtag_tck``
+   * - SS, 0.63 V, 100 C
+     - 311 ps
+     - 75 ps
+     - 116 ps
+   * - TT, 0.70 V, 25 C
+     - 237 ps
+     - 55 ps
+     - 86 ps
+   * - FF, 0.77 V, 0 C
+     - 195 ps
+     - 44 ps
+     - 70 ps
+
+The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 32.9 ps at SS, 24.3 ps at TT and 25.5 ps at FF in ``signoff-3``, against a limit of 80 ps.
+
+``irq`` is a level in the ``clk`` domain and needs a synchronizer if the interrupt controller runs on another clock.
 
 Resets
 ------
 
-All three resets are active low and may be asserted at any time, independently of each other. ``rst_n`` and ``apb_rst_n`` act through synchronizers and reset the registers synchronously, so each must be held low for at least four cycles of its running clock. That lets the synchronizer, the clock gates and the registers behind them all see it. The logic leaves reset three cycles after the pin rises.
-
-``rst_n`` must also reset the AXI4, AXI4-Stream, doorbell and IOMMU partners, because transactions in flight are abandoned by both sides. ``jtag_trst_n`` clears the TAP directly without a ``jtag_tck`` edge, and it must be low at power-up (for example from the chip's power-on reset) so that the TAP and its BIST control start cleared. What a reset of one domain alone does is given in *TXG interface*, section Reset of one domain alone.
-
-In function ``scan_en`` and ``test_mode`` must be held at 0. ``irq`` is a level in the ``clk`` domain and needs a synchronizer if the interrupt controller runs on another clock.
-
-Port timing
------------
-
-Every port of the four core-clock interfaces is registered inside the block. An input must arrive within its budget after the mean clock arrival at the block's port registers, and an output is valid at the pin by the period less its budget. Inputs may change right after the clock edge (minimum delay 0), since the block repairs its own hold. The block assumes a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, so a longer wire outside needs a buffer near the pin.
+The three resets are active low and asynchronous at the pins. No order between them is needed, and each may later be asserted alone with the effects given in *TXG interface*, section Reset of one domain alone. The minimum widths come from *TXG interface*, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Budget outside the block
-   * - AXI4 manager (``m_axi_``)
-     - South
-     - 377 ps
-   * - AXI4-Stream (``m_axis_``)
-     - North
-     - 377 ps
-   * - Doorbell (``db_``)
-     - East
-     - 424 ps
-   * - IOMMU (``iommu_``)
-     - East
-     - 519 ps
-   * - APB (``apb_p``)
-     - West
-     - 5 ns
-   * - TAP (``jtag_``)
-     - West
-     - 8 ns
-   * - Every port in scan shift
-     - All
-     - 4 ns
+   * - Reset
+     - Acts on
+     - Low for at least
+   * - ``rst_n``
+     - The core, through a synchronizer on ``clk``. The APB half of the register crossing also samples it.
+     - Three ``apb_clk`` cycles (30 ns), with ``clk`` and ``apb_clk`` running
+   * - ``apb_rst_n``
+     - The APB registers and both halves of the register crossing, through synchronizers
+     - Three ``apb_clk`` cycles (30 ns), with ``clk`` and ``apb_clk`` running
+   * - ``jtag_trst_n``
+     - The TAP and its BIST control directly, and the core's BIST abort through a synchronizer on ``clk``
+     - Three ``clk`` cycles, and it must be low at power-up
 
-The IOMMU port gets the largest budget because the IOMMU's walker sits across the die. The APB and TAP ports are asynchronous to the core, and their timing inside the block is bounded by its crossings.
+The core and APB registers reset synchronously, because ASAP7's scan flip-flops have no asynchronous clear, so their clocks must run while their reset is low. Each reset takes effect within three cycles of its clock, and the logic leaves reset three cycles after the pin rises. A port accepts its first transfer in the first cycle after its reset ends. After ``rst_n`` the translation caches run an init of about 70 cycles, shown by ``XLATE_STATUS.READY``, before lookups go on, but the ports do not wait for it.
 
-M7 reservation and the abstract
--------------------------------
+``rst_n`` must also reset the AXI4, AXI4-Stream, doorbell and IOMMU partners, because both sides abandon the transactions in flight. ``jtag_trst_n`` clears the TAP without a ``jtag_tck`` edge. It must be low at power-up (for example from the chip's power-on reset), so that the TAP and its BIST control start cleared and no BIST run can start by itself.
 
-The block routes signals on M1 to M7 and leaves one M7 track in three free for the NoC spine. M7 runs north to south at a 64 nm pitch, and the free tracks are those numbered 0, 3, 6 and on from the die's west edge, over the full height of the block. No shape of the block lies on them, power included. In the LEF abstract these tracks are open and the rest of M1 to M7 is covered by obstructions, so the chip's router can use the reserved tracks across the block and nothing else below M8. The spine must land on exactly those tracks, so the block must be placed with its west edge on the chip's M7 track grid.
+Test port
+---------
 
-M8 and M9 hold the block's power grid, which the chip must not cross with signals.
+In function ``test_mode`` and ``scan_en`` must be held at 0. Both are static while the clocks run. The layout bounds their wires to one core period and checks no hold on them, so the chip should switch them only while the clocks are stopped. With ``test_mode`` at 1 the synchronized resets follow their pins directly, and ``scan_en`` at 1 also holds every macro's enables off.
 
-Power bumps
------------
+Scan chains
+~~~~~~~~~~~
 
-The grid is fed from bumps on a 50 um pitch over the whole block. Bump centres lie at (25 + 50i, 25 + 50j) um from the die's south-west corner, VDD where i + j is even and VSS where it is odd, with pads 20 um across. The block's supply pins are its M9 straps under those pads. The die, about 238 x 151 um, takes five columns and three rows, 8 VDD and 7 VSS bumps. The chip's bump array must match this lattice at the block's origin.
+Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 chains that each stay within one clock. The TAP and its BIST control are non-scan flip-flops on ``jtag_tck`` and lie outside the chains. Shift runs at 100 MHz on ``clk`` and ``apb_clk`` with ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` and ``apb_rst_n`` held high. In shift every port is timed at 4 ns from its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - ``clk``
+     - 1,816
+     - Same polarity
+   * - 2, 5, 8, 11, 14
+     - ``clk``
+     - 1,817
+     - Inverted
+   * - 15
+     - ``apb_clk``
+     - 165
+     - Inverted
+
+The lengths are those of ``signoff-3``, 27,410 flip-flops in all. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are ordered by placement, so their lengths can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
+
+In ``signoff-3`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs a March C- over all 13 macros at the core clock. It is started and read through the IEEE 1149.1 TAP, whose 4-bit instructions and data registers are given in *TXG interface*, section Test ports. ``clk`` must run and the core must be idle, because the run takes the macros for about 2,000 core cycles. A run goes as follows:
+
+1. Load ``BIST_CONTROL`` (``0010``) and shift a 1 into its one-bit register to start the run.
+2. Load ``BIST_STATUS`` (``0011``) and read its 15 bits until bit 0 (done) is set.
+3. Bit 1 is the pass bit, and bits 14:2 hold a fail bit for each macro (cache macros 0 to 3, ring state 4, reorder buffer 5 to 12). A clean run reads ``0x0003``.
+4. Load ``BIST_CONTROL`` and shift a 0 to end the run.
+
+Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. In ``signoff-3`` BIST passed on all 13 macros of the final netlist.
+
+M7 reservation
+--------------
+
+The block routes signals on M1 to M7 and leaves every third M7 track free for the NoC spine (*TXG specification*, section Routing layers and the M7 reservation). M7 runs north to south at a 64 nm pitch, with its first track 16 nm from the die's west edge. The reserved tracks are numbered 0, 3, 6 and on from that edge, at x = 0.016 + 0.192n um for n = 0 to 1,537, over the full height of the block. No shape of the block lies on them, power included. The spine must land on exactly these tracks, so the west edge of the block must sit on the M7 track grid of the chip at the same phase.
+
+In the LEF abstract every pair of free M7 tracks between two reserved ones is covered by an obstruction, held back far enough that a wire on a reserved track keeps its spacing, and the reserved tracks stay open. M1 to M6 carry obstructions over the routed shapes, and M8 and M9 are obstructed outside the supply pins. The chip must therefore route no signal over the block except on the reserved M7 tracks.
+
+Power
+-----
+
+M8 and M9 carry the block's grid over its whole area. Bumps on a 50 um pitch feed it, with centres at (25 + 50i, 25 + 50j) um from the block's south-west corner, VDD where i + j is even and VSS where it is odd, and pads 20 um across (*TXG specification*, section Power grid and IR drop). The frozen outline takes six columns (x = 25 to 275 um) and four rows (y = 25 to 175 um), which is 12 VDD and 12 VSS bumps. The south-west and north-east corner bumps are VDD and the other two corners are VSS.
+
+The supply pins are the M9 straps, 2 um wide and the full height of the block, with VDD at x = 19.375 + 6.25k um and VSS at x = 22.5 + 6.25k um. Three straps of its rail lie under each pad, and these are the grid's feed points, 36 on each rail, in both the project's IR analysis and sign-off. ``make bumps`` writes them to ``signoff/txg_bumps.toml`` from the floorplan. The bump array of the chip must repeat this lattice and its order of VDD and VSS at the block's origin, and each bump must connect to the straps under its pad.
 
 IR drop between levels
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
-The drops of the levels add, so the chip's supply budget is shared between them. This block takes the specification's static limit, 3% of the supply at every instance and 2% at every clock-tree cell, on each rail, at 1.25 times the power of its virus workload. The block's analysis feeds each rail at its M9 straps under the bumps, so everything from those straps outwards, the bumps, the package and any chip-level metal, must fit in the remainder of the chip's budget.
-
-The block's IR map is marked as an estimate because the macros' power rests on the specification's figures and their typical-only models. A block-level check is not enough on its own. Blocks that share bumps or package planes interact, and a block's connection to the global supply is a common cause of failure that LVS does not find (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6). The chip must therefore repeat the analysis with this block in place. With gated clocks a block's peak current can reach 10 to 20 times its average (same paper, section 4), and the virus workload opens every gate, so its power is the figure to budget for. Dynamic drop is not analysed at block level and is left to the chip's analysis.
-
-Scan and BIST
--------------
-
-The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) over its functional flip-flops, each within one clock domain. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. With ``test_mode`` at 1 the resets follow their pins directly. The TAP and its BIST control registers are outside the chains.
-
-Memory BIST is reached through the IEEE 1149.1 TAP, whose instructions (``IDCODE``, ``BIST_CONTROL``, ``BIST_STATUS``, ``BYPASS``) are given in *TXG interface*, section Test ports. A run tests all 13 macros at the core clock in about 2,000 core cycles, so ``clk`` must run and the core must be idle. ``BIST_STATUS`` gives a pass bit and a fail bit for each macro. After a run, or after one is aborted, every queue is disabled and software must commit the rings again before it enables them.
-
-Hand-off
---------
+The specification's limits are a static drop of 3% per rail at every instance and 2% at every clock-tree cell at 1.25 times virus power, which sign-off holds as 2.4% at 1.0 times that power (*TXG specification*, section Limits). The analysis of the block holds the supply ideal at the feed points, so its figures are the drop of the block grid alone, from the M9 straps to each cell. The drops of the bumps, the package and the distribution on the chip add to them and must fit in what is left.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - The routed block merged with the kit's standard cells. The kit has no layout for its stand-in SRAM macros, so they stay empty cells of the right size, to be replaced by the chip's memories.
-   * - LEF abstract
-     - Outline, pins, M9 supply pins under the bumps, obstructions on M1 to M7 with the reserved M7 tracks left open.
-   * - Liberty
-     - Timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Paths through the macros rest on their typical-only models with a 10% derate and are estimates.
-   * - Netlist
-     - The final Verilog netlist with scan.
-   * - SPEF
-     - Parasitics extracted from the final layout.
-   * - SDC
-     - Constraints for ``func`` and ``shift``, with a written reason for each exception.
-   * - IR map
-     - Static drop of every instance on each rail at 1.25 times virus power, marked as an estimate.
+   * - Check (``signoff-3``)
+     - Limit
+     - Block
+     - Left for the chip
+   * - Every instance, project IR script at 1.25 times virus power (105.8 mW)
+     - 3%, 21.0 mV at 0.70 V
+     - 1.40% on VDD and VSS (9.8 mV)
+     - 1.60% (11.2 mV) on each rail
+   * - Every clock-tree cell, same run
+     - 2%, 14.0 mV
+     - VDD 1.40% (9.8 mV), VSS 1.29% (9.0 mV)
+     - VDD 0.60% (4.2 mV), VSS 0.71% (5.0 mV)
+   * - Largest drop, sign-off at 1.0 times virus power (82.0 mW)
+     - 2.4%, 16.8 mV
+     - VDD 0.86%, VSS 0.83%
+     - VDD 1.54%, VSS 1.57%
 
-Whether the delivered build is signed off, and against which figures, is stated in the README.
+The clock-tree row binds. On VDD it leaves 0.60% of the supply (4.2 mV) at 1.25 times virus power for everything outside the block. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
+
+Hand-off views
+--------------
+
+``make pnr-views`` builds the views into ``build/pnr/final/``. They are not committed. The views built in ``signoff-3`` come from the layout that passed sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents and caveats
+   * - GDS (``txg.gds``)
+     - The routed block merged with the kit's standard-cell layouts. The kit has no layout for its ``fakeram7_64x256``, ``fakeram7_128x64`` and ``fakeregfile_128x64`` macros, so the 13 instances are empty cells of those names. The chip must put its memories' layouts in their place, with pins that match the kit's LEF views, to which the block was routed.
+   * - LEF abstract (``txg.lef``)
+     - Outline, signal pins on M3 to M6, VDD and VSS pins on the M9 straps, and obstructions as described under M7 reservation.
+   * - Liberty (``txg.ss.lib``, ``txg.tt.lib``, ``txg.ff.lib``)
+     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
+   * - Netlist (``txg.v``)
+     - The final Verilog netlist with scan, without tap and fill cells and without supply connections.
+   * - SPEF (``txg.ss.spef``, ``txg.tt.spef``, ``txg.ff.spef``)
+     - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three files hold the same extraction under each corner's name.
+   * - SDC (``txg.sdc``)
+     - The layout flow's constraints, written from the routed design with each port budget's reference register resolved. They leave ``scan_en`` and ``test_mode`` free. The two modes that sign-off times are ``constraints/txg_func.sdc`` and ``constraints/txg_shift.sdc``, which hold both pins at 0 and at 1. These two take their reference registers from the sign-off installation's ``at_mean_arrival`` procedure, so they need that file to be read as they stand.
+   * - IR map
+     - Static drop of every instance on each rail at 1.25 times virus power, with the macros at the specification's power, marked as an estimate. ``make ir`` (part of ``make signoff``) writes it to ``build/checks/ir/``, as ``ir_map_estimate.png`` and ``ir_instances_estimate.csv``, and not to ``build/pnr/final/``.
+
+The README states whether the delivered build is signed off and against which figures.
