@@ -505,14 +505,14 @@ The densest edge, the south, needs one pin every 0.33 um, which is one every 7 M
 Routing layers and the M7 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. The DPU reserves one M7 track in three for the NoC spine that crosses the block. M7 runs north to south at a 64 nm pitch, and the reserved tracks are numbered 0, 3, 6 and so on from the die's west edge, over the full height. Across 234 um that is about 3,660 tracks, of which about 1,220 are reserved. No shape of the block lies on a reserved track, power included. The tracks are blocked before the grid is built and before routing, and stay open in the LEF abstract. The 256-bit buses between the R registers, the reorder buffer, the stitcher and the stream port lose those tracks and drop onto M5 and M6 under the straps, so those buses are kept short by the band order above.
+Signals route on M1 to M7. The DPU reserves one M7 track in three for the NoC spine that crosses the block. M7 runs north to south at a 64 nm pitch, and the reserved tracks are numbered 0, 3, 6 and so on from the die's west edge, over the full height. Across the planned 234 um that is about 3,660 tracks, of which about 1,220 are reserved. The frozen die is 295.27 um wide, with 4,614 tracks, 1,538 of them reserved. No shape of the block lies on a reserved track, power included. The tracks are blocked before the grid is built and before routing, and stay open in the LEF abstract. The 256-bit buses between the R registers, the reorder buffer, the stitcher and the stream port lose those tracks and drop onto M5 and M6 under the straps, so those buses are kept short by the band order above.
 
 Power grid and IR drop
 ----------------------
 
 M8 and M9 carry the grid, fed by bumps on a 50 um pitch over the whole block. Bump centres lie at (25 + 50i, 25 + 50j) um from the die's south-west corner, VDD where i + j is even and VSS where it is odd. A bump's pad is 20 um across, and the feed points are its rail's M9 straps under the pad, in the project's IR script and in sign-off's power sources alike. Stacked vias from M8 down to the cell rails land on M7 only between reserved tracks. Straps and vias may be added, never removed, so the grid keeps its margin.
 
-The die, about 238 x 151 um with its margin around the core, takes five columns (x = 25 to 225 um) and three rows (y = 25 to 125 um) of bumps, 8 for VDD and 7 for VSS. All four corner bumps are VDD, so VSS reaches the corners from further away (about 79 um from the south-west corner to the nearest VSS bump) and the VSS rail will show its largest drop there.
+The die, about 238 x 151 um with its margin around the core, takes five columns (x = 25 to 225 um) and three rows (y = 25 to 125 um) of bumps, 8 for VDD and 7 for VSS. All four corner bumps are VDD, so VSS reaches the corners from further away (about 79 um from the south-west corner to the nearest VSS bump) and the VSS rail will show its largest drop there. The frozen die of 295.27 x 184.68 um takes six columns (x = 25 to 275 um) and four rows (y = 25 to 175 um), 12 bumps for each rail, with VDD at the south-west and north-east corners and VSS at the other two.
 
 Power segments removed late to finish signal routing are a common and risky source of drop (*Power Distribution in High-Performance Design*, sections 5 and 7.1.7), which is why ours may only be added to. Weak connections between grid layers are found by the drop analysis and not by LVS, which is satisfied by a single connection (same paper, section 7.1.6).
 
