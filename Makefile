@@ -81,8 +81,8 @@ SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 # The bench on the RTL with mutants and coverage, synthesis, the flow
 # through global placement with its floorplan checks, the equivalence of that
 # netlist with the RTL, the early sign-off on the placed design, and the
-# reference model's cases.
-CI_STEPS := signoff-design syn pnr-ci equiv signoff-early-placed cases
+# reference model's cases, and the abstract check's bad case.
+CI_STEPS := signoff-design syn pnr-ci equiv signoff-early-placed cases check-abstract-bad
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -105,7 +105,7 @@ signoff-design:
 # The whole sign-off and the project's own checks on one build from the
 # committed files. Each step runs and reports even when one before it failed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := pnr-views signoff-run check-floorplan-placed check-skew check-slvt checks
+SIGNOFF_STEPS := pnr-views signoff-run check-floorplan-placed check-skew check-slvt checks check-abstract
 
 signoff:
 	STEP_LOG_DIR=build/signoff-steps bash scripts/ci_steps.sh $(SIGNOFF_STEPS)

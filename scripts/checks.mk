@@ -191,3 +191,26 @@ ir-bad: scripts/ir_drop.py tests/cases/ir_grid/make_case.py
 	  || { cat $(IR_CASE)/cut.txt; echo "the IR check failed the cut grid, but on no drop"; exit 1; }
 	@grep -h '^IR ' $(IR_CASE)/whole.txt $(IR_CASE)/cut.txt
 	@echo "the IR check passes the whole grid and fails the one with straps taken out"
+
+# LEF abstract against the routed block
+ABSTRACT_VIEWS := --lef $(FINAL).lef --def $(FINAL).def --netlist $(FINAL).v --liberty $(FINAL).ss.lib
+ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF)
+ABSTRACT_CASE := tests/cases/abstract_bad
+
+.PHONY: check-abstract check-abstract-bad
+
+check-abstract: $(FINAL).lef $(FINAL).def $(FINAL).v $(FINAL).ss.lib scripts/check_abstract.py
+	@mkdir -p $(CHECK_DIR)/abstract
+	@$(ABSTRACT_CHECK) $(ABSTRACT_VIEWS) > $(CHECK_DIR)/abstract/report.txt 2>&1; status=$$?; cat $(CHECK_DIR)/abstract/report.txt; exit $$status
+
+# The bad case must fail on each fault planted in it, and not by crashing
+check-abstract-bad: scripts/check_abstract.py $(addprefix $(ABSTRACT_CASE),.lef .def .v .lib .faults)
+	@mkdir -p $(CHECK_DIR)/abstract_bad
+	@$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASE).lef --def $(ABSTRACT_CASE).def --netlist $(ABSTRACT_CASE).v \
+	  --liberty $(ABSTRACT_CASE).lib > $(CHECK_DIR)/abstract_bad/report.txt 2>&1; status=$$?; \
+	test $$status = 1 || { cat $(CHECK_DIR)/abstract_bad/report.txt; echo "the abstract check ended with $$status on the bad case, not 1"; exit 1; }
+	@while read -r key text; do \
+	  grep "^FAIL $$key:" $(CHECK_DIR)/abstract_bad/report.txt | grep -qF "$$text" \
+	    || { cat $(CHECK_DIR)/abstract_bad/report.txt; echo "bad abstract not caught: $$key $$text"; exit 1; }; \
+	done < $(ABSTRACT_CASE).faults
+	@echo "check_abstract fails the bad abstract on every planted fault"
