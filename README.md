@@ -10,7 +10,7 @@ The picture is the routed design of run `signoff-3` (commit `91a5178`), drawn by
 
 ## Targets and results
 
-Figures come from run `signoff-3` (commit `91a5178`), recorded in `runs/signoff.csv`. The commits after it change only the README, the run records and the picture's make target.
+Figures come from run `signoff-3` (commit `91a5178`), recorded in `runs/signoff.csv`. The commits after it add the run record, the pictures, the integration notes and an abstract check, and move the bench build and the cell models' commands into `tools/`. They change no RTL, constraint, layout script or setting, and the bench build passes every run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -43,8 +43,14 @@ Done:
 - Constraints by mode, the sign-off configuration, synthesis, and the whole flow from floorplan to GDS with scan, clock tree, routing, an ECO stage and the hand-off views (`constraints/`, `signoff/`, `flow/`, `tools/`). Each crossing exception names its launching registers, and `scripts/crossing_bounds.tcl` showed the same bound on every path between clocks before and after that change.
 - The project's checks: floorplan (with the frozen outline), equivalence of the placed netlist with the RTL, clock skew, SLVT, IR, scan shift, four-state and netlist BIST, each seen to fail on its bad case (`scripts/`, `tools/`).
 - `make signoff` from a clean checkout ends in SIGNOFF PASS, recorded in `runs/signoff.csv` (`runs/closure.rst`).
+- Integration notes for the chip team: pins, clocks and their latency, resets, the test port with every chain's length, the M7 reservation, bumps, the share of the IR budget left to the chip and the caveats of each view (`doc/integration.rst`).
+- A check of the LEF abstract itself (M7 reservation, obstructions over every routed shape, pins against the netlist and Liberty), passing on the closure views and failing on its bad case (`scripts/check_abstract.py`).
 
 Open:
+- The hand-off views are built by `make pnr-views` into `build/pnr/final/` and are not committed, so the sign-off does not yet compare committed views with rebuilt ones.
+- The Liberty timing model has not been compared with the sign-off's timing of the same ports.
+- The bench still drives the core-side inputs on the clock edge. `make bench` now builds with the team's simulator, whose cycle counts differ from the Verilator build's (`tools/README.rst`).
+- The release run (`signoff run signoff/txg.toml --release`) has not been made.
 - The cell count is 2.24 times the specification's estimate; it passes the sign-off's size check.
 - Two mutants of the default draw survive. `runs/closure.rst` shows why neither can change an output in a reachable state: the completion writer's table index away from its scan state, and `EXERCISE_MACROS` writes to idle reorder-buffer slots.
 
