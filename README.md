@@ -61,7 +61,6 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - Every setting of the layout flow stands in `flow/flow.mk`, whose contents the floorplan stage depends on, so any edit to it reruns the flow from the floorplan.
 - Synthesis is timing-driven and reads the flow constraints, so a change to them that keeps every bound can still change the netlist, as the restated exceptions did.
 - The sign-off's constraints audit takes about 70 minutes a mode at this size, longer than its default time-out, so the configuration keeps `patience = 4`.
-- The bench drives the core-side ports on the core clock's edge (`tb/README.rst`, Known gaps).
 
 ## Building
 
