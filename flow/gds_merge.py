@@ -49,5 +49,9 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(design)
 result_top.copy_tree(top)
-result.write(out)
+
+# No timestamps, so that the same DEF always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"wrote {out}: {len(used)} cells under {design}")
