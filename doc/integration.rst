@@ -227,7 +227,7 @@ The clock-tree row binds. On VDD it leaves 0.60% of the supply (4.2 mV) at 1.25 
 Hand-off views
 --------------
 
-``make pnr-views`` builds the views into ``build/pnr/final/``. They are not committed. The views built in ``signoff-3`` come from the layout that passed sign-off.
+``make handoff`` gathers the views of a build in ``build/handoff/``. The abstract, the timing views, the two modes' constraints and the IR map are committed in ``handoff/``, whose README lists which run and commit made them, and the GDS, netlist and parasitics are listed there by checksum. The views of the release come from the layout that passed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +243,11 @@ Hand-off views
      - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
    * - Netlist (``txg.v``)
      - The final Verilog netlist with scan, without tap and fill cells and without supply connections.
-   * - SPEF (``txg.ss.spef``, ``txg.tt.spef``, ``txg.ff.spef``)
-     - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three files hold the same extraction under each corner's name.
-   * - SDC (``txg.sdc``)
-     - The layout flow's constraints, written from the routed design with each port budget's reference register resolved. They leave ``scan_en`` and ``test_mode`` free. The two modes that sign-off times are ``constraints/txg_func.sdc`` and ``constraints/txg_shift.sdc``, which hold both pins at 0 and at 1. These two take their reference registers from the sign-off installation's ``at_mean_arrival`` procedure, so they need that file to be read as they stand.
-   * - IR map
-     - Static drop of every instance on each rail at 1.25 times virus power, with the macros at the specification's power, marked as an estimate. ``make ir`` (part of ``make signoff``) writes it to ``build/checks/ir/``, as ``ir_map_estimate.png`` and ``ir_instances_estimate.csv``, and not to ``build/pnr/final/``.
+   * - SPEF (``txg.spef``)
+     - Parasitics of the final layout. ASAP7 has one set of extraction rules, so one extraction serves every corner.
+   * - SDC (``txg_func.sdc``, ``txg_shift.sdc``)
+     - The constraints of the two modes that sign-off times, written from the routed design with each port budget's reference register resolved to a clock pin inside the block, so that they read in any static timing tool. The function mode holds ``test_mode`` and ``scan_en`` at 0 and the shift mode at 1. The reference register is the one whose clock arrival lies nearest the mean, found on the layout's own extraction, and sign-off may find a neighbour a few picoseconds away on its own.
+   * - IR map (``txg_ir_map_estimate.png``, ``txg_ir_report_estimate.txt``)
+     - Static drop on each rail at 1.25 times virus power, with the macros at the specification's power, marked as an estimate. ``make ir`` (part of ``make signoff``) writes the map, the report with its 50 um tiles and the drop of every instance (``ir_instances_estimate.csv``, not committed) to ``build/checks/ir/``.
 
 The README states whether the delivered build is signed off and against which figures.
