@@ -214,3 +214,68 @@ check-abstract-bad: scripts/check_abstract.py $(addprefix $(ABSTRACT_CASE),.lef 
 	    || { cat $(CHECK_DIR)/abstract_bad/report.txt; echo "bad abstract not caught: $$key $$text"; exit 1; }; \
 	done < $(ABSTRACT_CASE).faults
 	@echo "check_abstract fails the bad abstract on every planted fault"
+
+# Timing models against flat timing and sign-off
+# Each corner's flat run gives the reference pins' arrivals that turn the port
+# budgets into delays from the clock ports, and the model run times the
+# hand-off Liberty view with them in a wrapper. MODEL_SIGNOFF is the timing
+# folder of a finished sign-off run of the same layout.
+MODEL_DIR := $(CHECK_DIR)/model
+MODEL_VIEWS := build/handoff
+MODEL_SIGNOFF ?= build/signoff/txg/timing/func
+MODEL_SDC ?= $(if $(wildcard $(FINAL)_func.sdc),$(FINAL)_func.sdc,$(MODEL_VIEWS)/txg_func.sdc)
+MODEL_CORNERS := ss tt ff
+
+# The chip derates the block's delay arcs as it derates its own cells, since
+# the views carry none on their clock-to-output arcs
+MODEL_DERATE ?= 0.95 1.05
+model_libs_ss = $(LIB_FILES)
+model_libs_tt = $(TYPICAL_LIB_FILES)
+model_libs_ff = $(FAST_LIB_FILES)
+
+# Every clock and both directions, with the worst port paths of sign-off
+MODEL_PORTS := m_axis_tready m_axi_rvalid m_axi_rdata[95] iommu_rsp_page[42] db_valid \
+  apb_paddr[6] apb_pwdata[0] jtag_tdi jtag_tms \
+  m_axi_araddr[29] m_axi_awaddr[3] m_axis_tvalid m_axis_tdata[106] apb_prdata[25] apb_pready jtag_tdo irq
+
+MODEL_FLAT_TABLES := $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/flat_$(corner).tsv)
+MODEL_TABLES := $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/model_$(corner).tsv)
+model_compare = $(PYTHON) scripts/model_compare.py --signoff $(MODEL_SIGNOFF) \
+  --ports $(foreach port,$(MODEL_PORTS),'$(port)') --flat $(1) --model $(2)
+
+.PHONY: model-compare model-compare-bad
+
+$(MODEL_DIR)/flat_%.tsv: $(FINAL).odb $(FINAL).%.spef $(MODEL_SDC) $(MACRO_LIBS) scripts/model_ports.tcl
+	@mkdir -p $(@D)
+	MODEL_MODE=flat MODEL_CORNER=$$(echo $* | tr a-z A-Z) MODEL_PORTS='$(MODEL_PORTS)' MODEL_SDC=$(MODEL_SDC) \
+	  MODEL_LIBS="$(model_libs_$*) $(MACRO_LIBS)" MODEL_ODB=$(FINAL).odb MODEL_SPEF=$(FINAL).$*.spef MODEL_TABLE=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/model_ports.tcl > $(MODEL_DIR)/flat_$*.log 2>&1 \
+	  || { tail -n 20 $(MODEL_DIR)/flat_$*.log; rm -f $@; exit 1; }
+
+$(MODEL_DIR)/model_%.tsv: $(MODEL_DIR)/flat_%.tsv $(MODEL_VIEWS)/txg.%.lib $(MODEL_SDC) scripts/model_ports.tcl
+	MODEL_MODE=model MODEL_DERATE='$(MODEL_DERATE)' MODEL_CORNER=$$(echo $* | tr a-z A-Z) MODEL_PORTS='$(MODEL_PORTS)' MODEL_SDC=$(MODEL_SDC) \
+	  MODEL_LIBS="$(model_libs_$*)" MODEL_LIBERTY=$(MODEL_VIEWS)/txg.$*.lib MODEL_FLAT=$< \
+	  MODEL_WRAPPER=$(MODEL_DIR)/model_$*.v MODEL_TABLE=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/model_ports.tcl > $(MODEL_DIR)/model_$*.log 2>&1 \
+	  || { tail -n 20 $(MODEL_DIR)/model_$*.log; rm -f $@; exit 1; }
+
+# The corners run side by side, each session on its own threads
+model-compare: scripts/model_compare.py
+	@$(MAKE) --no-print-directory -j $(words $(MODEL_CORNERS)) $(MODEL_FLAT_TABLES) $(MODEL_TABLES)
+	@$(call model_compare,$(MODEL_FLAT_TABLES),$(MODEL_TABLES)) > $(MODEL_DIR)/compare.txt; \
+	  status=$$?; cat $(MODEL_DIR)/compare.txt; exit $$status
+
+# A model table with one port taken out must fail on that port
+MODEL_BAD_PORT := apb_pready
+MODEL_BAD_TABLES := $(MODEL_DIR)/model_ss.tsv $(MODEL_DIR)/bad/model_tt.tsv $(MODEL_DIR)/model_ff.tsv
+
+model-compare-bad: $(MODEL_FLAT_TABLES) $(MODEL_TABLES) scripts/model_compare.py
+	@mkdir -p $(MODEL_DIR)/bad
+	@grep -v "	$(MODEL_BAD_PORT)	" $(MODEL_DIR)/model_tt.tsv > $(MODEL_DIR)/bad/model_tt.tsv
+	@if $(call model_compare,$(MODEL_FLAT_TABLES),$(MODEL_BAD_TABLES)) > $(MODEL_DIR)/bad/report.txt 2>&1; then \
+	  cat $(MODEL_DIR)/bad/report.txt; echo "the model comparison passed a table without $(MODEL_BAD_PORT)"; exit 1; \
+	fi
+	@cat $(MODEL_DIR)/bad/report.txt
+	@grep -q "^model_compare: port $(MODEL_BAD_PORT) has no setup row in the model table at TT$$" $(MODEL_DIR)/bad/report.txt \
+	  || { echo "the model comparison failed, but not on the missing port"; exit 1; }
+	@echo "the model comparison fails a model table without $(MODEL_BAD_PORT)"
