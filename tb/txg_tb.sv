@@ -50,9 +50,9 @@ module txg_tb;
   logic test_mode = 0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
-  logic db_valid = 0;
+  logic db_valid;
   logic db_ready;
-  logic [5:0] db_queue = '0;
+  logic [5:0] db_queue;
   logic iommu_req_valid;
   logic iommu_req_ready;
   logic [1:0] iommu_req_tag;
@@ -274,17 +274,22 @@ module txg_tb;
   // Doorbells
   int doorbell_fifo[$];
   longint doorbells_taken = 0;
+  logic db_valid_q = 0;
+  logic [5:0] db_queue_q = '0;
+
+  assign #(CORE_DRIVE_DELAY) db_valid = db_valid_q;
+  assign #(CORE_DRIVE_DELAY) db_queue = db_queue_q;
 
   always @(posedge clk) begin
-    if (db_valid && db_ready) begin
+    if (db_valid_q && db_ready) begin
       doorbells_taken <= doorbells_taken + 1;
     end
-    if (!db_valid || db_ready) begin
+    if (!db_valid_q || db_ready) begin
       if (doorbell_fifo.size() > 0) begin
-        db_valid <= 1;
-        db_queue <= 6'(doorbell_fifo.pop_front());
+        db_valid_q <= 1;
+        db_queue_q <= 6'(doorbell_fifo.pop_front());
       end else begin
-        db_valid <= 0;
+        db_valid_q <= 0;
       end
     end
   end
@@ -331,11 +336,6 @@ module txg_tb;
   bit [31:0] apb_read_data = 0;
   bit apb_error = 0;
   bit apb_aborted = 0;
-
-  // The APB inputs change 1 ns after the clock edge. A netlist simulated
-  // without delays has its clock behind cells, and inputs that change in the
-  // edge's own time step reach some of its registers before the edge.
-  localparam time APB_DRIVE_DELAY = 1ns;
 
   initial begin
     forever begin
@@ -565,6 +565,7 @@ module txg_tb;
       steps = tap_steps_queue[0];
       for (int i = 0; i < steps; i++) begin
         @(negedge jtag_tck);
+        #(TAP_DRIVE_DELAY);
         jtag_tms = tms[i];
         jtag_tdi = tdi[i];
         @(posedge jtag_tck);
@@ -943,6 +944,12 @@ module txg_tb;
     clk_low_ns = period_ns - clk_high_ns;
     bench::seed_random(seed + (test_name == "random" ? 0 : test_name.len() * 7919));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    if (period_ns * 1ns <= CORE_DRIVE_DELAY) begin
+      bench::fail($sformatf("bench error: a clk period of %0.3f ns is not longer than the core drive delay",
+                            period_ns));
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     // Every reset low while all clocks run, then each released on its own clock
     #200ns;

@@ -17,6 +17,22 @@ module txg_tb_iommu
   output logic rsp_fault
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Outputs, set on the edge and driven a delay later
+  logic req_ready_q;
+  logic rsp_valid_q;
+  logic [1:0] rsp_tag_q;
+  logic [51:0] rsp_page_q;
+  logic rsp_fault_q;
+
+  assign #(CORE_DRIVE_DELAY) req_ready = req_ready_q;
+  assign #(CORE_DRIVE_DELAY) rsp_valid = rsp_valid_q;
+  assign #(CORE_DRIVE_DELAY) rsp_tag = rsp_tag_q;
+  assign #(CORE_DRIVE_DELAY) rsp_page = rsp_page_q;
+  assign #(CORE_DRIVE_DELAY) rsp_fault = rsp_fault_q;
+
   bit tag_busy[4];
   longint tag_due[4];
   address_t tag_page[4];
@@ -29,11 +45,11 @@ module txg_tb_iommu
   bit [7:0] held_domain = 0;
 
   initial begin
-    req_ready = 0;
-    rsp_valid = 0;
-    rsp_tag = 0;
-    rsp_page = 0;
-    rsp_fault = 0;
+    req_ready_q = 0;
+    rsp_valid_q = 0;
+    rsp_tag_q = 0;
+    rsp_page_q = 0;
+    rsp_fault_q = 0;
     for (int t = 0; t < 4; t++) begin
       tag_busy[t] = 0;
       tag_due[t] = 0;
@@ -97,40 +113,40 @@ module txg_tb_iommu
       end
       iommu_outstanding = 0;
       req_waiting = 0;
-      req_ready <= 0;
-      rsp_valid <= 0;
+      req_ready_q <= 0;
+      rsp_valid_q <= 0;
     end else begin
       if (monitors_on && req_waiting
           && (!req_valid || req_tag != held_tag || req_stage != held_stage || req_page != held_page
               || req_domain != held_domain)) begin
         bench::fail("IOMMU request changed before it was taken");
       end
-      if (req_valid && req_ready) begin
+      if (req_valid && req_ready_q) begin
         accept_request();
       end
-      req_waiting = req_valid && !req_ready;
+      req_waiting = req_valid && !req_ready_q;
       held_tag = req_tag;
       held_stage = req_stage;
       held_page = req_page;
       held_domain = req_domain;
-      req_ready <= bench::chance(iommu_ready_percent);
+      req_ready_q <= bench::chance(iommu_ready_percent);
 
       // An answer being offered is not picked again
-      if (rsp_valid && rsp_ready) begin
-        tag_busy[int'(rsp_tag)] = 0;
+      if (rsp_valid_q && rsp_ready) begin
+        tag_busy[int'(rsp_tag_q)] = 0;
         iommu_outstanding--;
       end
-      if (!rsp_valid || rsp_ready) begin
+      if (!rsp_valid_q || rsp_ready) begin
         int tag;
         pick_tag(tag);
         if (tag >= 0) begin
-          rsp_valid <= 1;
-          rsp_tag <= tag[1:0];
-          rsp_page <= tag_page[tag][51:0];
-          rsp_fault <= tag_fault[tag];
+          rsp_valid_q <= 1;
+          rsp_tag_q <= tag[1:0];
+          rsp_page_q <= tag_page[tag][51:0];
+          rsp_fault_q <= tag_fault[tag];
           tag_due[tag] = 64'h7fff_ffff_ffff_ffff;
         end else begin
-          rsp_valid <= 0;
+          rsp_valid_q <= 0;
         end
       end
     end

@@ -29,6 +29,32 @@ module txg_tb_memory
   output logic [1:0] bresp
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Outputs, set on the edge and driven a delay later
+  logic arready_q;
+  logic rvalid_q;
+  logic [5:0] rid_q;
+  logic [255:0] rdata_q;
+  logic [1:0] rresp_q;
+  logic rlast_q;
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic [1:0] bresp_q;
+
+  assign #(CORE_DRIVE_DELAY) arready = arready_q;
+  assign #(CORE_DRIVE_DELAY) rvalid = rvalid_q;
+  assign #(CORE_DRIVE_DELAY) rid = rid_q;
+  assign #(CORE_DRIVE_DELAY) rdata = rdata_q;
+  assign #(CORE_DRIVE_DELAY) rresp = rresp_q;
+  assign #(CORE_DRIVE_DELAY) rlast = rlast_q;
+  assign #(CORE_DRIVE_DELAY) awready = awready_q;
+  assign #(CORE_DRIVE_DELAY) wready = wready_q;
+  assign #(CORE_DRIVE_DELAY) bvalid = bvalid_q;
+  assign #(CORE_DRIVE_DELAY) bresp = bresp_q;
+
   // Bursts waiting for R, per ID
   read_burst bursts[64][$];
   read_burst unsampled[$];
@@ -59,16 +85,16 @@ module txg_tb_memory
   bit [31:0] held_wstrb = 0;
 
   initial begin
-    arready = 0;
-    rvalid = 0;
-    rid = 0;
-    rdata = 0;
-    rresp = 0;
-    rlast = 0;
-    awready = 0;
-    wready = 0;
-    bvalid = 0;
-    bresp = 0;
+    arready_q = 0;
+    rvalid_q = 0;
+    rid_q = 0;
+    rdata_q = 0;
+    rresp_q = 0;
+    rlast_q = 0;
+    awready_q = 0;
+    wready_q = 0;
+    bvalid_q = 0;
+    bresp_q = 0;
     forget_all();
   end
 
@@ -266,21 +292,21 @@ module txg_tb_memory
     if (burst.late && data != bench::read_beat(address)) begin
       stale_beats++;
     end
-    rvalid <= 1;
-    rid <= id[5:0];
-    rlast <= beats_sent[id] + 1 == burst.beats;
+    rvalid_q <= 1;
+    rid_q <= id[5:0];
+    rlast_q <= beats_sent[id] + 1 == burst.beats;
     if (read_error_beat.exists(address >> 5)) begin
-      rresp <= 2'b10;
-      rdata <= ~data;
+      rresp_q <= 2'b10;
+      rdata_q <= ~data;
     end else begin
-      rresp <= bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00;
-      rdata <= data;
+      rresp_q <= bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00;
+      rdata_q <= data;
     end
     current_id = id;
   endtask
 
   task automatic beat_taken();
-    int id = int'(rid);
+    int id = int'(rid_q);
     beats_sent[id]++;
     if (id < DESC_ID_BASE) begin
       data_beats_returned++;
@@ -327,40 +353,40 @@ module txg_tb_memory
   always @(posedge clk) begin
     if (!rst_n) begin
       forget_all();
-      arready <= 0;
-      rvalid <= 0;
-      awready <= 0;
-      wready <= 0;
-      bvalid <= 0;
+      arready_q <= 0;
+      rvalid_q <= 0;
+      awready_q <= 0;
+      wready_q <= 0;
+      bvalid_q <= 0;
     end else begin
       // AR hold
       if (monitors_on && ar_waiting
           && (!arvalid || arid != held_arid || araddr != held_araddr || arlen != held_arlen)) begin
         bench::fail("AR changed before it was taken");
       end
-      if (arvalid && arready) begin
+      if (arvalid && arready_q) begin
         accept_read();
       end
-      ar_waiting = arvalid && !arready;
+      ar_waiting = arvalid && !arready_q;
       held_arid = arid;
       held_araddr = araddr;
       held_arlen = arlen;
-      arready <= bench::chance(ar_ready_percent);
+      arready_q <= bench::chance(ar_ready_percent);
 
       // R
       if (unsampled.size() > 0) begin
         sample_reads();
       end
-      if (rvalid && rready) begin
+      if (rvalid_q && rready) begin
         beat_taken();
       end
-      if (!rvalid || rready) begin
+      if (!rvalid_q || rready) begin
         int id;
         pick_id(id);
         if (id >= 0) begin
           drive_beat(id);
         end else begin
-          rvalid <= 0;
+          rvalid_q <= 0;
         end
       end
 
@@ -374,21 +400,21 @@ module txg_tb_memory
       if (monitors_on && (awvalid && !aw_waiting) != (wvalid && !w_waiting)) begin
         bench::fail("AW and W of a used descriptor were not offered in the same cycle");
       end
-      if (awvalid && awready) begin
+      if (awvalid && awready_q) begin
         accept_write_address();
       end
-      if (wvalid && wready) begin
+      if (wvalid && wready_q) begin
         write_data.push_back(wdata);
         write_strobe.push_back(wstrb);
       end
-      aw_waiting = awvalid && !awready;
+      aw_waiting = awvalid && !awready_q;
       held_awaddr = awaddr;
-      w_waiting = wvalid && !wready;
+      w_waiting = wvalid && !wready_q;
       held_wdata = wdata;
       held_wstrb = wstrb;
       pair_writes();
-      awready <= bench::chance(aw_ready_percent);
-      wready <= bench::chance(w_ready_percent);
+      awready_q <= bench::chance(aw_ready_percent);
+      wready_q <= bench::chance(w_ready_percent);
 
       // Occupancy sums
       data_ids_sum += longint'(data_ids_in_use);
@@ -396,7 +422,7 @@ module txg_tb_memory
       reorder_slots_sum += data_beats_requested - stream_beats;
 
       // B
-      if (bvalid && bready) begin
+      if (bvalid_q && bready) begin
         responses_given++;
         if (write_queue[0] >= 0) begin
           responses_due[write_queue[0]]--;
@@ -409,12 +435,12 @@ module txg_tb_memory
         void'(write_strobe.pop_front());
         writes_outstanding--;
       end
-      if (!bvalid || bready) begin
+      if (!bvalid_q || bready) begin
         if (write_due.size() > 0 && write_due[0] <= cycle && !response_hold) begin
-          bvalid <= 1;
-          bresp <= write_failed[0] ? 2'b10 : (bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00);
+          bvalid_q <= 1;
+          bresp_q <= write_failed[0] ? 2'b10 : (bench::chance(exclusive_okay_percent) ? 2'b01 : 2'b00);
         end else begin
-          bvalid <= 0;
+          bvalid_q <= 0;
         end
       end
     end

@@ -1,6 +1,9 @@
 // TXG testbench: host memory, page tables, ring driver and scoreboard
 package txg_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // The design's default context count; descriptor IDs above it are illegal
   localparam int WALKERS = 4;
 
@@ -21,6 +24,24 @@ package txg_tb_pkg;
   localparam int CAUSE_USED_FAULT = 5;
   localparam int CAUSE_USED_WRITE = 6;
   localparam int CAUSE_FORMAT = 7;
+
+  // Drive delays
+  // Every clocked input of the design changes a fixed delay after the edge
+  // that launches it, never in the edge's own time step. A netlist simulated
+  // without delays has its clocks behind cells, so an input that changes on
+  // the edge can reach some registers before the edge does. The core delay
+  // is a quarter of the 943 ps period. TMS and TDI are launched on the
+  // falling edge of jtag_tck. The values are reals in ns, so every module
+  // that waits on them declares a time unit of 1 ns.
+  //
+  // The core-side partners set their outputs on the edge and drive the ports
+  // through delayed continuous assignments. With a delay inside its edge
+  // process, Verilator runs that process at another point of the time step,
+  // which changes the order of draws from the shared random generator and
+  // with it the traffic.
+  localparam realtime CORE_DRIVE_DELAY = 236ps;
+  localparam realtime APB_DRIVE_DELAY = 1ns;
+  localparam realtime TAP_DRIVE_DELAY = 1ns;
 
   typedef bit [255:0] beat_t;
   typedef longint unsigned address_t;

@@ -13,6 +13,14 @@ module txg_tb_sink
   input  logic [0:0] tuser
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Ready, set on the edge and driven a delay later
+  logic tready_q;
+
+  assign #(CORE_DRIVE_DELAY) tready = tready_q;
+
   bit [7:0] bytes[$];
   bit in_packet = 0;
   bit [5:0] packet_dest = 0;
@@ -25,7 +33,7 @@ module txg_tb_sink
   bit held_user = 0;
 
   initial begin
-    tready = 0;
+    tready_q = 0;
   end
 
   task automatic take_beat();
@@ -76,17 +84,17 @@ module txg_tb_sink
               || tdest != held_dest || tuser[0] != held_user)) begin
         bench::fail("stream beat changed before it was taken");
       end
-      if (monitors_on && tvalid && tready) begin
+      if (monitors_on && tvalid && tready_q) begin
         take_beat();
       end
-      waiting = tvalid && !tready;
+      waiting = tvalid && !tready_q;
       held_data = tdata;
       held_keep = tkeep;
       held_last = tlast;
       held_dest = tdest;
       held_user = tuser[0];
     end
-    tready <= bench::chance(stream_ready_percent) && !stream_hold;
+    tready_q <= bench::chance(stream_ready_percent) && !stream_hold;
   end
 
 endmodule
