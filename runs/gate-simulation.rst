@@ -22,7 +22,7 @@ The netlist is not at fault. The equivalence check proves it equal to the RTL, a
 Fix
 ---
 
-The bench now drives every APB input 1 ns after the APB clock edge (commit ``37235e6``). The core-side ports are still driven on the core clock's edge. They pass on both netlists, but the same race could appear on another netlist, and ``tb/README.rst`` lists it as a weakness.
+The bench now drives every APB input 1 ns after the APB clock edge (commit ``37235e6``). The core-side ports were still driven on the core clock's edge then. From commit ``c44466e`` on, every core-side input changes 236 ps after the rising edge of ``clk`` and the TAP inputs 1 ns after the falling edge of ``jtag_tck``, and gate simulation passed every run on both netlists from all four starts (``gatesim-3``, ``signoff run signoff/txg.toml --only gatesim``, 24 of 24 items).
 
 .. list-table::
    :header-rows: 1
