@@ -127,8 +127,28 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 54,531 um2 die, 20,135 um2 cells
      - `closure.rst`_
+   * - ``gatesim-3``
+     - ``c44466e``
+     - gate simulation of both netlists, inputs driven after the edge
+     -
+     -
+     -
+     -
+     -
+     -
+     - `gate-simulation.rst`_
+   * - ``release-1``
+     - ``c44466e``
+     - ``make signoff`` with ``--release`` from a clean checkout, SIGNOFF PASS
+     - +41.6
+     - 0
+     - +10.5 (FF)
+     -
+     - 0
+     - 54,531 um2 die, 20,135 um2 cells
+     - `release-1.0.rst`_
 
-``runs/signoff.csv`` holds the figures of ``signoff-3``, written by the sign-off command's ``--record`` option. The layout of ``route-3`` and ``signoff-3`` is one and the same.
+``runs/signoff.csv`` holds the figures of ``signoff-3``, written by the sign-off command's ``--record`` option. The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same.
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst
@@ -137,3 +157,4 @@ Each run that decided something has a record here. Figures come from the stage's
 .. _gate-simulation.rst: gate-simulation.rst
 .. _clean-signoff.rst: clean-signoff.rst
 .. _closure.rst: closure.rst
+.. _release-1.0.rst: release-1.0.rst
