@@ -13,6 +13,11 @@ synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(WALKERS) $(THREADS) $(2) $(
 PNR := laypnr
 PNR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
 
+# Hold repair pads only the ends under the flow's margin. By default the
+# router also keeps slack in hand at ends that already meet it, which at
+# route repair of release 1.0 gave 2,162 buffers for 15 ends under the margin.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Simulation
 SIMULATOR := poppy
 SIMULATE := $(SIMULATOR) sim
