@@ -279,3 +279,150 @@ model-compare-bad: $(MODEL_FLAT_TABLES) $(MODEL_TABLES) scripts/model_compare.py
 	@grep -q "^model_compare: port $(MODEL_BAD_PORT) has no setup row in the model table at TT$$" $(MODEL_DIR)/bad/report.txt \
 	  || { echo "the model comparison failed, but not on the missing port"; exit 1; }
 	@echo "the model comparison fails a model table without $(MODEL_BAD_PORT)"
+
+# Hold repair by class
+# Every hold cell of a routed layout with the stage that added it, the class
+# of its worst hold path, its endpoint's hold slack before that stage's
+# repair, and its power under sign-off's virus workload. HOLD_PNR_DIR may
+# point at another build, such as a release. The ECO's database is the
+# layout under test once it exists.
+HOLD_PNR_DIR ?= $(PNR_DIR)
+HOLD_POWER ?= build/signoff/txg/power/instances.tsv
+HOLD_DIR := $(CHECK_DIR)/hold
+HOLD_RESULTS = $(HOLD_PNR_DIR)/results
+HOLD_FINAL = $(HOLD_PNR_DIR)/final/$(DESIGN_NAME)
+HOLD_ECO = $(HOLD_PNR_DIR)/eco/$(DESIGN_NAME)
+HOLD_LAYOUT ?= $(if $(wildcard $(HOLD_ECO).def),$(HOLD_ECO),$(HOLD_FINAL))
+HOLD_SPEF_FAST ?= $(if $(filter $(HOLD_ECO),$(HOLD_LAYOUT)),$(HOLD_ECO).spef,$(HOLD_LAYOUT).ff.spef)
+HOLD_SPEF_SLOW ?= $(if $(filter $(HOLD_ECO),$(HOLD_LAYOUT)),$(HOLD_ECO).spef,$(HOLD_LAYOUT).ss.spef)
+HOLD_STAGE_DEFS = --cts $(HOLD_RESULTS)/4_1_cts.def --grt $(HOLD_RESULTS)/5_1_grt.def \
+  --repair $(HOLD_RESULTS)/5_3_repair.def --eco-before $(HOLD_FINAL).def
+HOLD_SCRIPTS := scripts/hold_classes.tcl scripts/hold_classes.py $(FLOW_DIR)/corners.tcl
+hold_pnr = NUM_CORES=$(CHECK_THREADS) PNR_CORNERS="slow fast" REPORTS_DIR=$(HOLD_DIR) \
+  HOLD_STAGES=$(HOLD_DIR)/stages.tsv HOLD_PATHS=$(HOLD_DIR)/paths.tsv $(1) \
+  $(PNR) $(PNR_FLAGS) scripts/hold_classes.tcl
+
+# Database and wires that each stage's hold repair started from
+HOLD_BEFORE_cts = HOLD_ODB=$(HOLD_RESULTS)/4_1_cts.odb HOLD_PARASITICS=placement
+HOLD_BEFORE_grt = HOLD_ODB=$(HOLD_RESULTS)/4_1_cts.odb HOLD_PARASITICS=global_route
+HOLD_BEFORE_repair = HOLD_ODB=$(HOLD_RESULTS)/5_2_route.odb HOLD_PARASITICS=spef \
+  HOLD_SPEF_FAST=$(HOLD_RESULTS)/5_2_route.spef HOLD_SPEF_SLOW=$(HOLD_RESULTS)/5_2_route.spef
+HOLD_BEFORE_eco = HOLD_ODB=$(HOLD_FINAL).odb HOLD_PARASITICS=spef \
+  HOLD_SPEF_FAST=$(HOLD_FINAL).ff.spef HOLD_SPEF_SLOW=$(HOLD_FINAL).ss.spef
+HOLD_SLACKS := $(foreach stage,cts grt repair eco,$(HOLD_DIR)/slacks_$(stage).tsv)
+
+.PHONY: hold-classes hold-classes-bad
+
+# The layout under test, rewritten only when another is named. A content
+# stamp would not do here: every make run in the tree evaluates it, and a
+# run with the default build would restamp it.
+$(HOLD_DIR)/layout.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(HOLD_LAYOUT) $(HOLD_STAGE_DEFS)' | cmp -s - $@ || echo '$(HOLD_LAYOUT) $(HOLD_STAGE_DEFS)' > $@
+
+FORCE:
+
+$(HOLD_DIR)/stages.tsv: $(HOLD_DIR)/layout.txt $(HOLD_LAYOUT).def $(HOLD_SCRIPTS)
+	$(PYTHON) scripts/hold_classes.py stages --layout $(HOLD_LAYOUT).def $(HOLD_STAGE_DEFS) --out $(@D)
+
+$(HOLD_DIR)/paths.tsv: $(HOLD_DIR)/stages.tsv $(HOLD_LAYOUT).odb $(HOLD_SPEF_FAST) $(HOLD_SPEF_SLOW)
+	$(call hold_pnr,HOLD_STEP=paths HOLD_ODB=$(HOLD_LAYOUT).odb HOLD_SPEF_FAST=$(HOLD_SPEF_FAST) \
+	  HOLD_SPEF_SLOW=$(HOLD_SPEF_SLOW)) > $(HOLD_DIR)/paths.log 2>&1 || { tail -n 20 $(HOLD_DIR)/paths.log; rm -f $@; exit 1; }
+	@tail -n 1 $(HOLD_DIR)/paths.log
+
+$(HOLD_DIR)/slacks_%.tsv: $(HOLD_DIR)/paths.tsv
+	$(call hold_pnr,HOLD_STEP=before HOLD_STAGE=$* HOLD_REMOVE=$(HOLD_DIR)/remove_$*.txt HOLD_SLACKS=$@ \
+	  $(HOLD_BEFORE_$*)) > $(HOLD_DIR)/slacks_$*.log 2>&1 || { tail -n 20 $(HOLD_DIR)/slacks_$*.log; rm -f $@; exit 1; }
+	@tail -n 1 $(HOLD_DIR)/slacks_$*.log
+
+hold-classes: $(HOLD_SLACKS)
+	@$(PYTHON) scripts/hold_classes.py report --layout $(HOLD_LAYOUT) --power $(HOLD_POWER) --out $(HOLD_DIR)
+
+# A power table without one hold cell, and a build without its clock tree
+# DEF, must each fail on that fault
+HOLD_BAD_DIR := $(CHECK_DIR)/hold_bad
+
+hold-classes-bad: $(HOLD_SLACKS)
+	@mkdir -p $(HOLD_BAD_DIR)
+	@cell=$$(awk -F'\t' '$$1 ~ /^hold/ {print $$1; exit}' $(HOLD_POWER)); \
+	test -n "$$cell" || { echo "no hold cell in $(HOLD_POWER)"; exit 1; }; \
+	awk -F'\t' -v cell=$$cell '$$1 != cell' $(HOLD_POWER) > $(HOLD_BAD_DIR)/instances.tsv; \
+	cp $(HOLD_DIR)/*.tsv $(HOLD_DIR)/hold_before_*_timing.txt $(HOLD_BAD_DIR)/; \
+	if $(PYTHON) scripts/hold_classes.py report --layout $(HOLD_LAYOUT) --power $(HOLD_BAD_DIR)/instances.tsv \
+	  --out $(HOLD_BAD_DIR) > $(HOLD_BAD_DIR)/power.txt 2>&1; then \
+	  echo "the hold class check passed a power table without $$cell"; exit 1; \
+	fi; \
+	grep -q "^FAIL hold classes: power table .* lacks 1 of the layout's hold cells: $$cell$$" $(HOLD_BAD_DIR)/power.txt \
+	  || { cat $(HOLD_BAD_DIR)/power.txt; echo "the hold class check failed, but not on the missing $$cell"; exit 1; }; \
+	echo "the hold class check fails a power table without $$cell"
+	@if $(PYTHON) scripts/hold_classes.py stages --layout $(HOLD_LAYOUT).def $(HOLD_STAGE_DEFS:4_1_cts.def=4_1_missing.def) \
+	  --out $(HOLD_BAD_DIR)/stages > $(HOLD_BAD_DIR)/stages.txt 2>&1; then \
+	  echo "the hold class check passed a build without its clock tree DEF"; exit 1; \
+	fi
+	@grep -q "^FAIL hold classes: missing stage layout .*/4_1_missing.def$$" $(HOLD_BAD_DIR)/stages.txt \
+	  || { cat $(HOLD_BAD_DIR)/stages.txt; echo "the hold class check failed, but not on the missing DEF"; exit 1; }
+	@echo "the hold class check fails a build without its clock tree DEF"
+
+# Hold slack of the flow against sign-off at FF
+# The flow's session times the final database with the flow's constraints
+# and its own corners, as the repairs see it, and lists every hold endpoint
+# of the fast corner. The comparison samples sign-off's endpoints in both
+# modes from its own tables.
+CORRELATION_PNR_DIR ?= $(PNR_DIR)
+CORRELATION_SIGNOFF ?= build/signoff/txg/timing
+CORRELATION_CORNERS ?= $(PNR_CORNERS)
+CORRELATION_DIR := $(CHECK_DIR)/hold_correlation
+CORRELATION_FINAL := $(CORRELATION_PNR_DIR)/final/$(DESIGN_NAME)
+CORRELATION_FLOW := $(CORRELATION_DIR)/flow_hold.tsv
+
+hold_correlation = $(PYTHON) scripts/hold_correlation.py --flow $(CORRELATION_FLOW) --hold-margin $(HOLD_MARGIN) \
+  --signoff $(1) --out $(2)
+
+.PHONY: hold-correlation hold-correlation-bad
+
+# A missing database or SPEF stops the router's script with its name
+$(CORRELATION_FLOW): $(wildcard $(CORRELATION_FINAL).odb $(CORRELATION_FINAL).*.spef) \
+  $(call content_stamp,$(CORRELATION_DIR)/.inputs,$(CORRELATION_FINAL) $(CORRELATION_CORNERS),scripts/hold_correlation.tcl $(CORNER_SCRIPTS) $(PNR_SCRIPTS) $(PNR_SDC))
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CORRELATION_FINAL=$(CORRELATION_FINAL) CORRELATION_TABLE=$@ PNR_CORNERS="$(CORRELATION_CORNERS)" NUM_CORES=$(CHECK_THREADS) \
+	  $(PNR) $(PNR_FLAGS) scripts/hold_correlation.tcl > $(@D)/flow_hold.log 2>&1 \
+	  || { tail -n 5 $(@D)/flow_hold.log; echo "FAIL hold correlation: the flow's timing did not finish, see $(@D)/flow_hold.log"; exit 1; }
+	@tail -n 1 $(@D)/flow_hold.log
+
+hold-correlation: $(CORRELATION_FLOW) scripts/hold_correlation.py
+	@$(call hold_correlation,$(CORRELATION_SIGNOFF),$(CORRELATION_DIR))
+
+# Copies of sign-off's tables with broken inputs must each fail on their
+# fault: every thousandth hold slack garbled, the shift mode missing, and an
+# endpoint that the flow's timer does not have.
+CORRELATION_BAD := $(CHECK_DIR)/hold_correlation_bad
+CORRELATION_GHOST := u_ghost_flop/D
+
+hold-correlation-bad: $(CORRELATION_FLOW) scripts/hold_correlation.py
+	@rm -rf $(CORRELATION_BAD)
+	@for mode in func shift; do \
+	  test -f $(CORRELATION_SIGNOFF)/$$mode/FF/sta.tsv || { echo "no sign-off table for $$mode to break"; exit 1; }; \
+	  mkdir -p $(CORRELATION_BAD)/garbled/$$mode/FF $(CORRELATION_BAD)/unknown/$$mode/FF; \
+	  cp $(CORRELATION_SIGNOFF)/$$mode/FF/sta.tsv $(CORRELATION_BAD)/unknown/$$mode/FF/; \
+	done
+	@mkdir -p $(CORRELATION_BAD)/missing/func/FF
+	@cp $(CORRELATION_SIGNOFF)/func/FF/sta.tsv $(CORRELATION_BAD)/missing/func/FF/
+	@cp $(CORRELATION_SIGNOFF)/shift/FF/sta.tsv $(CORRELATION_BAD)/garbled/shift/FF/
+	@awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && ++count % 1000 == 0 { $$5 = "0.01x"; garbled++ } \
+	  { print } END { print garbled > "$(CORRELATION_BAD)/garbled/count" }' \
+	  $(CORRELATION_SIGNOFF)/func/FF/sta.tsv > $(CORRELATION_BAD)/garbled/func/FF/sta.tsv
+	@awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && !done { $$6 = "$(CORRELATION_GHOST)"; done = 1 } { print }' \
+	  $(CORRELATION_SIGNOFF)/shift/FF/sta.tsv > $(CORRELATION_BAD)/unknown/shift/FF/sta.tsv
+	@for case in "garbled:$$(cat $(CORRELATION_BAD)/garbled/count) hold slack lines of .*/garbled/func/FF/sta.tsv cannot be read" \
+	  "missing:no sign-off hold table .*/missing/shift/FF/sta.tsv" \
+	  "unknown:the flow's timer has no hold endpoint at 1 of the sampled pins, first shift $(CORRELATION_GHOST)"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(call hold_correlation,$(CORRELATION_BAD)/$$name,$(CORRELATION_BAD)/$$name) > $(CORRELATION_BAD)/$$name.log 2>&1; then \
+	    tail -n 1 $(CORRELATION_BAD)/$$name/correlation.txt; echo "the hold correlation passed the $$name case"; exit 1; \
+	  fi; \
+	  tail -n 1 $(CORRELATION_BAD)/$$name/correlation.txt | grep -q "^FAIL hold correlation: $$message" \
+	    || { tail -n 1 $(CORRELATION_BAD)/$$name/correlation.txt; echo "the hold correlation failed the $$name case, but not on its fault"; exit 1; }; \
+	  tail -n 1 $(CORRELATION_BAD)/$$name/correlation.txt; \
+	done
+	@echo "the hold correlation fails each broken sign-off table on its fault"
