@@ -40,6 +40,17 @@ proc report_stage_timing {stage} {
   close $report
 }
 
+# Hold repair
+# Delay cells, which the platform bars, give a hop its delay in one cell
+# rather than a string of buffers. They are freed for this repair alone.
+# Hold cells must not take setup slack below the setup margin, or they
+# land on the slowest paths of the block.
+proc hold_repair {margin} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
 # Constraints against the built tree
 # Once a port delay counts from a reference pin, the check in
 # read_constraints reports each input that drives nothing (the unread
@@ -152,7 +163,7 @@ proc repair_routed {setup_margin hold_margin report} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  hold_repair $hold_margin
   detailed_placement
 
   set after [layout_state]

@@ -55,6 +55,13 @@ read_tree_constraints
 clock_wires
 estimate_parasitics -placement
 report_clock_latency -clock clk -digits 1
+
+# Scan chains along the tree
+source $::env(FLOW_DIR)/scan_order.tcl
+order_scan_chains $::env(REPORTS_DIR)/scan_chains.txt
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
 report_stage_timing 4_0_tree
 
 # Macro clock arrivals against the registers'
@@ -69,7 +76,7 @@ report_macro_clocks
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_repair $::env(HOLD_MARGIN)
 set cells_hold [llength [$block getInsts]]
 puts "cells added by setup repair [expr {$cells_setup - $cells_before}], by hold repair [expr {$cells_hold - $cells_setup}]"
 

@@ -188,8 +188,14 @@ export MACRO_CLOCK_BUFFER := BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_GAP := 3
 
 # Timing repair
+# The hold margin rests on the flow's hold slack against sign-off's on the
+# same endpoints at FF (make hold-correlation, release 1.0 layout): within
+# 30 ps of the limit the flow read at most 3.9 ps more than sign-off, and
+# up to 4.9 ps on paths with 80 ps of slack. The specification's 8 ps hold
+# uncertainty stays in the constraints on top of it.
 export SETUP_MARGIN := 10
-export HOLD_MARGIN := 10
+export HOLD_MARGIN := 6
+export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 
 # Routing
 export GLOBAL_ROUTE_ADJUSTMENT := 0.25
@@ -209,9 +215,9 @@ define corner_stage
 	@cat $(LOG_DIR)/$(1).time
 endef
 
-CORNER_SCRIPTS := $(FLOW_DIR)/corners.tcl
+CORNER_SCRIPTS := $(FLOW_DIR)/corners.tcl tools/tools.mk
 
-$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_4_place.odb $(call stage_stamp,cts,$(FLOW_DIR)/cts.tcl $(CORNER_SCRIPTS))
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_4_place.odb $(call stage_stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,cts)
 
 $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_1_cts.odb $(call stage_stamp,global_route,$(FLOW_DIR)/global_route.tcl $(CORNER_SCRIPTS))
@@ -253,7 +259,7 @@ $(FINAL).gds: $(FINAL).def $(call stage_stamp,gds,$(FLOW_DIR)/gds_merge.py)
 export ECO_DIR ?= $(PNR_DIR)/eco
 export ECO_SPEF ?= $(FINAL).ss.spef
 export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= 15
+export ECO_HOLD_MARGIN ?= $(HOLD_MARGIN)
 ECO := $(ECO_DIR)/$(DESIGN_NAME)
 
 $(ECO).def: $(RESULTS_DIR)/6_final.odb $(call stage_stamp,eco,$(FLOW_DIR)/eco.tcl $(CORNER_SCRIPTS))

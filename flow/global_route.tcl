@@ -53,7 +53,7 @@ report_stage_timing 5_0_global
 # Repair on routed estimates
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_repair $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 puts "gcell edges over the adjusted capacity: [count_violations $::env(REPORTS_DIR)/congestion_repair.rpt]"

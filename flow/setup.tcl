@@ -85,6 +85,55 @@ proc clock_root {inst} {
   return ""
 }
 
+# Whether a register's data comes from another domain or from a port
+# A chain must not end on such a register: its output would reach the
+# scan-out pin through no synchronizer.
+proc fed_across {inst domain} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 2000} {
+      return 1
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set cell [[$driver getMaster] getName]
+      if {[string match SDF* $cell] || [string match DFF* $cell]} {
+        if {[lindex [clock_root $driver] 0] ne $domain} {
+          return 1
+        }
+      } elseif {![[$driver getMaster] isBlock]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
 # Macros inside the core, on the manufacturing grid, apart and upright
 proc check_macros {} {
   set block [ord::get_db_block]
