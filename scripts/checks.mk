@@ -426,3 +426,90 @@ hold-correlation-bad: $(CORRELATION_FLOW) scripts/hold_correlation.py
 	  tail -n 1 $(CORRELATION_BAD)/$$name/correlation.txt; \
 	done
 	@echo "the hold correlation fails each broken sign-off table on its fault"
+
+# Hold at the fast corner of each layout stage under the next stage's wires
+# The clock tree database is timed on the placement estimate, as its own
+# repair saw it, and on a fresh global route, as the global route stage
+# sees it first, both with the extraction rules that the global route stage
+# loads. The global route database is timed on its stored routes and
+# on the placement estimate, and the detailed route of the same netlist on
+# its extraction. STAGES_PNR_DIR may point at another build.
+STAGES_PNR_DIR ?= $(PNR_DIR)
+STAGES_RESULTS = $(STAGES_PNR_DIR)/results
+STAGES_DIR := $(CHECK_DIR)/hold_stages
+STAGES_UNMATCHED ?= 0
+STAGES_NAMES := cts_placement cts_global grt_global grt_placement route
+STAGES_TABLES := $(foreach name,$(STAGES_NAMES),$(STAGES_DIR)/$(name).tsv)
+
+# Database and estimate of each table
+STAGES_cts_placement = STAGES_ODB=$(STAGES_RESULTS)/4_1_cts.odb STAGES_ESTIMATE=placement
+STAGES_cts_global = STAGES_ODB=$(STAGES_RESULTS)/4_1_cts.odb STAGES_ESTIMATE=global_route STAGES_WIRES=$(ESTIMATE_RULES_TCL)
+STAGES_grt_global = STAGES_ODB=$(STAGES_RESULTS)/5_1_grt.odb STAGES_ESTIMATE=guides STAGES_WIRES=$(ESTIMATE_RULES_TCL)
+STAGES_grt_placement = STAGES_ODB=$(STAGES_RESULTS)/5_1_grt.odb STAGES_ESTIMATE=placement
+STAGES_route = STAGES_ODB=$(STAGES_RESULTS)/5_2_route.odb STAGES_ESTIMATE=spef STAGES_SPEF=$(STAGES_RESULTS)/5_2_route.spef
+STAGES_INPUTS_cts_placement = $(STAGES_RESULTS)/4_1_cts.odb
+STAGES_INPUTS_cts_global = $(STAGES_RESULTS)/4_1_cts.odb $(ESTIMATE_RULES_TCL)
+STAGES_INPUTS_grt_global = $(STAGES_RESULTS)/5_1_grt.odb $(ESTIMATE_RULES_TCL)
+STAGES_INPUTS_grt_placement = $(STAGES_RESULTS)/5_1_grt.odb
+STAGES_INPUTS_route = $(STAGES_RESULTS)/5_2_route.odb $(STAGES_RESULTS)/5_2_route.spef
+
+stage_table = $(STAGES_$(1)) STAGES_TABLE=$(2) REPORTS_DIR=$(dir $(2)) NUM_CORES=$(CHECK_THREADS) \
+  $(PNR) $(PNR_FLAGS) scripts/hold_stages.tcl
+
+hold_stages = $(PYTHON) scripts/hold_stages.py --hold-margin $(HOLD_MARGIN) --unmatched $(STAGES_UNMATCHED) \
+  --pair clock_tree=$(1)/cts_placement.tsv,$(1)/cts_global.tsv \
+  --pair global_route=$(1)/grt_global.tsv,$(1)/route.tsv \
+  --pair placement_route=$(1)/grt_placement.tsv,$(1)/route.tsv --out $(2)
+
+.PHONY: hold-stages hold-stages-bad
+
+# A missing database or SPEF stops the router's script with its name
+define stage_table_rule
+$(STAGES_DIR)/$(1).tsv: $(wildcard $(STAGES_INPUTS_$(1))) \
+  $(call content_stamp,$(STAGES_DIR)/.$(1).inputs,$(STAGES_INPUTS_$(1)),scripts/hold_stages.tcl $(CORNER_SCRIPTS) $(PNR_SCRIPTS) $(PNR_SDC))
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@$$(call stage_table,$(1),$$@) > $$(@D)/$(1).log 2>&1 \
+	  || { tail -n 3 $$(@D)/$(1).log; echo "FAIL hold stages: the $(1) table was not written, see $$(@D)/$(1).log"; exit 1; }
+	@tail -n 1 $$(@D)/$(1).log
+endef
+$(foreach name,$(STAGES_NAMES),$(eval $(call stage_table_rule,$(name))))
+
+hold-stages: $(STAGES_TABLES) scripts/hold_stages.py
+	@$(call hold_stages,$(STAGES_DIR),$(STAGES_DIR))
+
+# Copies of the tables with one fault each must fail on that fault: a slack
+# that is no number, more endpoints missing from one table than are let
+# through, and a table left out. A router run on a database that does not
+# exist must stop with its name.
+STAGES_BAD := $(STAGES_DIR)/bad
+
+hold-stages-bad: $(STAGES_TABLES) scripts/hold_stages.py
+	@rm -rf $(STAGES_BAD)
+	@for case in garbled unmatched missing; do mkdir -p $(STAGES_BAD)/$$case; cp $(STAGES_TABLES) $(STAGES_BAD)/$$case/; done
+	@awk -F'\t' -v OFS='\t' '$$1 == "end" && $$6 != "slack_ps" && ++count == 1000 { $$6 = "0.01x"; print FNR > "$(STAGES_BAD)/garbled/line" } { print }' \
+	  $(STAGES_DIR)/cts_global.tsv > $(STAGES_BAD)/garbled/cts_global.tsv
+	@awk -F'\t' -v OFS='\t' -v drop=$$(( $(STAGES_UNMATCHED) + 1 )) \
+	  '$$1 == "end" && $$2 != "pin" && dropped < drop { dropped++; next } \
+	  /^# endpoints / { split($$0, words, " "); $$0 = "# endpoints " (words[3] - dropped) " clock_arrivals " words[5] } { print }' \
+	  $(STAGES_DIR)/route.tsv > $(STAGES_BAD)/unmatched/route.tsv
+	@rm $(STAGES_BAD)/missing/grt_placement.tsv
+	@for case in "garbled:.*/garbled/cts_global.tsv:$$(cat $(STAGES_BAD)/garbled/line): '0.01x' is not a number" \
+	  "unmatched:global_route: $$(( $(STAGES_UNMATCHED) + 1 )) endpoints* (is|are) in one table only, more than $(STAGES_UNMATCHED)," \
+	  "missing:no hold table .*/missing/grt_placement.tsv"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(call hold_stages,$(STAGES_BAD)/$$name,$(STAGES_BAD)/$$name) > $(STAGES_BAD)/$$name.log 2>&1; then \
+	    tail -n 1 $(STAGES_BAD)/$$name/stages.txt; echo "the hold stage comparison passed the $$name case"; exit 1; \
+	  fi; \
+	  tail -n 1 $(STAGES_BAD)/$$name/stages.txt | grep -Eq "^FAIL hold stages: $$message" \
+	    || { tail -n 1 $(STAGES_BAD)/$$name/stages.txt; echo "the hold stage comparison failed the $$name case, but not on its fault"; exit 1; }; \
+	  tail -n 1 $(STAGES_BAD)/$$name/stages.txt; \
+	done
+	@if STAGES_ODB=$(STAGES_BAD)/none.odb STAGES_ESTIMATE=placement STAGES_TABLE=$(STAGES_BAD)/none.tsv REPORTS_DIR=$(STAGES_BAD) \
+	  NUM_CORES=$(CHECK_THREADS) $(PNR) $(PNR_FLAGS) scripts/hold_stages.tcl > $(STAGES_BAD)/none.log 2>&1; then \
+	  echo "the hold table was written from a database that does not exist"; exit 1; \
+	fi
+	@grep -q "missing input $(STAGES_BAD)/none.odb" $(STAGES_BAD)/none.log \
+	  || { tail -n 3 $(STAGES_BAD)/none.log; echo "the hold table failed on a missing database, but not on its name"; exit 1; }
+	@grep -h "missing input" $(STAGES_BAD)/none.log
+	@echo "the hold stage comparison fails each broken input on its fault"
