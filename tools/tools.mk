@@ -18,6 +18,12 @@ PNR_FLAGS := -no_init -no_splash -threads $(THREADS) -exit
 # route repair of release 1.0 gave 2,162 buffers for 15 ends under the margin.
 export HOLD_REPAIR_ARGS := -hold_missed_only
 
+# Global-route estimates from the extraction rules
+# Priced by the platform's wire values alone, the global routes of the clock
+# trunks read about 35 ps more latency at FF than the extracted routes, and
+# hold repaired at the clock-tree stage was repaired again there.
+export ESTIMATE_RULES_TCL := tools/estimate_rules.tcl
+
 # Simulation
 SIMULATOR := poppy
 SIMULATE := $(SIMULATOR) sim
