@@ -101,7 +101,9 @@ proc load_tree_stage {name} {
 
 # Clock wires
 # The platform prices clock wires at 51 ohm/um, which no clock layer has. The
-# tree is routed on M5 and above, so its estimates take M5's values.
+# tree is routed on M5 and above, so the tree builder takes M5's values. The
+# placement estimates price clock nets by their routing layers whatever is
+# set here.
 proc clock_wires {} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }

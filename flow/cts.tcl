@@ -76,6 +76,42 @@ report_macro_clocks
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set cells_setup [llength [$block getInsts]]
+
+# Input buffers as delay cells
+# Inputs have a minimum budget of 0 ps from the mean clock arrival, so a
+# port whose first flops are clocked late needs delay in every bit. The
+# port's own buffer takes the first part of it, the smallest delay cell
+# that covers the miss, where the port's setup slack leaves room.
+set delay_gain [dict create HB1xp67_ASAP7_75t_R 2 HB2xp67_ASAP7_75t_R 10 HB3xp67_ASAP7_75t_R 17 HB4xp67_ASAP7_75t_R 26]
+set delayed_inputs 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set output [get_pins [$buffer getName]/Y]
+  set hold [get_property $output slack_min]
+  set setup [get_property $output slack_max]
+  if {$hold eq "INF" || $hold >= $::env(HOLD_MARGIN) || $setup < $::env(SETUP_MARGIN) + 80} {
+    continue
+  }
+  set choice HB4xp67_ASAP7_75t_R
+  dict for {cell gain} $delay_gain {
+    if {$gain >= $::env(HOLD_MARGIN) - $hold} {
+      set choice $cell
+      break
+    }
+  }
+  replace_cell $buffer $choice
+  incr delayed_inputs
+}
+puts "input buffers made delay cells: $delayed_inputs"
+estimate_parasitics -placement
+
 hold_repair $::env(HOLD_MARGIN)
 set cells_hold [llength [$block getInsts]]
 puts "cells added by setup repair [expr {$cells_setup - $cells_before}], by hold repair [expr {$cells_hold - $cells_setup}]"

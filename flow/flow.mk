@@ -220,7 +220,7 @@ CORNER_SCRIPTS := $(FLOW_DIR)/corners.tcl tools/tools.mk
 $(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_4_place.odb $(call stage_stamp,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(CORNER_SCRIPTS))
 	$(call corner_stage,cts)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_1_cts.odb $(call stage_stamp,global_route,$(FLOW_DIR)/global_route.tcl $(CORNER_SCRIPTS))
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_1_cts.odb $(call stage_stamp,global_route,$(FLOW_DIR)/global_route.tcl $(ESTIMATE_RULES_TCL) $(CORNER_SCRIPTS))
 	$(call corner_stage,global_route)
 
 $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(call stage_stamp,detail_route,$(FLOW_DIR)/detail_route.tcl $(CORNER_SCRIPTS))

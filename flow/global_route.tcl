@@ -47,6 +47,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 puts "gcell edges over the adjusted capacity: [count_violations $::env(REPORTS_DIR)/congestion.rpt]"
 
+# Estimates from the extraction rules
+# With the platform's wire values alone, the clock trunks' global routes
+# read 34 to 38 ps more latency at FF than their extraction, and the stage
+# repaired hold that the routed design does not miss.
+source $::env(ESTIMATE_RULES_TCL)
 estimate_parasitics -global_routing
 report_stage_timing 5_0_global
 
