@@ -45,10 +45,15 @@ proc report_stage_timing {stage} {
 # rather than a string of buffers. They are freed for this repair alone.
 # Hold cells must not take setup slack below the setup margin, or they
 # land on the slowest paths of the block.
+# The repair also resizes buffers into delay cells, whose weak drive can
+# break the slew limit on a long net. Those nets are repaired after it, and
+# ends that this pushes under the margin get buffers alone.
 proc hold_repair {margin} {
   unset_dont_use $::env(HOLD_DELAY_CELLS)
   repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
   set_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_design
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 }
 
 # Constraints against the built tree

@@ -36,3 +36,12 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/final_electrical.txt
 report_design_area
+
+# Slew and load limits on the routed wires
+# A miss takes the stage's results away, so that make does not take the
+# layout for finished.
+if {[file size $::env(REPORTS_DIR)/final_electrical.txt] > 0} {
+  file delete $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.def \
+    $final.odb $final.def $final.v $final.sdc $final.ss.spef $final.tt.spef $final.ff.spef
+  error "the routed design breaks slew or load limits, see final_electrical.txt"
+}
