@@ -167,7 +167,7 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
      - 165
      - Inverted
 
-The lengths are those of ``signoff-3``, 27,410 flip-flops in all. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are ordered by placement, so their lengths can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
+The lengths are those of release 1.0 and release 1.1, 27,410 flip-flops in all. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
 
 In ``signoff-3`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
 

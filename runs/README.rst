@@ -147,6 +147,66 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 54,531 um2 die, 20,135 um2 cells
      - `release-1.0.rst`_
+   * - ``hold-1``
+     - before ``356e477``
+     - GDS from the ``release-1`` placement: chains in clock-tree order, delay cells, ends under the margin only, hold margin 10 ps
+     - +20.3
+     - 0
+     - +10.4 (FF)
+     -
+     - 0
+     - 1,031 hold cells
+     - `release-1.1.rst`_
+   * - ``hold-2``
+     - before ``356e477``
+     - as ``hold-1`` with a hold margin of 6 ps
+     - +8.4
+     - 0
+     - +6.6 (FF)
+     -
+     - 0
+     - 883 hold cells
+     - `release-1.1.rst`_
+   * - ``hold-3``
+     - ``356e477``
+     - GDS; hold repair keeps the setup margin
+     - +33.9
+     - 0
+     - +6.8 (FF)
+     -
+     - 0
+     - 887 hold cells, 123,995 cells
+     - `release-1.1.rst`_
+   * - ``hold-4``
+     - before ``422b6c9``
+     - as ``hold-3`` with input buffers as delay cells
+     - +37.1
+     - 0
+     - +6.7 (FF)
+     -
+     - 0
+     - 845 hold cells
+     - `release-1.1.rst`_
+   * - ``hold-5``
+     - ``422b6c9``
+     - GDS; global-route estimates from the extraction rules
+     - +37.9
+     - 0
+     - +6.1 (FF)
+     -
+     - 0
+     - 406 hold cells, 123,498 cells; sign-off failed electrical (slew at 12 pins)
+     - `release-1.1.rst`_
+   * - ``hold-6``
+     - ``d42a3dd``
+     - GDS; slew repaired after each hold repair, the finish stage stops on slew or load misses
+     - +35.9
+     - 0
+     - +6.3 (FF)
+     -
+     - 0
+     - 456 hold cells, 123,586 cells
+     - `release-1.1.rst`_
 
 ``runs/signoff.csv`` holds the figures of ``signoff-3``, written by the sign-off command's ``--record`` option. The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same.
 
@@ -158,3 +218,4 @@ Each run that decided something has a record here. Figures come from the stage's
 .. _clean-signoff.rst: clean-signoff.rst
 .. _closure.rst: closure.rst
 .. _release-1.0.rst: release-1.0.rst
+.. _release-1.1.rst: release-1.1.rst
