@@ -1,14 +1,14 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Measured figures on this page come from run ``signoff-3`` (commit ``91a5178``), the build that passed sign-off, unless another run is named. Release 1.0 (run ``release-1``, commit ``c44466e``) rebuilt the same layout byte for byte, so they hold for it too.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Measured figures on this page come from run ``release-2`` (commit ``50884bb``), the build of release 1.1 that passed sign-off, unless another run is named. Release 1.0 (run ``release-1``, commit ``c44466e``) has the same pins, outline, grid and chain lengths; its clock latency differed by 3 ps or less.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 295.272 x 184.68 um (54,531 um2), fixed at RTL freeze (*TXG specification*, section RTL freeze). The M7 reservation and the bump lattice described below both count from its south-west corner, so a mirrored or rotated placement moves them and must be checked against the chip's grids.
 
-Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``signoff-3``. The full list, with directions, is in *TXG interface*.
+Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``release-2``. The full list, with directions, is in *TXG interface*.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Clocks
 
 Every clock has a setup uncertainty of 28 ps and a hold uncertainty of 8 ps in both modes.
 
-The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``signoff-3`` with extracted parasitics to place the port budgets.
+The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``release-2`` with extracted parasitics to place the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -96,19 +96,19 @@ The block presents the following latency from each clock pin to its registers. E
      - ``apb_clk``
      - ``jtag_tck``
    * - SS, 0.63 V, 100 C
-     - 311 ps
+     - 313 ps
      - 75 ps
-     - 116 ps
+     - 113 ps
    * - TT, 0.70 V, 25 C
-     - 237 ps
+     - 240 ps
      - 55 ps
-     - 86 ps
+     - 85 ps
    * - FF, 0.77 V, 0 C
-     - 195 ps
+     - 198 ps
      - 44 ps
-     - 70 ps
+     - 68 ps
 
-The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 32.9 ps at SS, 24.3 ps at TT and 25.5 ps at FF in ``signoff-3``, against a limit of 80 ps.
+The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 35.0 ps at SS, 32.9 ps at TT and 32.1 ps at FF in ``release-2``, against a limit of 80 ps.
 
 ``irq`` is a level in the ``clk`` domain and needs a synchronizer if the interrupt controller runs on another clock.
 
@@ -169,7 +169,7 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
 
 The lengths are those of release 1.0 and release 1.1, 27,410 flip-flops in all. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
 
-In ``signoff-3`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
+In ``release-2`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -181,7 +181,7 @@ Memory BIST runs a March C- over all 13 macros at the core clock. It is started 
 3. Bit 1 is the pass bit, and bits 14:2 hold a fail bit for each macro (cache macros 0 to 3, ring state 4, reorder buffer 5 to 12). A clean run reads ``0x0003``.
 4. Load ``BIST_CONTROL`` and shift a 0 to end the run.
 
-Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. In ``signoff-3`` BIST passed on all 13 macros of the final netlist.
+Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. In ``release-2`` BIST passed on all 13 macros of the final netlist.
 
 M7 reservation
 --------------
@@ -205,22 +205,22 @@ The specification's limits are a static drop of 3% per rail at every instance an
 .. list-table::
    :header-rows: 1
 
-   * - Check (``signoff-3``)
+   * - Check (``release-2``)
      - Limit
      - Block
      - Left for the chip
-   * - Every instance, project IR script at 1.25 times virus power (105.8 mW)
+   * - Every instance, project IR script at 1.25 times virus power (105.1 mW)
      - 3%, 21.0 mV at 0.70 V
-     - 1.40% on VDD and VSS (9.8 mV)
-     - 1.60% (11.2 mV) on each rail
+     - VDD 1.40% (9.8 mV), VSS 1.39% (9.8 mV)
+     - VDD 1.60% (11.2 mV), VSS 1.61% (11.2 mV)
    * - Every clock-tree cell, same run
      - 2%, 14.0 mV
      - VDD 1.40% (9.8 mV), VSS 1.29% (9.0 mV)
      - VDD 0.60% (4.2 mV), VSS 0.71% (5.0 mV)
-   * - Largest drop, sign-off at 1.0 times virus power (82.0 mW)
+   * - Largest drop, sign-off at 1.0 times virus power (81.4 mW)
      - 2.4%, 16.8 mV
-     - VDD 0.86%, VSS 0.83%
-     - VDD 1.54%, VSS 1.57%
+     - VDD 0.85%, VSS 0.82%
+     - VDD 1.55%, VSS 1.58%
 
 The clock-tree row binds. On VDD it leaves 0.60% of the supply (4.2 mV) at 1.25 times virus power for everything outside the block. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
 
@@ -240,7 +240,7 @@ Hand-off views
    * - LEF abstract (``txg.lef``)
      - Outline, signal pins on M3 to M6, VDD and VSS pins on the M9 straps, and obstructions as described under M7 reservation.
    * - Liberty (``txg.ss.lib``, ``txg.tt.lib``, ``txg.ff.lib``)
-     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
+     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*). The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
    * - Netlist (``txg.v``)
      - The final Verilog netlist with scan, without tap and fill cells and without supply connections.
    * - SPEF (``txg.spef``)

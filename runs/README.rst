@@ -207,8 +207,28 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 456 hold cells, 123,586 cells
      - `release-1.1.rst`_
+   * - ``signoff-4``
+     - ``d42a3dd``
+     - sign-off of placement, routing, power, slack and electrical on ``hold-6``, recorded
+     - +48.3
+     - 0
+     - +5.1 (FF)
+     -
+     - 0
+     - 54,531 um2 die, 19,314 um2 cells
+     - `release-1.1.rst`_
+   * - ``release-2``
+     - ``50884bb``
+     - ``make signoff`` with ``--release`` from a clean checkout, SIGNOFF PASS
+     - +48.3
+     - 0
+     - +5.1 (FF)
+     -
+     - 0
+     - 54,531 um2 die, 19,314 um2 cells
+     - `release-1.1.rst`_
 
-``runs/signoff.csv`` holds the figures of ``signoff-3``, written by the sign-off command's ``--record`` option. The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same.
+``runs/signoff.csv`` holds the figures of ``signoff-4``, written by the sign-off command's ``--record`` option, and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, and so is that of ``hold-6``, ``signoff-4`` and ``release-2``.
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst

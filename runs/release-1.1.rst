@@ -1,7 +1,7 @@
 TXG release 1.1 record
 ======================
 
-Release 1.1 takes back the area and power that hold repair spent in release 1.0. The RTL, the constraints, the bench and the outline are those of release 1.0; only the layout flow changed. The closing layout is ``hold-6``, built by the flow of commit ``d42a3dd``, and run ``signoff-4`` recorded its sign-off figures. The release run on a clean checkout, ``release-2``, is given at the end.
+Release 1.1 takes back the area and power that hold repair spent in release 1.0. The RTL, the constraints, the bench and the outline are those of release 1.0; only the layout flow changed. The closing layout is ``hold-6``, built by the flow of commit ``d42a3dd``, and run ``signoff-4`` recorded its sign-off figures. Release 1.1 is commit ``50884bb``. Run ``release-2`` built it with ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout with an empty build folder, and the sign-off command ended in SIGNOFF PASS with 30 checks passed and none failed or open. Its layout is byte for byte that of ``hold-6``.
 
 Hold repair in release 1.0
 --------------------------
@@ -113,7 +113,7 @@ We measured every hold cell of the routed database of ``release-1`` by the class
      - 5,055
      - 0.359
 
-No hold cell padded an output, a reset or a crossing. The cells were 8,442 BUFx2 and 1,857 BUFx4, and 4,719, 3,418 and 2,162 of them came from the three stages. One more cell that the clock-tree stage added was later removed, so its log counts 4,720. Of the 81.99 mW that sign-off read for the virus run, the hold cells drew 0.36 mW (0.44%), because in the function mode only the functional half of each shift hop switches. Their real cost was 805 um2 of cells, 7.7% of the standard cells by count, and the routing and leakage that go with them.
+No hold cell padded an output, a reset or a crossing. ``make hold-classes-bad`` on the same build failed, as it must, on a power table without one hold cell and on a build without its clock-tree DEF, each with its own message. The cells were 8,442 BUFx2 and 1,857 BUFx4, and 4,719, 3,418 and 2,162 of them came from the three stages. One more cell that the clock-tree stage added was later removed, so its log counts 4,720. Of the 81.99 mW that sign-off read for the virus run, the hold cells drew 0.36 mW (0.44%), because in the function mode only the functional half of each shift hop switches. Their real cost was 805 um2 of cells, 7.7% of the standard cells by count, and the routing and leakage that go with them.
 
 The bins say how much of this repair was needed. 1,665 cells padded paths that missed 0 ps, but 5,055 padded endpoints that already had 10 ps or more, the flow's margin, before their stage's repair.
 
@@ -169,7 +169,7 @@ Causes and fixes
 
 **Hold margin.** ``HOLD_MARGIN`` was 10 ps. The correlation above puts the flow at most 3.9 ps over sign-off near the limit and 4.9 ps on longer paths, so the margin is now 6 ps, and that figure stands beside the setting in ``flow/flow.mk``. The ECO's hold margin follows it. The specification's 8 ps hold uncertainty and 5% derates, the port budgets and every check are unchanged.
 
-**Inputs.** Inputs have a minimum budget of 0 ps from the mean clock arrival, and a port's path to its first flop meets no shared clock, so the whole derate of the capture clock counts against it. ``m_axi_rdata`` into ``u_axi.port_data`` missed by 36 ps at the clock-tree stage, and ``iommu_rsp_page`` into ``u_xlate.answer_page`` by 31 ps, every bit alike. Release 1.0 padded them with strings of BUFx2. The port's own input buffer is now the first part of the delay: after setup repair, the clock-tree stage makes each input buffer whose output misses the hold margin the smallest delay cell that covers the miss, where the port's setup slack is at least the setup margin plus 80 ps. In ``hold-4`` 298 input buffers became delay cells and the clock-tree stage's hold cells fell from 620 to 359. Clocking the first flops from an earlier leaf would move the same need onto the short paths of their own fan-out, so it was not tried.
+**Inputs.** Inputs have a minimum budget of 0 ps from the mean clock arrival, and a port's path to its first flop meets no shared clock, so the whole derate of the capture clock counts against it. ``m_axi_rdata`` into ``u_axi.port_data`` missed by 36 ps at the clock-tree stage, and ``iommu_rsp_page`` into ``u_xlate.answer_page`` by 31 ps, every bit alike. Release 1.0 padded them with strings of BUFx2. The port's own input buffer is now the first part of the delay: after setup repair, the clock-tree stage makes each input buffer whose output misses the hold margin the smallest delay cell that covers the miss, where the port's setup slack is at least the setup margin plus 80 ps. In ``hold-4`` 298 input buffers became delay cells and the clock-tree stage's hold cells fell from 654 to 393. Clocking the first flops from an earlier leaf would move the same need onto the short paths of their own fan-out, so it was not tried.
 
 **Estimates.** The global-route stage added 3,418 cells in release 1.0 and still 451 in ``hold-4``, on endpoints that the clock-tree stage had left above the margin. ``make hold-stages`` times one database under two estimates and splits each endpoint's change into its clock and data parts. On the clock-tree database of ``hold-3``, the global-route estimate moved the mean ``clk`` arrival from 183.5 to 217.2 ps early and from 212.0 to 250.5 ps late, and near the limit the data inputs lost 12.9 ps, 13.1 ps of it on the clock side. The extracted routes of the same netlist agreed with the placement estimate within 1 ps of mean clock arrival. The global route's own pricing of the long clock trunks was the outlier: one trunk stage read 43.2 ps on placement estimates, 66.2 ps on global routes, 42.3 ps on the same routes priced by the extraction rules and 42.8 ps extracted. The global-route stage now loads the extraction rules before its estimate (a router command, in ``tools/estimate_rules.tcl``). On the same database its worst hold at FF is then +3.3 ps with 2 endpoints under the margin, in place of -9.4 ps with 281. The clock-tree stage's own estimate needed no change, and the platform's clock wire value that the flow sets there turned out to have no effect on its estimates.
 
@@ -362,7 +362,7 @@ Release 1.1 against release 1.0
      - 32 of 32, pass, pass
      - 32 of 32, pass, pass
 
-The worst setup path at SS is now ``u_split.completion_read_pointer[0]`` to ``u_split.completion[30]`` at +48.3 ps, where it was ``m_axis_tready`` to the stream's last flag at +41.6 ps. Setup at TT and FF fell by up to 33 ps. The worst path at both is now ``iommu_rsp_valid`` into the enable of the translation unit's response clock gate, whose input buffer became an HB3 delay cell, with +168.7 ps at TT. The worst hold at FF is ``u_axi.beat_data[105]`` into a reorder-buffer macro's write data at +5.1 ps, in both modes. Hold fell at every corner by 4 to 5 ps because the flow's margin is 4 ps lower; the flow read +6.3 ps there, 1.2 ps more than sign-off, inside the measured gap. On ``hold-6`` the correlation found the flow at most 3.3 ps optimistic within 30 ps of the limit.
+The worst setup path at SS is now ``u_split.completion_read_pointer[0]`` to ``u_split.completion[30]`` at +48.3 ps, where it was ``m_axis_tready`` to the stream's last flag at +41.6 ps. Setup at TT and FF fell by up to 33 ps. The worst path at both is now ``iommu_rsp_valid`` into the enable of the translation unit's response clock gate, whose input buffer became an HB3 delay cell, with +168.7 ps at TT. In the shift mode the worst setup at SS is still the bound on ``rst_n``, now +203.2 ps at ``u_xlate.slot_state[1][0]`` against +208.1 ps at another endpoint in 1.0; that change was not traced. The worst hold at FF is ``u_axi.beat_data[105]`` into a reorder-buffer macro's write data at +5.1 ps, in both modes. Hold fell at every corner by 4 to 5 ps because the flow's margin is 4 ps lower; the flow read +6.3 ps there, 1.2 ps more than sign-off, inside the measured gap. On ``hold-6`` the correlation found the flow at most 3.3 ps optimistic within 30 ps of the limit.
 
 Skew rose by up to 8.6 ps at TT, still under half of the 80 ps limit. The power fell by 0.55 mW, 0.7%, most of it in switching power (14.56 to 14.24 mW): the hold cells drew only 0.36 mW in release 1.0, because the scan half of each padded hop is idle in the function mode. Leakage did not move, since the HB delay cells leak about as much as the buffers that they replace.
 
@@ -387,5 +387,33 @@ The routed layout of ``hold-6``:
 
 .. image:: txg_routed.png
 
-@RELEASE_RUN@
+Release run
+-----------
+
+``release-2`` took 2 hours 44 minutes: 11 minutes for the layout and the views, 2 hours 21 minutes for the sign-off command and 12 minutes for the project's checks. The rebuilt check found the abstract, the three Liberty views and the two modes' constraints equal to ``handoff/`` (6 of 6), and ``make handoff-check`` found the GDS, netlist and SPEF equal to ``handoff/SHA256SUMS``, so the layout is that of ``hold-6`` and ``signoff-4``. The last lines of the sign-off command, and the project's steps::
+
+    PASS  ir           2 of 2 items passed, 7452 s
+    PASS  routing      6 of 6 items passed, 8409 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    handoff                  pass    642 s
+    signoff-run              pass   8444 s
+    handoff-check            pass      4 s
+    check-floorplan-placed   pass     58 s
+    check-skew               pass    422 s
+    check-slvt               pass      3 s
+    checks                   pass    202 s
+    check-abstract           pass     45 s
+    8 passed, 0 failed
+
+The record check found every figure within 2% of ``runs/signoff.csv``. Equivalence with the frozen RTL, the crossings, DRC, LVS, gate simulation of both netlists (24 of 24) and the mutant check (29 of 30 and 19 of 20, the same two survivors as in release 1.0) passed as before. Sign-off's own static drop at 1.0 times the virus power (81.44 mW) is 0.85% on VDD and 0.82% on VSS, against 0.86% and 0.83% in release 1.0. The project's checks gave the figures of ``hold-6`` above: skew of 35.0, 32.9 and 32.1 ps, 0.02% SLVT cells, 32 of 32 floorplan items, the IR script's 1.40% and 1.39%, scan shift on all 16 chains, BIST on all 13 macros, four-state on the RTL and the netlist, and the abstract check on all its items.
+
+What was not done
+-----------------
+
+``signoff-4`` was a ``--record`` run of the placement, routing, power, slack and electrical checks, not a whole sign-off, so that the release run could follow in the same working day. The figures that it did not measure (bench, size, timed endpoints and exceptions) kept the values of ``signoff-3``, and ``release-2``'s record check found them unchanged. The hold correlation was measured at FF only; SS and TT keep over 13 ps of hold at sign-off. The trial runs started from the placement of ``release-1`` and changed only the stages from the clock tree on; a new placement with the chains in tree order was not tried.
 

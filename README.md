@@ -6,28 +6,28 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed design of layout `hold-6` (commit `d42a3dd`), drawn by `make pnr-picture-routed`: the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, with the lower metal layers shown.
 
-**Release 1.0 is signed off; release 1.1 is built and recorded, and its release run follows.** Release 1.0 is commit `c44466e`, signed off by run `release-1`. Release 1.1 takes back the area and power that hold repair spent in 1.0: its hold cells fell from 10,299 to 456, with the same RTL, constraints, bench and outline. Run `signoff-4` recorded its sign-off figures in `runs/signoff.csv`. `signoff/pending` is empty. The section Releases below gives both releases, and `runs/release-1.1.rst` the record of 1.1.
+**Release 1.1 is signed off.** Release 1.1 is commit `50884bb`. `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout of it (run `release-2`) ended in SIGNOFF PASS with 30 checks passing and none failing or open, and the project's own checks all passed on the same build. Release 1.1 takes back the area and power that hold repair spent in release 1.0: its hold cells fell from 10,299 to 456, with the same RTL, constraints, bench and outline. Release 1.0 (commit `c44466e`, run `release-1`) stays buildable. `signoff/pending` is empty. The section Releases below gives both releases, and `runs/release-1.1.rst` the record of 1.1.
 
 ## Targets and results
 
-Figures come from the layout `hold-6` (commit `d42a3dd`): sign-off's placement, routing, power, slack and electrical checks in run `signoff-4`, which recorded them, and the project's checks on the same build. The bench figures come from the RTL, which is unchanged since release 1.0, and the other checks of sign-off were last run in `release-1`.
+Figures come from run `release-2` (commit `50884bb`), whose layout is byte for byte that of `hold-6` and `signoff-4` (commit `d42a3dd`). `runs/signoff.csv` holds the figures of `signoff-4`, and the record check of `release-2` found its own within 2% of them. The commits after `50884bb` add the release record and documents only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup and hold | 943 ps at SS, every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +48.3 ps at SS, hold +5.1 ps at FF | `signoff-4` |
-| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | within the slack above; the constraints audit (clocks, sdc, constrained, exceptions) passed in `release-1` on the same constraints | `signoff-4`, `release-1` |
-| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `release-1` |
+| Core clock, setup and hold | 943 ps at SS, every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +48.3 ps at SS, hold +5.1 ps at FF | `release-2` |
+| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | within the slack above; the constraints audit (clocks, sdc, constrained, exceptions) passes | `release-2` |
+| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `release-2` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
-| Core clock skew | 80 ps or less | 35.0 ps at SS, 32.9 ps at TT, 32.1 ps at FF, over every flip-flop and macro clock pin | `hold-6` |
-| SLVT cells | 25% or less | 0.02% of the standard cells | `hold-6` |
-| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.39% (clock tree 1.29%), at 105.1 mW; estimate | `hold-6` with the power of `signoff-4` |
-| Outline | 1.6:1 at 52% starting utilization, die at most 54,531 um2 | core 288.36 x 180.36 um (1.599:1), 51.98%; die 295.27 x 184.68 um (54,531 um2) | `signoff-4` |
-| Cells | about 50,000 (estimate) | 112,216 after synthesis, 121,804 standard cells placed, 123,586 routed, `WALKERS` = 4 | `hold-6` |
-| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,410 flops); four-state: no control output unknown after reset | `hold-6` |
-| Sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with `--release`, 30 passed, none failed; release 1.1: its release run follows | `release-1` |
+| Core clock skew | 80 ps or less | 35.0 ps at SS, 32.9 ps at TT, 32.1 ps at FF, over every flip-flop and macro clock pin | `release-2` |
+| SLVT cells | 25% or less | 0.02% of the standard cells | `release-2` |
+| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.39% (clock tree 1.29%), at 105.1 mW; estimate | `release-2` |
+| Outline | 1.6:1 at 52% starting utilization, die at most 54,531 um2 | core 288.36 x 180.36 um (1.599:1), 51.98%; die 295.27 x 184.68 um (54,531 um2) | `release-2` |
+| Cells | about 50,000 (estimate) | 112,216 after synthesis, 121,804 standard cells placed, 123,586 routed, `WALKERS` = 4 | `release-2` |
+| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,410 flops); four-state: no control output unknown after reset | `release-2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 passed, none failed | `release-2` |
 
-Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. Sign-off's power for the virus run at TT is 81.44 mW in `signoff-4`, against 81.99 mW in release 1.0. `runs/closure.rst` holds the record of `signoff-3` and `runs/release-1.1.rst` that of the hold recovery.
+Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. Sign-off's power for the virus run at TT is 81.44 mW, against 81.99 mW in release 1.0, and its own static drop at that power is 0.85% on VDD and 0.82% on VSS. `runs/closure.rst` holds the record of `signoff-3` and `runs/release-1.1.rst` that of the hold recovery.
 
 ## RTL freeze
 
@@ -48,12 +48,11 @@ Done:
 - The hand-off views in `handoff/`: the LEF abstract, Liberty at SS, TT and FF, both modes' constraints with their reference registers resolved, and the IR map, held to each build by sign-off's rebuilt check. The GDS, netlist and SPEF are listed there by checksum, and `make handoff-check` holds a new build to them byte for byte.
 - The Liberty views compared with sign-off's timing at 17 sample ports and every corner (`make model-compare`, `runs/release-1.0.rst`). The views' clock-to-output arcs carry no on-chip-variation derate, and the integration notes give the derate that the chip must apply to the instance.
 - Every clocked input of the bench changes a fixed delay after its launching edge, so no netlist simulation can race (`tb/README.rst`).
-- Release 1.0 (below).
+- Release 1.0 and release 1.1 (below).
 - Hold repair measured on the routed database by class, stage and miss before repair, the flow's hold slack against sign-off's on every endpoint of both modes, and each stage's hold estimate against the next stage's (`make hold-classes`, `make hold-correlation`, `make hold-stages`), each failing on its bad case.
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- Release 1.1's release run (`release-2`, `make signoff` with `--release` on a clean checkout) has not run at this commit. `signoff-4` ran the placement, routing, power, slack and electrical checks on its layout; the other checks last ran in `release-1`.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
 - The cell count is 2.24 times the specification's estimate; it passes the sign-off's size check.
@@ -77,29 +76,29 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 
 | Item | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Commit | `c44466e` | the commit that the release run builds, given in `runs/release-1.1.rst` once it has run |
+| Commit | `c44466e` | `50884bb` |
 | Layout | `signoff-3` | `hold-6` (flow of commit `d42a3dd`) |
-| Release run | `release-1`: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder, 2 hours 59 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed | `release-2`, the same command, follows |
+| Release run | `release-1`: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder, 2 hours 59 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed | `release-2`: the same command, 2 hours 44 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed |
 | Sign-off figures | `runs/signoff.csv` of `signoff-3` | `runs/signoff.csv` of `signoff-4` |
 | Hold-repair cells | 10,299 (805 um2, 0.36 mW) | 456 (32 um2, 0.03 mW) |
 | Standard cells routed | 133,640 | 123,586 |
 | Cell area, wire length (sign-off) | 20,134.8 um2, 970.6 mm | 19,313.9 um2, 935.6 mm |
 | Power, virus run at TT | 81.99 mW | 81.44 mW |
 | Setup at SS, hold at FF | +41.6 ps, +10.5 ps | +48.3 ps, +5.1 ps |
-| GDS SHA-256 | `f82e664fbdef95099c1cc087cf5f3eb53c737a43e6858329e93cde32d210e150` | `handoff/SHA256SUMS` |
-| Netlist SHA-256 | `d061e5e047335fb4c94f353b8a8b9df0bee61c2adfba87a9bc3040eb6055cc79` | `handoff/SHA256SUMS` |
-| SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `handoff/SHA256SUMS` |
+| GDS SHA-256 | `f82e664fbdef95099c1cc087cf5f3eb53c737a43e6858329e93cde32d210e150` | `90dbe5bad355a4a8dd918a39f6706d034bdbb403380f05137f594d7db1bea67b` |
+| Netlist SHA-256 | `d061e5e047335fb4c94f353b8a8b9df0bee61c2adfba87a9bc3040eb6055cc79` | `2b49766a44503a4eec120506bab00686e88988a626cc53228b82b5da39a40db6` |
+| SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `155e10dd4d6d6884582062edad19fce1aa29a0e097b178f22b5e5195aca4a6e5` |
 | Record | `runs/release-1.0.rst` | `runs/release-1.1.rst` |
 
-A checkout of `c44466e` still builds release 1.0, and its own `make handoff-check` holds the GDS, netlist and SPEF to the checksums above. The hand-off views of release 1.0 are in that commit's `handoff/`; those of 1.1 are in `handoff/` now.
+A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in `handoff/SHA256SUMS` now, and `release-2` passed the same check. The hand-off views of release 1.0 are in that commit's `handoff/`; those of 1.1 are in `handoff/` now.
 
 The four exit criteria on each release's build:
 
-| Exit criterion | Release 1.0 (`release-1`) | Release 1.1 (`signoff-4` and `hold-6`) |
+| Exit criterion | Release 1.0 (`release-1`) | Release 1.1 (`release-2`) |
 | --- | --- | --- |
-| Sign-off passes with timing closed after the last grid or clock change | SIGNOFF PASS; setup +41.6 ps at SS, hold +10.5 ps at FF over all 42 slack items | slack passes all 42 items: setup +48.3 ps at SS, hold +5.1 ps at FF; the whole sign-off with `--release` follows in `release-2` |
+| Sign-off passes with timing closed after the last grid or clock change | SIGNOFF PASS; setup +41.6 ps at SS, hold +10.5 ps at FF over all 42 slack items | SIGNOFF PASS; setup +48.3 ps at SS, hold +5.1 ps at FF over all 42 slack items |
 | The project's IR script meets both limits on both rails under the virus | VDD 1.40% (clock tree 1.40%), VSS 1.40% (clock tree 1.29%) at 105.8 mW, against 3% and 2% | VDD 1.40% (clock tree 1.40%), VSS 1.39% (clock tree 1.29%) at 105.1 mW |
-| Measured throughput meets the requirement at every size | 888, 953, 984, 994, 997 beats per 1,000 cycles at 256 to 9,000 bytes, against 875 | the same RTL and bench, so the same figures |
+| Measured throughput meets the requirement at every size | 888, 953, 984, 994, 997 beats per 1,000 cycles at 256 to 9,000 bytes, against 875 | 888, 953, 984, 994, 997, the same RTL and bench |
 | Memory BIST and every scan chain pass in simulation on the final netlist | BIST on all 13 macros; 16 chains, 27,410 flops, no mismatch | BIST on all 13 macros; 16 chains in the new order, 27,410 flops, no mismatch |
 
 ## Building
