@@ -22,7 +22,8 @@
     "rtl/txg_rf_1r1w.sv",
     "rtl/txg_icg.sv",
     "rtl/txg_sync.sv",
-    "rtl/txg_reset_sync.sv"
+    "rtl/txg_reset_sync.sv",
+    "rtl/txg_revision.sv"
   ],
   "inc": [],
   "clocks": [

@@ -23,7 +23,8 @@ module txg_apb (
   input  logic [32:0] response
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5458_4701;
+  localparam logic [23:0] ID_PART = 24'h54_5847;
+  localparam logic [7:0] REVISION = 8'h01;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -32,9 +33,17 @@ module txg_apb (
   } state_t;
 
   state_t state;
+  logic [7:0] version;
   logic setup;
   logic core_access;
   logic full_write;
+
+  // Version field of ID, from revision cells
+  txg_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .version(version)
+  );
 
   // A transfer whose setup phase fell in the last cycles of reset is taken
   // up in its access phase, so a master may start in the first cycle after
@@ -76,7 +85,7 @@ module txg_apb (
               pready <= 1'b1;
               state <= FINISH;
               if (!pwrite && paddr[11:2] == 10'd0) begin
-                prdata <= ID_VALUE;
+                prdata <= {ID_PART, version};
               end
               if (!pwrite && paddr[11:2] == 10'd1) begin
                 prdata <= {31'd0, ~core_in_reset_n};
