@@ -66,6 +66,19 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export PLACE_DENSITY := 0.62
 
+# Spare cells
+# Groups of the most used cells on a 30 um grid, a second one in dense tiles
+# and two around each unit named here (specification, section Spare cells)
+export SPARE_PITCH := 30
+export SPARE_FLOPS := 2
+export SPARE_INVERTERS := 2
+export SPARE_LOGIC_KINDS := 10
+export SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT := 16
+export SPARE_UNITS := u_regs u_register_link u_xlate u_split u_stitch g_walker[0] g_walker[1] g_walker[2] g_walker[3]
+export SPARE_UNIT_GROUPS := 2
+export SPARE_CLOCK := clk
+
 # Stages
 PNR_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk
 FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/grid.tcl
@@ -87,7 +100,7 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan,$(
 $(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(call stage_stamp,scan_swap,$(FLOW_DIR)/scan_swap.tcl)
 	$(call pnr_stage,scan_swap)
 
-$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_2_scan.odb $(call stage_stamp,global_place,$(FLOW_DIR)/global_place.tcl)
+$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_2_scan.odb $(call stage_stamp,global_place,$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl)
 	$(call pnr_stage,global_place)
 
 $(RESULTS_DIR)/3_2_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(call stage_stamp,scan_stitch,$(FLOW_DIR)/scan_stitch.tcl)

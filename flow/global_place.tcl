@@ -4,6 +4,7 @@ load_stage 2_2_scan
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/spares.tcl
 
 check_macros
 global_connect

@@ -121,8 +121,9 @@ foreach entry $by_size {
 close $report
 
 # Constants left without loads
+# The revision cells are kept, since half of them have no load by design.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set loads 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
