@@ -513,3 +513,54 @@ hold-stages-bad: $(STAGES_TABLES) scripts/hold_stages.py
 	  || { tail -n 3 $(STAGES_BAD)/none.log; echo "the hold table failed on a missing database, but not on its name"; exit 1; }
 	@grep -h "missing input" $(STAGES_BAD)/none.log
 	@echo "the hold stage comparison fails each broken input on its fault"
+
+# Spare and revision cells of the routed layout
+# The table is the one that the spare stage wrote for this layout, and the
+# power comes from sign-off's virus run.
+SPARES_DIR := $(CHECK_DIR)/spares
+SPARES_DEF ?= $(FINAL).def
+SPARES_TABLE ?= $(REPORTS_DIR)/spares.tsv
+SPARES_POWER ?= $(SIGNOFF_POWER)
+SPARES_CASE := tests/cases/spares_bad
+SPARES_BAD := $(CHECK_DIR)/spares_bad
+
+# $(call spare_report,DEF,TABLE,POWER,OUT)
+spare_report = $(PYTHON) scripts/spare_report.py $(foreach lef,$(SC_LEF),--lef $(lef)) \
+  --def $(1) --table $(2) --power $(3) --out $(4)
+
+.PHONY: spares spares-bad
+
+spares: $(SPARES_DEF) scripts/spare_report.py
+	@$(call spare_report,$(SPARES_DEF),$(SPARES_TABLE),$(SPARES_POWER),$(SPARES_DIR))
+
+# A clean copy of the small case must pass, and the bad case must fail on
+# each fault planted in it and on no other. Without a power table the clean
+# case ends with status 2 and a qualified pass, and with a power table that
+# does not exist it fails.
+spares-bad: scripts/spare_report.py tests/cases/spares_case.py $(addprefix $(SPARES_CASE),.def .tsv _power.tsv .faults)
+	@rm -rf $(SPARES_BAD)
+	@$(PYTHON) tests/cases/spares_case.py --variant clean --out $(SPARES_BAD)/spares_clean
+	@$(call spare_report,$(SPARES_BAD)/spares_clean.def,$(SPARES_BAD)/spares_clean.tsv,$(SPARES_BAD)/spares_clean_power.tsv,$(SPARES_BAD)/clean) \
+	  > $(SPARES_BAD)/clean.txt 2>&1 || { cat $(SPARES_BAD)/clean.txt; echo "the spare report failed the clean case"; exit 1; }
+	@tail -n 1 $(SPARES_BAD)/clean.txt
+	@$(PYTHON) scripts/spare_report.py $(foreach lef,$(SC_LEF),--lef $(lef)) --def $(SPARES_BAD)/spares_clean.def \
+	  --table $(SPARES_BAD)/spares_clean.tsv --out $(SPARES_BAD)/unmeasured > $(SPARES_BAD)/unmeasured.txt 2>&1; status=$$?; \
+	test $$status = 2 && tail -n 1 $(SPARES_BAD)/unmeasured.txt | grep -qxF "PASS spares (power not measured)" \
+	  || { cat $(SPARES_BAD)/unmeasured.txt; echo "the spare report ended with $$status without a power table, not 2"; exit 1; }
+	@tail -n 1 $(SPARES_BAD)/unmeasured.txt
+	@$(call spare_report,$(SPARES_BAD)/spares_clean.def,$(SPARES_BAD)/spares_clean.tsv,$(SPARES_BAD)/none_power.tsv,$(SPARES_BAD)/no_power) \
+	  > $(SPARES_BAD)/no_power.txt 2>&1; status=$$?; \
+	test $$status = 1 && grep -q "^FAIL input: no power table $(SPARES_BAD)/none_power.tsv" $(SPARES_BAD)/no_power.txt \
+	  || { cat $(SPARES_BAD)/no_power.txt; echo "the spare report did not fail on a power table that does not exist"; exit 1; }
+	@grep "^FAIL input" $(SPARES_BAD)/no_power.txt
+	@$(call spare_report,$(SPARES_CASE).def,$(SPARES_CASE).tsv,$(SPARES_CASE)_power.tsv,$(SPARES_BAD)/bad) \
+	  > $(SPARES_BAD)/bad.txt 2>&1; status=$$?; \
+	test $$status = 1 || { cat $(SPARES_BAD)/bad.txt; echo "the spare report ended with $$status on the bad case, not 1"; exit 1; }
+	@while read -r key text; do \
+	  grep "^FAIL $$key:" $(SPARES_BAD)/bad.txt | grep -qF "$$text" \
+	    || { cat $(SPARES_BAD)/bad.txt; echo "bad spares not caught: $$key $$text"; exit 1; }; \
+	done < $(SPARES_CASE).faults
+	@others=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(SPARES_BAD)/bad.txt | grep -vxF -e spares $$(sed 's/ .*//; s/^/-e /' $(SPARES_CASE).faults)); \
+	test -z "$$others" || { cat $(SPARES_BAD)/bad.txt; echo "the spare report failed the bad case on faults not planted:" $$others; exit 1; }
+	@grep '^FAIL' $(SPARES_BAD)/bad.txt
+	@echo "the spare report passes the clean case and fails the bad case on every planted fault"
