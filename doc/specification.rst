@@ -410,7 +410,7 @@ Outside the macros the cells fill 9,000 / (34,290 - 8,832) = 35% of the area, wh
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``689b5bd`` with ``WALKERS`` = 4. The RTL and ``design.json`` have not changed since, and a later RTL change needs a reason from a sign-off report, a review finding or a failing test. From freeze on, CI also runs the coverage check.
+The RTL is frozen at commit ``689b5bd`` with ``WALKERS`` = 4. A later RTL change needs a reason from a sign-off report, a review finding, a failing test or a planned change. From freeze on, CI also runs the coverage check. The one change since is commit ``e0a0bda``, which takes the version field of ``ID`` from revision cells (section Spare cells and revision cells) and leaves every other register and port as it was.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +506,75 @@ Routing layers and the M7 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7. The DPU reserves one M7 track in three for the NoC spine that crosses the block. M7 runs north to south at a 64 nm pitch, and the reserved tracks are numbered 0, 3, 6 and so on from the die's west edge, over the full height. Across the planned 234 um that is about 3,660 tracks, of which about 1,220 are reserved. The frozen die is 295.27 um wide, with 4,614 tracks, 1,538 of them reserved. No shape of the block lies on a reserved track, power included. The tracks are blocked before the grid is built and before routing, and stay open in the LEF abstract. The 256-bit buses between the R registers, the reorder buffer, the stitcher and the stream port lose those tracks and drop onto M5 and M6 under the straps, so those buses are kept short by the band order above.
+
+Spare cells and revision cells
+------------------------------
+
+A late fix should not need new base layers. The base therefore carries spare cells, which a change can connect in metal alone, and the version field of ``ID`` comes from revision cells that metal can flip.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that the design itself uses most, so that a typical patch finds its gates nearby. In the routed netlist of release 1.1 (123,586 standard cells) the ten most used logic cells are AO32x1 (20,646), OA332x1 (6,022), OAI22x1 (2,789), AO21x1 (2,296), AND2x2 (2,053), OR2x2 (1,976), NOR2x1 (1,853), AO331x1 (1,605), OA331x1 (1,324) and AO332x1 (1,101), all RVT. The flow stage counts the placed netlist by query and finds the same ten, with SDFHx1 as the most used flip-flop and BUFx3 as the most used buffer. A group is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Why
+   * - SDFHx1
+     - 2
+     - new registers
+   * - INVx1
+     - 2
+     - polarity, since the flops give QN only
+   * - BUFx3
+     - 1
+     - long new nets and added load on a base register
+   * - the ten logic cells above
+     - 1 each
+     - the logic of a patch
+   * - TIELOx1
+     - 4
+     - one for each 16 tied inputs
+
+That is 19 cells, 158 sites (8.5 um of one row) and 2.30 um2. Every input but the flops' clock, scan enable and scan input is tied low, and every output is open, so an unused input of a gate stays at 0 when the gate is taken: an AO32 with its B inputs left tied is a three-input AND, for example.
+
+The groups stand on a grid of 30 um tiles over the core, one in each of the 10 x 7 tiles, at the free place in the rows nearest the tile's centre. A point of a tile is at most 21.2 um from its centre, which leaves room for a group that has to move off a macro or a tap. Where the tile's placed cell area is above the mean of all tiles, a second group goes in the upper half. The units where a late change is likeliest get two more each, at the mean place of each half of their flip-flops: the register block, the register crossing, the translation unit, the splitter, the stitcher and each of the four walkers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Base of release 1.2
+   * - Groups
+     - 70 + dense tiles + 18
+     - 121 (70 grid, 33 dense, 18 in units)
+   * - Spare cells
+     - 19 a group
+     - 2,299
+   * - Area
+     - 1 to 3% of the standard-cell area
+     - 278.7 um2, 1.42% of 19,577 um2
+   * - Largest distance from a row point to a spare flip-flop
+     - at most 30 um
+     - 24.0 um (Manhattan 33.2 um)
+
+The figures of the base come from the project's spare report on the routed base (``make spares``), which also fails on a spare that has moved, changed master, or gained a load.
+
+The stage places the groups right after global placement, fixed, so that legalisation, the clock tree and routing work around them. Spare logic cells, their ties and the tie nets are marked do-not-touch, which keeps them out of every repair, resize and buffer removal. The flip-flops cannot carry that mark, since the clock tree builder and the scan stitch refuse it on a register. They are clocked from the core clock's root and stitched into the chains like every other flop, for three reasons. A clocked flop is a sink of the tree, balanced when the tree is built, so a change that takes it touches no clock wire. Scan tests every spare flop in the base. A flop that a change takes stays on its chain, so the change's registers are scan-tested too. The cost is 242 more sinks on the core clock (0.9% of its registers) and their clock power.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``txg_revision`` gives each bit of the version field its own tie-high and tie-low cell, and the bit's net comes from the one that its parameter selects. The 16 cells stand side by side in pairs next to the APB read-data registers of the field, fixed and marked do-not-touch, so synthesis and the layout keep both cells of every pair. To change the version, a bit's net is moved from the output of one cell of its pair to the other, which touches only the wires and vias between two neighbouring pins. The base reads ``ID`` = 0x54584701.
+
+A change in metal
+~~~~~~~~~~~~~~~~~
+
+A change starts from the base's routed database, which make rebuilds byte for byte from the frozen RTL and flow. The RTL, bench and document changes stand as patches in ``eco/``, which make applies to a copy. A script maps the patched logic onto free spares, moves their inputs from the ties to their nets, reroutes the changed nets and writes the new layout, and its own sign-off configuration holds the base's cells, fill, ports, pins, outline and the grid layers above M7 to the base. The first change, release 1.2, is described in the ECO plan (*TXG engineering change 1*).
 
 Power grid and IR drop
 ----------------------
