@@ -292,6 +292,14 @@ def route_shapes_from_def(def_path, layer_name, block):
                     last = None
                     index += 2
                     continue
+                elif token == "RECT" and last is not None:
+                    # A patch, given relative to the point before it
+                    end = tokens.index(")", index)
+                    left, _, right, _ = (int(value) for value in tokens[index + 2:end])
+                    if layer == layer_name:
+                        spans.append((last[0] + left, last[0] + right))
+                    index = end + 1
+                    continue
                 elif token == "(" and layer is not None:
                     end = tokens.index(")", index)
                     coords = tokens[index + 1:end]

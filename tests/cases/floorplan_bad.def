@@ -34,7 +34,8 @@ SPECIALNETS 1 ;
 END SPECIALNETS
 NETS 3 ;
     - m_axi_arvalid ( PIN m_axi_arvalid ) ( u_flop QN )
-      + ROUTED M7 ( 208 1000 ) ( * 5000 ) ;
+      + ROUTED M7 ( 80 1000 ) ( * 5000 )
+      NEW M7 ( 80 3000 ) RECT ( 100 0 140 40 ) ;
     - scan_in[0] ( PIN scan_in[0] ) ;
     - scan_out[0] ( PIN scan_out[0] ) ;
 END NETS
