@@ -297,15 +297,17 @@ HANDOFF := $(FINAL).gds $(FINAL).lef $(foreach corner,ss tt ff,$(FINAL).$(corner
   $(FINAL).v $(FINAL).sdc
 
 # Clock skew and SLVT share, which sign-off does not measure
+# CHECK_LAYOUT names the layout under test, the base's by default.
+CHECK_LAYOUT ?= $(FINAL)
 SKEW_LIMIT_PS ?= 80
 SKEW_SDC ?= constraints/txg_func.sdc
 SKEW_CORNERS := SS:LIB_FILES TT:TYPICAL_LIB_FILES FF:FAST_LIB_FILES
 
-check-skew: $(FINAL).def $(foreach corner,ss tt ff,$(FINAL).$(corner).spef)
+check-skew: $(CHECK_LAYOUT).def $(foreach corner,ss tt ff,$(CHECK_LAYOUT).$(corner).spef)
 	@mkdir -p $(REPORTS_DIR); pids=""; \
 	for entry in $(SKEW_CORNERS); do \
 	  corner=$${entry%%:*}; libs=$${entry#*:}; lower=$$(echo $$corner | tr A-Z a-z); \
-	  SKEW_DEF=$(FINAL).def SKEW_SPEF=$(FINAL).$$lower.spef SKEW_SDC=$(SKEW_SDC) SKEW_CORNER=$$corner \
+	  SKEW_DEF=$(CHECK_LAYOUT).def SKEW_SPEF=$(CHECK_LAYOUT).$$lower.spef SKEW_SDC=$(SKEW_SDC) SKEW_CORNER=$$corner \
 	  SKEW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SKEW_LIBS="$$(printenv $$libs) $(MACRO_LIBS)" \
 	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(OPENROAD) -no_init -exit scripts/report_clock_skew.tcl \
 	    > $(REPORTS_DIR)/skew_$$lower.txt 2>&1 & \
@@ -316,8 +318,8 @@ check-skew: $(FINAL).def $(foreach corner,ss tt ff,$(FINAL).$(corner).spef)
 	  || { echo "skew check at $$corner gave no verdict"; failed=1; }; done; \
 	exit $$failed
 
-check-slvt: $(FINAL).v
-	python3 scripts/count_slvt.py $(FINAL).v
+check-slvt: $(CHECK_LAYOUT).v
+	python3 scripts/count_slvt.py $(CHECK_LAYOUT).v
 
 # The bad cases must fail, each on its own fault and not by crashing
 check-skew-bad: $(FINAL).def

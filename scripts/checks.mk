@@ -7,8 +7,9 @@ PYTHON ?= python3
 # Layout under test
 # The final netlist and DEF when the flow has written them, else the placed
 # database, with a netlist written from its DEF.
-FINAL_NETLIST ?= $(FINAL).v
-FINAL_DEF ?= $(FINAL).def
+CHECK_LAYOUT ?= $(FINAL)
+FINAL_NETLIST ?= $(CHECK_LAYOUT).v
+FINAL_DEF ?= $(CHECK_LAYOUT).def
 PLACED_DEF ?= $(RESULTS_DIR)/3_4_place.def
 CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 PLACED_NETLIST := $(CHECK_DIR)/placed/$(notdir $(basename $(PLACED_DEF))).v
@@ -105,8 +106,10 @@ four_state_files = mkdir -p $(dir $(1)) && printf '%s\n' $(2) $(CELL_MODELS) $(F
 
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl: $(RTL_FILES) $(FOUR_STATE_BENCH) scripts/four_state.py
-	@$(call four_state_files,$(CHECK_DIR)/four_state/rtl.f,$(RTL_FILES) $(MACRO_MODELS))
+FOUR_STATE_RTL ?= $(RTL_FILES)
+
+four-state-rtl: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH) scripts/four_state.py
+	@$(call four_state_files,$(CHECK_DIR)/four_state/rtl.f,$(FOUR_STATE_RTL) $(MACRO_MODELS))
 	@$(call simulate_bench,$(CHECK_DIR)/four_state/rtl.f,txg_four_state_tb,$(SIMULATE_NO_ASSERT)) \
 	  > $(CHECK_DIR)/four_state/rtl.log 2>&1; \
 	$(PYTHON) scripts/four_state.py --log $(CHECK_DIR)/four_state/rtl.log --status $$? --name RTL
@@ -193,13 +196,13 @@ ir-bad: scripts/ir_drop.py tests/cases/ir_grid/make_case.py
 	@echo "the IR check passes the whole grid and fails the one with straps taken out"
 
 # LEF abstract against the routed block
-ABSTRACT_VIEWS := --lef $(FINAL).lef --def $(FINAL).def --netlist $(FINAL).v --liberty $(FINAL).ss.lib
+ABSTRACT_VIEWS := --lef $(CHECK_LAYOUT).lef --def $(CHECK_LAYOUT).def --netlist $(CHECK_LAYOUT).v --liberty $(CHECK_LAYOUT).ss.lib
 ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF)
 ABSTRACT_CASE := tests/cases/abstract_bad
 
 .PHONY: check-abstract check-abstract-bad
 
-check-abstract: $(FINAL).lef $(FINAL).def $(FINAL).v $(FINAL).ss.lib scripts/check_abstract.py
+check-abstract: $(CHECK_LAYOUT).lef $(CHECK_LAYOUT).def $(CHECK_LAYOUT).v $(CHECK_LAYOUT).ss.lib scripts/check_abstract.py
 	@mkdir -p $(CHECK_DIR)/abstract
 	@$(ABSTRACT_CHECK) $(ABSTRACT_VIEWS) > $(CHECK_DIR)/abstract/report.txt 2>&1; status=$$?; cat $(CHECK_DIR)/abstract/report.txt; exit $$status
 
