@@ -1,0 +1,71 @@
+TXG engineering change 1
+========================
+
+Release 1.2 adds an interrupt for the end of a translation invalidation and sets the version field of ``ID`` to 0x02. Software used to learn that an invalidation had finished only by polling ``XLATE_STATUS.INVALIDATE_BUSY``. The change is made in metal alone on the routed base of release 1.2, which holds the spare and revision cells of the specification (section Spare cells and revision cells).
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Change
+   * - ``XLATE_STATUS`` bit 2 ``INVALIDATE_DONE``
+     - Set in the cycle after ``INVALIDATE_BUSY`` falls, cleared by writing 1 to it. A set and a clear in the same cycle leave it set.
+   * - ``IRQ_ENABLE`` bit 1
+     - Enables ``INVALIDATE_DONE`` onto ``irq``, beside bit 0 for queue errors.
+   * - ``irq``
+     - High while either enabled source is set, one core cycle after the source.
+   * - ``ID`` bits 7:0
+     - 0x01 to 0x02.
+
+``rst_n`` clears the bit, its enable and the last value of ``INVALIDATE_BUSY``, so an invalidation cut by a core reset does not set it. ``apb_rst_n`` and ``jtag_trst_n`` leave all three as they are. *TXG interface* states the registers in full once the patch is applied.
+
+The patches
+-----------
+
+``rtl.patch``, ``tb.patch`` and ``doc.patch`` hold the RTL, bench and document changes. ``make eco-src`` copies ``rtl/``, ``tb/``, ``doc/`` and ``design.json`` to ``build/eco/src``, applies the patches there, and writes a ``design.json`` that names the copy's files. ``rtl/``, ``tb/``, the flow and its settings stay as they are, so make rebuilds the base byte for byte.
+
+The RTL patch keeps the base's register names, because the equivalence check pairs registers by name. It adds five registers to ``txg_regs``: the last value of ``INVALIDATE_BUSY``, ``INVALIDATE_DONE``, its enable, and two read fields. The read multiplexer's path into ``response`` is among the slowest of the block (about 30 ps of slack in the flow), and an OR gate in front of ``response[2:1]`` cost 50 ps there. The new fields of a read are therefore registered beside the response, and joined to it on the way to the register crossing, which takes the answer in the cycle after the access. The port of ``txg_regs`` that carries the joined answer is renamed ``answer``. ``txg_apb`` gets ``REVISION`` = 0x02.
+
+Mapping onto spares
+-------------------
+
+No tool computes a functional patch, so ``txg_eco.tcl`` holds the patched logic as 36 gates of the spare mix, each with the base signals it reads. Flops give QN only, so every base register is read inverted, and the word decodes use that directly. Inputs that a gate does not name stay on their tie, which makes an AO331 a three-input AND, for example. The script:
+
+1. finds each base signal by register name (``u_register_link.target_valid``, ``target_request[48]``, the word bits 47:38, data bits 1 and 2, ``u_regs.commit_wait``, ``u_xlate.invalidate_busy``, ``u_regs.irq``, ``u_regs.response[2:1]``), and the core reset by walking the tree of buffers and inverters below the synchronizer's test-mode select, taking the net of the right polarity whose driver is nearest the register block;
+2. chooses a free spare for each gate and register. Each new net's length is taken as the half perimeter of its pins, nets that a base register drives count four times because they also start base paths, and a net from a cell to its own buffer counts eight times. Every cell first takes the free spare nearest its ideal place, then moves and swaps shorten the sum until none helps;
+3. gives every new net longer than ``ECO_REACH_UM`` (50 um) that a spare gate or a base register drives a spare buffer beside its driver, and chooses again, up to eight rounds;
+4. moves the taken spares' inputs from their ties to their nets, puts an OR in front of ``u_regs.irq``'s D pin, moves the functional loads of ``response[2:1]`` (the scan chain keeps the register's own output) to an AND of each response bit with its read field, and flips version bits 0 and 1 between their revision cells;
+5. destroys the wires of every net whose pins changed, routes them again (``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``), and stops on a router violation, a slew or load miss, or any cell that was added, removed, moved or resized.
+
+No fill is removed, since no cell moves. The router may also reroute neighbouring wires; sign-off counts every net whose wiring changed.
+
+The new registers are spare flops that are already on the core clock's tree and on the scan chains, so the change touches no clock wire, and scan still reaches every flop of the block. Their hold is that of any register on the tree.
+
+Sign-off
+--------
+
+``signoff/txg_eco.toml`` (name ``txg-eco``) includes the same locked limits as the base. It reads the patched copy's ``design.json`` and the synthesized patched RTL, so the bench runs on the patched RTL and the changed netlist, and the changed netlist is proved equal to the patched RTL. Its ``[frozen]`` table starts from the base's routed database and keeps the base layers (cells and fill in their places), ports, pins, pin order and outline, and the layers V7 to M9, which carry only the power grid. Its goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` to 0 and record ``nets_rerouted``.
+
+The project's checks run on the changed layout with ``make eco-checks``: skew, SLVT share, floorplan, scan shift, BIST on the netlist, four-state runs, IR drop and the abstract.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-src``
+     - the patched copy in ``build/eco/src``
+   * - ``eco-syn``
+     - the patched RTL synthesized, for the equivalence check
+   * - ``eco-layout``
+     - the changed database, DEF, netlist, parasitics and GDS in ``build/eco/pnr/final``, and ``eco_map.tsv`` with the spare that each gate took
+   * - ``eco-handoff``
+     - the hand-off views of the changed layout
+   * - ``eco-checks``
+     - the project's checks on the changed layout
