@@ -119,26 +119,37 @@ $(HANDOFF_DIR)/txg.%: $(FINAL).%
 
 handoff: $(HANDOFF_VIEWS)
 
-# The IR map comes from the project's check after sign-off's power run
-handoff-ir: ir
-	cp $(CHECK_DIR)/ir/ir_map_estimate.png $(HANDOFF_DIR)/txg_ir_map_estimate.png
-	cp $(CHECK_DIR)/ir/ir_report.txt $(HANDOFF_DIR)/txg_ir_report_estimate.txt
+# Engineering change on the routed base
+include eco/eco.mk
 
-# Renew the committed views and the checksum list from this build
-handoff-commit: handoff handoff-ir
-	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED) txg_ir_map_estimate.png txg_ir_report_estimate.txt) handoff/
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_LISTED) > $(CURDIR)/handoff/SHA256SUMS
+# Hand-off of the release
+# The release is the ECO's layout, so handoff/ holds its views. The base's
+# GDS, netlist and SPEF are listed by checksum too, so that a release run
+# shows that it rebuilt the recorded base. The IR map comes from the
+# project's check after sign-off's power run.
+handoff-ir: eco-checks
+	cp $(ECO_CHECK_DIR)/ir/ir_map_estimate.png $(ECO_HANDOFF_DIR)/txg_ir_map_estimate.png
+	cp $(ECO_CHECK_DIR)/ir/ir_report.txt $(ECO_HANDOFF_DIR)/txg_ir_report_estimate.txt
+
+# Renew the committed views and the checksum lists from this build
+handoff-commit: handoff eco-handoff handoff-ir
+	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(HANDOFF_COMMITTED) txg_ir_map_estimate.png txg_ir_report_estimate.txt) handoff/
+	cd $(ECO_HANDOFF_DIR) && sha256sum $(HANDOFF_LISTED) > $(CURDIR)/handoff/SHA256SUMS
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_LISTED) > $(CURDIR)/handoff/SHA256SUMS.base
 
 # The views kept out of the repository must rebuild byte for byte
-handoff-check: handoff
-	cd $(HANDOFF_DIR) && sha256sum --strict -c $(CURDIR)/handoff/SHA256SUMS
+handoff-check: eco-handoff
+	cd $(ECO_HANDOFF_DIR) && sha256sum --strict -c $(CURDIR)/handoff/SHA256SUMS
+
+handoff-base-check: handoff
+	cd $(HANDOFF_DIR) && sha256sum --strict -c $(CURDIR)/handoff/SHA256SUMS.base
 
 # Sign-off
 EARLY_INPUT ?= $(SYN_DIR)/txg_synth.v
 SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 
-.PHONY: all lib syn bumps signoff signoff-run signoff-early signoff-design ci pnr-picture-routed \
-  handoff handoff-ir handoff-commit handoff-check
+.PHONY: all lib syn bumps signoff signoff-run signoff-run-base signoff-early signoff-design ci pnr-picture-routed \
+  handoff handoff-ir handoff-commit handoff-check handoff-base-check
 
 # Continuous integration
 # The bench on the RTL with mutants and coverage, synthesis, the flow
@@ -165,13 +176,20 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 signoff-design:
 	signoff run signoff/txg.toml --only lock,design,bench,mutants,coverage
 
-# The whole sign-off and the project's own checks on one build from the
-# committed files. Each step runs and reports even when one before it failed.
+# The whole sign-off of the release and the project's own checks, on one
+# build from the committed files: the base is rebuilt and checked against its
+# checksums, the ECO is made on it and signed off, and the project's checks
+# run on the base's placement and spares and on the ECO's layout. Each step
+# runs and reports even when one before it failed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := handoff signoff-run handoff-check check-floorplan-placed check-skew check-slvt checks check-abstract
+SIGNOFF_STEPS := handoff-base-check eco-handoff signoff-run handoff-check check-floorplan-placed eco-spares eco-checks
 
 signoff:
 	STEP_LOG_DIR=build/signoff-steps bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
-signoff-run: $(MACRO_LIBS) $(SYN_DIR)/txg_synth.v $(SIGNOFF_INPUTS)
+signoff-run: $(MACRO_LIBS) $(ECO_SYN_DIR)/txg_synth.v $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(FINAL).def
+	signoff run signoff/txg_eco.toml $(SIGNOFF_FLAGS)
+
+# The base's own configuration, whose whole run is recorded beside the ECO's
+signoff-run-base: $(MACRO_LIBS) $(SYN_DIR)/txg_synth.v $(SIGNOFF_INPUTS)
 	signoff run signoff/txg.toml $(SIGNOFF_FLAGS)
