@@ -99,16 +99,6 @@ names = ["m_axi_rresp[0]", "m_axi_bresp[0]"]
 reason = "OKAY and EXOKAY are both success, so only bit 1 of a response is read"
 
 # Hand-off views
-# The abstract, the timing views and the mode constraints are committed, and
-# must equal those of this build
-[[rebuilt]]
-committed = "handoff/txg.lef"
-built = "build/handoff/txg.lef"
-
-[[rebuilt]]
-committed = "handoff/txg.*.lib"
-built = "build/handoff/txg.*.lib"
-
-[[rebuilt]]
-committed = "handoff/txg_*.sdc"
-built = "build/handoff/txg_*.sdc"
+# The release is the engineering change's layout, so handoff/ holds its
+# views and its own configuration compares them. This base is checked by the
+# checksums of its GDS, netlist and parasitics (make handoff-base-check).
