@@ -32,13 +32,17 @@ The RTL patch keeps the base's register names, because the equivalence check pai
 Mapping onto spares
 -------------------
 
-No tool computes a functional patch, so ``txg_eco.tcl`` holds the patched logic as 36 gates of the spare mix, each with the base signals it reads. Flops give QN only, so every base register is read inverted, and the word decodes use that directly. Inputs that a gate does not name stay on their tie, which makes an AO331 a three-input AND, for example. The script:
+No tool computes a functional patch, so ``txg_eco.tcl`` holds the patched logic as 33 gates of the spare mix, each with the base signals it reads. Flops give QN only, so every base register is read inverted, and the word decodes use that directly. Inputs that a gate does not name stay on their tie, which makes an AO331 a three-input AND, for example. The script:
 
-1. finds each base signal by register name (``u_register_link.target_valid``, ``target_request[48]``, the word bits 47:38, data bits 1 and 2, ``u_regs.commit_wait``, ``u_xlate.invalidate_busy``, ``u_regs.irq``, ``u_regs.response[2:1]``), and the core reset by walking the tree of buffers and inverters below the synchronizer's test-mode select, taking the net of the right polarity whose driver is nearest the register block;
+1. finds each base signal by register name (``u_register_link.target_valid``, ``target_request[48]``, the word bits 47:38, data bits 1 and 2, ``u_regs.commit_wait``, ``u_xlate.invalidate_busy``, ``u_regs.irq``, ``u_regs.response[2:1]``), and the core reset by walking the tree of buffers and inverters below the synchronizer's test-mode select, taking the net of the right polarity whose driver is nearest the register block. That driver is a small repair inverter, so the new logic reads the reset through a spare buffer beside it;
 2. chooses a free spare for each gate and register. Each new net's length is taken as the half perimeter of its pins, nets that a base register drives count four times because they also start base paths, and a net from a cell to its own buffer counts eight times. Every cell first takes the free spare nearest its ideal place, then moves and swaps shorten the sum until none helps;
 3. gives every new net longer than ``ECO_REACH_UM`` (50 um) that a spare gate or a base register drives a spare buffer beside its driver, and chooses again, up to eight rounds;
-4. moves the taken spares' inputs from their ties to their nets, puts an OR in front of ``u_regs.irq``'s D pin, moves the functional loads of ``response[2:1]`` (the scan chain keeps the register's own output) to an AND of each response bit with its read field, and flips version bits 0 and 1 between their revision cells;
+4. moves the taken spares' inputs from their ties to their nets, puts an OR in front of ``u_regs.irq``'s D pin, moves the loads of ``response[2:1]`` that lead only to the crossing's ``response_held`` to a join of each response bit with its read field (the register's own hold path and the scan chain keep its output), and flips version bits 0 and 1 between their revision cells;
 5. destroys the wires of every net whose pins changed, routes them again (``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``), and stops on a router violation, a slew or load miss, or any cell that was added, removed, moved or resized.
+
+On the base of release 1.2 the script takes 45 spares: the 33 gates, the five flops, six buffers on long nets and the reset's buffer, for new nets of 1,158 um by half perimeter (``eco_map.tsv`` lists each). It routes 94 nets again, with no router violation. The flow's own timing of the result reads +60.5 ps of setup slack at SS and +6.5 ps of hold at FF, and the slowest transition on a changed net is 176.6 ps, on the output of ``u_regs.commit_wait``, which had ten loads before the change.
+
+In the base, each of the two response bits reaches the crossing through an inverter, which also feeds the register's own hold path, and then a buffer that feeds only the crossing. The script walks such buffers and inverters until a load leads to the crossing alone, so here the buffer's input moves. Those loads read the true value, so the join is a NAND of the two QN outputs, an OAI22 with one input of each pair left on its tie. Where the loads read QN itself, the join is an AND of the two.
 
 No fill is removed, since no cell moves. The router may also reroute neighbouring wires; sign-off counts every net whose wiring changed.
 

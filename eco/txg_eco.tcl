@@ -322,11 +322,15 @@ proc mean_place {keys} {
 # swaps between like cells then shorten the sum until none helps. A new net
 # that a spare gate or a base register drives over more than ECO_REACH_UM
 # then gets a spare buffer beside its driver, and the choice is made again.
-# The reset is taken from a buffer of its own tree and needs none.
+# The reset net nearest the register block is driven by a small repair
+# inverter, which the seven new reset pins alone would slow to a quarter of
+# the period at SS. The new logic therefore reads the reset through a spare
+# buffer of its own beside that driver.
 set gate_table [dict create]
 foreach {name master pins} $gates {
-  dict set gate_table $name [list $master $pins]
+  dict set gate_table $name [list $master [lmap item $pins {expr {$item eq "R" ? "R_buffer" : $item}}]]
 }
+dict set gate_table R_buffer [list BUFx3 [list A R]]
 set register_table [dict create]
 foreach {key gate register} $registers {
   dict set register_table $key [list $gate $register]
@@ -674,3 +678,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(EC
 if {[file size $::env(ECO_REPORTS)/eco_electrical.txt] > 0} {
   error "the changed design breaks slew or load limits, see eco_electrical.txt"
 }
+
+# Slowest transition on a changed net
+set worst_slew 0
+set worst_pin ""
+dict for {name net} $touched {
+  set sta_net [get_nets -quiet $name]
+  if {[llength $sta_net] != 1} {
+    error "changed net $name is not found by the timer"
+  }
+  foreach pin [get_pins -of_objects $sta_net] {
+    foreach side {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $side]
+      if {$value > $worst_slew} {
+        set worst_slew $value
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+puts "slowest transition on a changed net: [format %.1f $worst_slew] ps at $worst_pin"
