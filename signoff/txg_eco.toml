@@ -19,7 +19,8 @@ gds = "build/eco/pnr/final/txg.gds"
 # Frozen base
 # The change is made in metal on the routed base: its cells, fill, ports,
 # pins and outline stay, and so do the layers above the signal routing,
-# which carry only the power grid.
+# which carry only the power grid. The start is the base's DEF, because the
+# sign-off's database reader is older than the layout tool's .odb.
 [frozen]
 start = "build/pnr/final/txg.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
