@@ -3,7 +3,11 @@ TXG design review
 
 The plan was reviewed before design work started by three reviewers who had no part in it and who got only the requirements and the plan. They set out to break it, each looking for one kind of fault: ordinary operation, then limits, errors and mode changes, then budgets. Each worked concrete cases through the plan step by step and reported only faults that it could show with a failing case. A second round, run the same way, found six more cases. The plan was fixed after each round, and *TXG specification* states the rules as they now stand.
 
-Findings DR-01 to DR-17 come from the first round and DR-18 to DR-23 from the second. Every finding is covered by a run of the testbench or by a check, named in the last column. Bench runs are named by their plusargs.
+Findings DR-01 to DR-17 come from the first round and DR-18 to DR-23 from the second.
+
+The plan of release 1.2, the spare and revision cells of the base and the engineering change (*TXG engineering change 1*), changes the architecture, so it was reviewed in the same way by one reviewer who had no part in it and who got the requirements, the specification and the plan. It worked cases through the spares within reach of the changed logic, the clock and hold of a spare flop on the tree, the interrupt at each reset alone and in mid-traffic, metal-only routing under the M7 reservation and the straps, and scan. Findings DR-28 to DR-31 come from that review.
+
+Every finding but DR-30 is covered by a run of the testbench or by a check, named in the last column. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -167,5 +171,25 @@ The queue ownership rules, ring fetches and translation epochs are checked by sm
      - Serious
      - As DR-19: the pipeline drains before the epoch flips.
      - ``walker_invalidate`` model, ``invalidate.json``, ``+test=invalidate``
+   * - DR-28
+     - In the routed base each bit of ``response[2:1]`` reaches the register crossing through one inverter, which also feeds the register's own hold multiplexer. The change's script stopped there, and the join it planned, an AND of the two inverted outputs, had the wrong polarity for the one branch, a buffer, that feeds only ``response_held``. Joined at the inverter instead, every read after an ``XLATE_STATUS`` read with ``INVALIDATE_DONE`` set would have returned bit 2 set.
+     - Serious
+     - The script walks buffers and inverters until a load leads to ``response_held`` alone, and chooses the join by that load's polarity. Here it is a NAND of the two inverted outputs, an OAI22 with one input of each pair on its tie, on the buffer's input.
+     - equiv of the changed netlist with the patched RTL, ``+test=sweep +then=invalidate_irq`` on the changed netlist
+   * - DR-29
+     - The core reset net that the script takes is driven by a repair INVx1. The seven new reset pins and their wire gave it a transition of 265 ps at SS (the limit is 320 ps), and a base reset path through it kept only 75 ps of slack.
+     - Moderate
+     - The new logic reads the reset through a spare BUFx3 beside that driver. The driver's net is at 128 ps, and that base path has 178 ps.
+     - the script's report of the slowest changed net (176.6 ps), sign-off timing and electrical of the change
+   * - DR-30
+     - The specification said that the change's registers are scan-tested, since their flops stay on the chains. The project's scan check only shifts, so a stuck-at fault on the OR in front of ``irq``, or on any other gate of the change, fails no test that runs on silicon.
+     - Minor
+     - The specification says that shift reaches the change's flops and that its logic is tested by the bench alone. Capture patterns stay open.
+     - Not covered: the block has no capture patterns
+   * - DR-31
+     - The plan gave the change 36 gates. The script maps 33 gates and five flops, and took 44 spares with its buffers (45 with the buffer of DR-29).
+     - Minor
+     - The plan gives the counts of the script's map of spares.
+     - ``eco_map.tsv`` and the script's count of spares taken
 
 Removing the rule that a doorbell in the same cycle as the assignment's clear wins broke nothing in the model, because a newly assigned context issues all its reads after the assignment. We keep the rule all the same.
