@@ -155,8 +155,9 @@ SIGNOFF_INPUTS ?= $(FINAL).def $(FINAL).gds
 # The bench on the RTL with mutants and coverage, synthesis, the flow
 # through global placement with its floorplan checks, the equivalence of that
 # netlist with the RTL, the early sign-off on the placed design, and the
-# reference model's cases, and the abstract check's bad case.
-CI_STEPS := signoff-design syn pnr-ci equiv signoff-early-placed cases check-abstract-bad
+# reference model's cases, the bad cases of the abstract and spare checks,
+# and the engineering change's patches applied to a copy.
+CI_STEPS := signoff-design syn pnr-ci equiv signoff-early-placed cases check-abstract-bad spares-bad eco-src
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
