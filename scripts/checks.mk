@@ -222,11 +222,13 @@ check-abstract-bad: scripts/check_abstract.py $(addprefix $(ABSTRACT_CASE),.lef 
 # Each corner's flat run gives the reference pins' arrivals that turn the port
 # budgets into delays from the clock ports, and the model run times the
 # hand-off Liberty view with them in a wrapper. MODEL_SIGNOFF is the timing
-# folder of a finished sign-off run of the same layout.
+# folder of a finished sign-off run of the same layout, and MODEL_LAYOUT the
+# layout's results without their suffix.
 MODEL_DIR := $(CHECK_DIR)/model
-MODEL_VIEWS := build/handoff
+MODEL_LAYOUT ?= $(FINAL)
+MODEL_VIEWS ?= build/handoff
 MODEL_SIGNOFF ?= build/signoff/txg/timing/func
-MODEL_SDC ?= $(if $(wildcard $(FINAL)_func.sdc),$(FINAL)_func.sdc,$(MODEL_VIEWS)/txg_func.sdc)
+MODEL_SDC ?= $(if $(wildcard $(MODEL_LAYOUT)_func.sdc),$(MODEL_LAYOUT)_func.sdc,$(MODEL_VIEWS)/txg_func.sdc)
 MODEL_CORNERS := ss tt ff
 
 # The chip derates the block's delay arcs as it derates its own cells, since
@@ -248,10 +250,10 @@ model_compare = $(PYTHON) scripts/model_compare.py --signoff $(MODEL_SIGNOFF) \
 
 .PHONY: model-compare model-compare-bad
 
-$(MODEL_DIR)/flat_%.tsv: $(FINAL).odb $(FINAL).%.spef $(MODEL_SDC) $(MACRO_LIBS) scripts/model_ports.tcl
+$(MODEL_DIR)/flat_%.tsv: $(MODEL_LAYOUT).odb $(MODEL_LAYOUT).%.spef $(MODEL_SDC) $(MACRO_LIBS) scripts/model_ports.tcl
 	@mkdir -p $(@D)
 	MODEL_MODE=flat MODEL_CORNER=$$(echo $* | tr a-z A-Z) MODEL_PORTS='$(MODEL_PORTS)' MODEL_SDC=$(MODEL_SDC) \
-	  MODEL_LIBS="$(model_libs_$*) $(MACRO_LIBS)" MODEL_ODB=$(FINAL).odb MODEL_SPEF=$(FINAL).$*.spef MODEL_TABLE=$@ \
+	  MODEL_LIBS="$(model_libs_$*) $(MACRO_LIBS)" MODEL_ODB=$(MODEL_LAYOUT).odb MODEL_SPEF=$(MODEL_LAYOUT).$*.spef MODEL_TABLE=$@ \
 	  $(PNR) $(PNR_FLAGS) scripts/model_ports.tcl > $(MODEL_DIR)/flat_$*.log 2>&1 \
 	  || { tail -n 20 $(MODEL_DIR)/flat_$*.log; rm -f $@; exit 1; }
 
