@@ -1,16 +1,31 @@
 name,figure,value
 txg,bench_cycles,11115
 txg,bench_stream_beats_per_kcycle,888
-txg,cell_area_um2,19313.9
+txg,cell_area_um2,19577
 txg,core_area_um2,52008.6
 txg,die_area_um2,54530.8
-txg,excepted_endpoints,6980
+txg,excepted_endpoints,7008
 txg,exceptions,32
-txg,hold_slack_ns,0.005125
+txg,hold_slack_ns,0.004557
 txg,max_delays_ns,0.943
 txg,period_ns,0.943
-txg,power_mw,81.439
-txg,setup_slack_ns,0.048306
-txg,synth_cells,112203
-txg,timed_endpoints,115181
-txg,wire_length_um,935635
+txg,power_mw,81.6481
+txg,setup_slack_ns,0.069398
+txg,synth_cells,112211
+txg,timed_endpoints,115679
+txg,wire_length_um,941970
+txg-eco,bench_cycles,11115
+txg-eco,bench_stream_beats_per_kcycle,888
+txg-eco,cell_area_um2,19577
+txg-eco,core_area_um2,52008.6
+txg-eco,die_area_um2,54530.8
+txg-eco,excepted_endpoints,7014
+txg-eco,exceptions,32
+txg-eco,hold_slack_ns,0.005037
+txg-eco,max_delays_ns,0.943
+txg-eco,period_ns,0.943
+txg-eco,power_mw,81.651
+txg-eco,setup_slack_ns,0.069383
+txg-eco,synth_cells,111629
+txg-eco,timed_endpoints,115687
+txg-eco,wire_length_um,943116
