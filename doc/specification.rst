@@ -562,7 +562,7 @@ The groups stand on a grid of 30 um tiles over the core, one in each of the 10 x
      - at most 30 um
      - 24.0 um (Manhattan 33.2 um)
 
-The figures of the base come from the project's spare report on the routed base (``make spares``), which also fails on a spare that has moved, changed master, or gained a load.
+The figures of the base come from the project's spare report on the routed base (``make spares``, on the build of run ``spares-1``), which also fails on a spare that has moved, changed master, or gained a load.
 
 The stage places the groups right after global placement, fixed, so that legalisation, the clock tree and routing work around them. Spare logic cells, their ties and the tie nets are marked do-not-touch, which keeps them out of every repair, resize and buffer removal. The flip-flops cannot carry that mark, since the clock tree builder and the scan stitch refuse it on a register. They are clocked from the core clock's root and stitched into the chains like every other flop, for three reasons. A clocked flop is a sink of the tree, balanced when the tree is built, so a change that takes it touches no clock wire. Shift reaches every spare flop in the base. A flop that a change takes stays on its chain, so shift still reaches the change's registers. The logic of a change, like the rest of the block's, is tested only by the bench on the changed netlist, because the block has no capture patterns. The cost is 242 more sinks on the core clock (0.9% of its registers) and their clock power.
 

@@ -73,3 +73,9 @@ Make targets
      - the hand-off views of the changed layout
    * - ``eco-checks``
      - the project's checks on the changed layout
+   * - ``eco-spares``
+     - the base's spare report with the leakage of the change's sign-off run
+   * - ``eco-model-compare``
+     - the change's timing views against its flat timing and its sign-off run
+   * - ``eco-picture``
+     - the README's picture of the changed layout

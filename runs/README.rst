@@ -227,8 +227,28 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 54,531 um2 die, 19,314 um2 cells
      - `release-1.1.rst`_
+   * - ``spares-1``
+     - ``ced5f2e``
+     - whole sign-off of the base of release 1.2, with spare and revision cells, recorded, SIGNOFF PASS
+     - +69.4
+     - 0
+     - +4.6 (FF)
+     -
+     - 0
+     - 54,531 um2 die, 19,577 um2 cells, 2,299 spare cells, 230 hold cells
+     - `release-1.2.rst`_
+   * - ``eco-1``
+     - ``d8358ab``
+     - whole sign-off of the metal-only change on the ``spares-1`` base, recorded, SIGNOFF PASS
+     - +69.4
+     - 0
+     - +5.0 (FF)
+     -
+     - 0
+     - 45 spares taken, 108 nets rerouted, no cell added, removed, moved or resized
+     - `release-1.2.rst`_
 
-``runs/signoff.csv`` holds the figures of ``signoff-4``, written by the sign-off command's ``--record`` option, and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, and so is that of ``hold-6``, ``signoff-4`` and ``release-2``.
+``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, and so is that of ``hold-6``, ``signoff-4`` and ``release-2``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``).
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst
@@ -239,3 +259,4 @@ Each run that decided something has a record here. Figures come from the stage's
 .. _closure.rst: closure.rst
 .. _release-1.0.rst: release-1.0.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _release-1.2.rst: release-1.2.rst
