@@ -115,6 +115,8 @@ to = ["u_tap.*"]
 reason = "TRST clears the TAP asynchronously, as IEEE 1149.1 has it, and is released while TCK is stopped or TMS is high, so the controller stays in Test-Logic-Reset"
 
 # Structure
+# The spare and revision cells need no entry: their inputs are on tie cells
+# and their outputs open, which the structure check does not report.
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
