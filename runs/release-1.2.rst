@@ -284,7 +284,7 @@ One reviewer with no part in the plan worked its cases through it, and *TXG desi
 What was not done
 -----------------
 
-The release run has not been made. ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout with an empty build folder rebuilds the base, holds it to ``handoff/SHA256SUMS.base``, makes the change, holds it to ``handoff/SHA256SUMS``, signs off the change's configuration with the release bars and runs the project's checks. It takes about three hours and a quarter and could only start once ``eco-1`` had recorded the figures that its record check compares with, so it is left for a later run. ``spares-1`` and ``eco-1`` ran without ``--release``, on a working tree and not on a clean checkout, so they do not stand in for it. The base and the change were each built twice from the same files, on two machines for the base and in two folders for the change, and gave the same checksums both times.
+The release run has not been made. ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout with an empty build folder rebuilds the base, holds it to ``handoff/SHA256SUMS.base``, makes the change, holds it to ``handoff/SHA256SUMS``, signs off the change's configuration with the release bars and runs the project's checks. It takes about three hours and a quarter and could only start once ``eco-1`` had recorded the figures that its record check compares with, so it is left for a later run. ``spares-1`` and ``eco-1`` ran without ``--release``, on a working tree and not on a clean checkout, so they do not stand in for it. The first steps of the release run were tried on a clean clone of commit ``6184478`` with an empty build folder: ``make handoff-base-check eco-handoff handoff-check`` rebuilt the base and the change and found their GDS, netlists and SPEF equal to both checksum lists, and the six committed views equal byte for byte to the change's. The base had also rebuilt to the same checksums on two machines.
 
 ``spares-1`` and ``eco-1`` ran side by side on one machine. A first whole run of the change was stopped when the review found DR-29, and a second, on the fixed layout, was stopped by the machine's memory limit after equivalence had passed, so ``eco-1`` is the third, started with fewer cores.
 

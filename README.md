@@ -101,7 +101,7 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 | SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `155e10dd4d6d6884582062edad19fce1aa29a0e097b178f22b5e5195aca4a6e5` | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` (base `38ca6d9b8d08043f8e028c299d0f001d2fd6f6eb31743a7898a851388260cb4f`) |
 | Record | `runs/release-1.0.rst` | `runs/release-1.1.rst` | `runs/release-1.2.rst` |
 
-A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in `handoff/SHA256SUMS` now, and those of its base in `handoff/SHA256SUMS.base`, so that its release run will hold the rebuilt base and the change each to their own. The base rebuilt to the same checksums on two machines, and the change in two build folders. The hand-off views of releases 1.0 and 1.1 are in their commits' `handoff/`; those of 1.2 are in `handoff/` now.
+A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in `handoff/SHA256SUMS` now, and those of its base in `handoff/SHA256SUMS.base`, so that its release run will hold the rebuilt base and the change each to their own. A clean clone of commit `6184478` rebuilt the base and the change to both lists byte for byte (`runs/release-1.2.rst`). The hand-off views of releases 1.0 and 1.1 are in their commits' `handoff/`; those of 1.2 are in `handoff/` now.
 
 The four exit criteria on each release's build:
 
