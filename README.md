@@ -10,7 +10,7 @@ The picture is the routed design of release 1.2, drawn by `make eco-picture`: th
 
 ## Targets and results
 
-Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run that would repeat them on a clean checkout has not been made.
+Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run that would repeat them on a clean checkout has not been made. The commits after `d8358ab` add documents, the sign-off records, the IR map of the change, a make target that compares the change's timing views, two CI steps and comments in the sign-off configurations, and change no layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
