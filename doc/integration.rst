@@ -1,7 +1,7 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Measured figures on this page come from run ``eco-1``, the sign-off of release 1.2's layout, and from the project's checks on the same build, unless another run is named. Releases 1.0 and 1.1 have the same pins, outline and grid. Their chains were 16 flops shorter.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Measured figures on this page come from run ``eco-1``, the sign-off of release 1.2's layout, and from the project's checks on the same build, unless another run is named. The release run ``release-3`` rebuilt that layout from a clean checkout and measured the same figures. Releases 1.0 and 1.1 have the same pins, outline and grid. Their chains were 16 flops shorter.
 
 Outline and pins
 ----------------

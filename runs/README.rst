@@ -247,8 +247,18 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 45 spares taken, 108 nets rerouted, no cell added, removed, moved or resized
      - `release-1.2.rst`_
+   * - ``release-3``
+     - ``f5f4bef``
+     - ``make signoff`` with ``--release`` from a clean checkout: base and change rebuilt to their checksums, SIGNOFF PASS on the change, the project's 7 steps passed
+     - +69.4
+     - 0
+     - +5.0 (FF)
+     -
+     - 0
+     - the layout of ``eco-1``, every sign-off figure equal
+     - `release-1.2.rst`_
 
-``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, and so is that of ``hold-6``, ``signoff-4`` and ``release-2``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``).
+``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, and so is that of ``eco-1`` and ``release-3``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``).
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst

@@ -1,7 +1,7 @@
 TXG release 1.2 record
 ======================
 
-Release 1.2 puts spare cells and revision cells into the base and then adds an interrupt for the end of a translation invalidation in metal alone. The base is the frozen RTL with one new wrapper, ``txg_revision``, which gives the version field of ``ID`` from tie cells, and the flow of release 1.1 with a stage that places spare groups after global placement. The change is *TXG engineering change 1*: patches to a copy of the RTL, bench and documents, and a script that maps the patched logic onto the base's spares on its routed database. Run ``spares-1`` recorded the base's sign-off figures, with the files of commit ``ced5f2e``, and run ``eco-1`` those of the change, with the files of commit ``d8358ab``. Both ran with ``--record`` on one build in the working tree, and the base's RTL, flow and settings are the same in both commits and in every later one.
+Release 1.2 puts spare cells and revision cells into the base and then adds an interrupt for the end of a translation invalidation in metal alone. The base is the frozen RTL with one new wrapper, ``txg_revision``, which gives the version field of ``ID`` from tie cells, and the flow of release 1.1 with a stage that places spare groups after global placement. The change is *TXG engineering change 1*: patches to a copy of the RTL, bench and documents, and a script that maps the patched logic onto the base's spares on its routed database. Run ``spares-1`` recorded the base's sign-off figures, with the files of commit ``ced5f2e``, and run ``eco-1`` those of the change, with the files of commit ``d8358ab``. Both ran with ``--record`` on one build in the working tree, and the base's RTL, flow and settings are the same in both commits and in every later one. Run ``release-3``, the release run, repeated the whole of it with ``--release`` from a clean checkout of commit ``f5f4bef``, and ended in SIGNOFF PASS.
 
 The base
 --------
@@ -276,6 +276,32 @@ Project checks on the changed layout
 
 The IR map and report in ``handoff/`` are those of the changed layout. ``make eco-model-compare`` timed the hand-off Liberty views, with the instance derate, against the flat layout and ``eco-1``. The largest difference is ``m_axis_tready`` setup at SS, 25.8 ps on the safe side, where the flat run of the layout's own timer reads 26 ps under sign-off and the view follows it within 0.5 ps, so the difference lies between the two timers and not in the view. Release 1.1's largest was 11.7 ps at the same row, and why the two timers now differ more there was not traced. The most optimistic row is ``m_axi_araddr[29]`` hold at SS, 7.3 ps, against 7.5 ps in release 1.1.
 
+Release run
+-----------
+
+``release-3`` ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of commit ``f5f4bef`` with an empty build folder, alone on the machine, and took 3 hours 9 minutes: 11 minutes to rebuild the base and make the change with their views, 2 hours 44 minutes for the sign-off command on the change's configuration and 14 minutes for the project's checks. ``make handoff-base-check`` found the rebuilt base's GDS, netlist and SPEF equal to ``handoff/SHA256SUMS.base``, and ``make handoff-check`` found the change's equal to ``handoff/SHA256SUMS``, so the layout is that of ``spares-1`` and ``eco-1``. The rebuilt check found the abstract, the three Liberty views and the two modes' constraints equal to ``handoff/`` (6 of 6). The last lines of the sign-off command, and the project's steps::
+
+    PASS  routing      6 of 6 items passed, 9748 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+            note: nets_rerouted = 108, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txg-eco: 31 passed; not applicable: antenna, levels, faults
+
+    handoff-base-check       pass    509 s
+    eco-handoff              pass    159 s
+    signoff-run              pass   9827 s
+    handoff-check            pass      5 s
+    check-floorplan-placed   pass     74 s
+    eco-spares               pass     25 s
+    eco-checks               pass    750 s
+    7 passed, 0 failed
+
+The record check, which ``eco-1`` wrote and so could not judge, compared 17 figures with the ``txg-eco`` rows of ``runs/signoff.csv`` and found each equal. Every figure of the sign-off report equals that of ``eco-1`` except the simulator's run time: setup +69.4 ps at SS and hold +5.0 ps at FF over all 42 slack items, 81.651 mW, 19,577 um2 of cells, 943.1 mm of wire, 108 nets rerouted and no cell added, removed, moved or resized, and sign-off's own drop of 0.69% on VDD and 0.84% on VSS. The frozen table (9 of 9), equivalence of the changed netlist with the patched RTL, the crossings, DRC, LVS, gate simulation (24 of 24) and the mutant check (the same two survivors as in release 1.1) passed. The project's checks gave the figures of ``eco-1``: skew of 31.7, 27.9 and 28.4 ps, 0.01% SLVT cells, 32 of 32 floorplan items on the placed base and on the changed layout, the IR script's 1.23% on VDD and 1.40% on VSS at 105.3 mW, scan shift on all 16 chains (27,652 flops), BIST on all 13 macros, four-state on the patched RTL and the changed netlist, the abstract check 5 of 5, and the spare report on the base with the change's power.
+
+Before ``release-3``, the first steps of the release run were tried on a clean clone of commit ``6184478`` with an empty build folder: ``make handoff-base-check eco-handoff handoff-check`` rebuilt the base and the change to both checksum lists and the six committed views byte for byte. The base had also rebuilt to the same checksums on two machines.
+
 Review
 ------
 
@@ -284,7 +310,7 @@ One reviewer with no part in the plan worked its cases through it, and *TXG desi
 What was not done
 -----------------
 
-The release run has not been made. ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout with an empty build folder rebuilds the base, holds it to ``handoff/SHA256SUMS.base``, makes the change, holds it to ``handoff/SHA256SUMS``, signs off the change's configuration with the release bars and runs the project's checks. It takes about three hours and a quarter and could only start once ``eco-1`` had recorded the figures that its record check compares with, so it is left for a later run. ``spares-1`` and ``eco-1`` ran without ``--release``, on a working tree and not on a clean checkout, so they do not stand in for it. The first steps of the release run were tried on a clean clone of commit ``6184478`` with an empty build folder: ``make handoff-base-check eco-handoff handoff-check`` rebuilt the base and the change and found their GDS, netlists and SPEF equal to both checksum lists, and the six committed views equal byte for byte to the change's. The base had also rebuilt to the same checksums on two machines.
+The release run signed off the change's configuration, which is the release. The base's configuration was signed off whole by ``spares-1`` without ``--release``, and not again in the release run, whose first step holds the rebuilt base to that run's checksums.
 
 ``spares-1`` and ``eco-1`` ran side by side on one machine. A first whole run of the change was stopped when the review found DR-29, and a second, on the fixed layout, was stopped by the machine's memory limit after equivalence had passed, so ``eco-1`` is the third, started with fewer cores.
 

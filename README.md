@@ -6,11 +6,11 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed design of release 1.2, drawn by `make eco-picture`: the layout of the engineering change on the base with spare cells, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown.
 
-**Release 1.2 is built and its two configurations pass sign-off, but its release run is still open.** Release 1.2 puts spare cells and revision cells into the base and adds an invalidation-done interrupt in metal alone, as the engineering change *TXG engineering change 1* (`eco/`). On one build of commits `ced5f2e` (base) and `d8358ab` (change), the whole sign-off of the base (run `spares-1`) and of the change (run `eco-1`) each ended in SIGNOFF PASS and recorded its figures, and the project's checks passed on both layouts. `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout, which rebuilds the base, checks it by checksum, makes the change and signs it off with the release bars, has not been run for release 1.2. Release 1.1 (commit `50884bb`, run `release-2`) is the last release signed off that way. `signoff/pending` is empty. The section Releases below gives every release, and `runs/release-1.2.rst` the record of 1.2.
+**Release 1.2 is signed off.** Release 1.2 puts spare cells and revision cells into the base and adds an invalidation-done interrupt in metal alone, as the engineering change *TXG engineering change 1* (`eco/`). Its release run `release-3`, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of commit `f5f4bef` with an empty build folder, rebuilt the base and the change byte for byte to their checksums, ended in SIGNOFF PASS on the change's configuration and passed the project's 7 steps. The whole sign-off of the base (run `spares-1`, commit `ced5f2e`) and of the change (run `eco-1`, commit `d8358ab`) had each ended in SIGNOFF PASS on one build and recorded its figures, and `release-3` found every figure equal. `signoff/pending` is empty. The section Releases below gives every release, and `runs/release-1.2.rst` the record of 1.2.
 
 ## Targets and results
 
-Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run that would repeat them on a clean checkout has not been made. The commits after `d8358ab` add documents, the sign-off records, the IR map of the change, a make target that compares the change's timing views, two CI steps and comments in the sign-off configurations, and change no layout.
+Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run `release-3`, on a clean checkout of commit `f5f4bef`, rebuilt the same layout and measured every figure below again with the same result. The commits after `d8358ab` add documents, the sign-off records, the IR map of the change, a make target that compares the change's timing views, two CI steps and comments in the sign-off configurations, and change no layout; those after `f5f4bef` change documents alone.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,7 +28,7 @@ Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the e
 | Metal-only change | no cell added, removed, moved or resized | 0, 0, 0 and 0; 45 spares taken, 108 nets rerouted, the base's layers, ports, pins, outline and V7 to M9 unchanged | `eco-1` |
 | Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,652 flops); four-state: no control output unknown after reset | `eco-1` |
 | Equivalence | the final netlist equals the RTL | the changed netlist equals the patched RTL | `eco-1` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for the base (`spares-1`) and for the change (`eco-1`), neither with `--release`; the release run is open | `spares-1`, `eco-1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on a clean checkout (31 passed, none failed), and for the base (`spares-1`) and the change (`eco-1`) on one build | `release-3`, `spares-1`, `eco-1` |
 
 Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. Sign-off's power for the virus run at TT is 81.65 mW on both the base and the changed layout (81.648 and 81.651 mW), against 81.44 mW in release 1.1, and its own static drop at that power is 0.69% on VDD and 0.84% on VSS on both layouts. `runs/release-1.2.rst` holds the record of release 1.2, with release 1.1's figure beside each of the base's.
 
@@ -51,7 +51,7 @@ Done:
 - The hand-off views in `handoff/`: the LEF abstract, Liberty at SS, TT and FF, both modes' constraints with their reference registers resolved, and the IR map, held to each build by sign-off's rebuilt check. The GDS, netlist and SPEF are listed there by checksum, and `make handoff-check` holds a new build to them byte for byte.
 - The Liberty views compared with sign-off's timing at 17 sample ports and every corner (`make model-compare`, `runs/release-1.0.rst`). The views' clock-to-output arcs carry no on-chip-variation derate, and the integration notes give the derate that the chip must apply to the instance.
 - Every clocked input of the bench changes a fixed delay after its launching edge, so no netlist simulation can race (`tb/README.rst`).
-- Release 1.0 and release 1.1 (below).
+- Releases 1.0, 1.1 and 1.2 (below), each signed off by its release run from a clean checkout.
 - Spare cells and revision cells in the base (`flow/spares.tcl`, `rtl/txg_revision.sv`): 121 groups, 2,299 cells, 1.42% of the standard-cell area, every row point within 24.0 um of a spare flop, measured by `make spares`, which fails on its bad case (`make spares-bad`). The base's whole sign-off run `spares-1` passed and was recorded.
 - The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches applied to a copy, the script that maps the patched logic onto 45 spares and routes it in metal alone, its own sign-off configuration with a frozen table on the base (`signoff/txg_eco.toml`), its whole sign-off run `eco-1` and the project's checks on its layout (`make eco-checks`).
 - The review of release 1.2's plan, findings DR-28 to DR-31 (`doc/design_review.rst`), each fixed.
@@ -59,7 +59,7 @@ Done:
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- The release run of release 1.2 (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder) has not been made. `spares-1` and `eco-1` were whole runs on a working tree without `--release`.
+- The release run of release 1.2 signs off the change's configuration; the base's configuration passed whole in `spares-1`, without `--release`, and the release run holds the rebuilt base to that run's checksums.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
 - The cell count is 2.24 times the specification's estimate; it passes the sign-off's size check.
@@ -87,9 +87,9 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 
 | Item | Release 1.0 | Release 1.1 | Release 1.2 |
 | --- | --- | --- | --- |
-| Commit | `c44466e` | `50884bb` | not yet fixed; `ced5f2e` (base) and `d8358ab` (change) for the runs |
+| Commit | `c44466e` | `50884bb` | `f5f4bef`; the runs `spares-1` and `eco-1` at `ced5f2e` (base) and `d8358ab` (change) |
 | Layout | `signoff-3` | `hold-6` (flow of commit `d42a3dd`) | the engineering change of `eco-1` on the base of `spares-1` |
-| Release run | `release-1`: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder, 2 hours 59 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed | `release-2`: the same command, 2 hours 44 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed | not made |
+| Release run | `release-1`: `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder, 2 hours 59 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed | `release-2`: the same command, 2 hours 44 minutes, SIGNOFF PASS (30 passed, none failed), the project's 8 steps passed | `release-3`: the same command, 3 hours 9 minutes, SIGNOFF PASS (31 passed, none failed), the project's 7 steps passed |
 | Sign-off figures | `runs/signoff.csv` of `signoff-3` | `runs/signoff.csv` of `signoff-4` | `runs/signoff.csv` of `spares-1` (`txg`) and `eco-1` (`txg-eco`) |
 | Hold-repair cells | 10,299 (805 um2, 0.36 mW) | 456 (32 um2, 0.03 mW) | 230 (14.5 um2, 0.01 mW) |
 | Standard cells routed | 133,640 | 123,586 | 125,187, of which 2,299 spare and 16 revision cells |
@@ -101,11 +101,11 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 | SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `155e10dd4d6d6884582062edad19fce1aa29a0e097b178f22b5e5195aca4a6e5` | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` (base `38ca6d9b8d08043f8e028c299d0f001d2fd6f6eb31743a7898a851388260cb4f`) |
 | Record | `runs/release-1.0.rst` | `runs/release-1.1.rst` | `runs/release-1.2.rst` |
 
-A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in `handoff/SHA256SUMS` now, and those of its base in `handoff/SHA256SUMS.base`, so that its release run will hold the rebuilt base and the change each to their own. A clean clone of commit `6184478` rebuilt the base and the change to both lists byte for byte (`runs/release-1.2.rst`). The hand-off views of releases 1.0 and 1.1 are in their commits' `handoff/`; those of 1.2 are in `handoff/` now.
+A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base`, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). The hand-off views of releases 1.0 and 1.1 are in their commits' `handoff/`; those of 1.2 are in `handoff/` now.
 
 The four exit criteria on each release's build:
 
-| Exit criterion | Release 1.0 (`release-1`) | Release 1.1 (`release-2`) | Release 1.2 (`eco-1`, not a release run) |
+| Exit criterion | Release 1.0 (`release-1`) | Release 1.1 (`release-2`) | Release 1.2 (`release-3`) |
 | --- | --- | --- | --- |
 | Sign-off passes with timing closed after the last grid or clock change | SIGNOFF PASS; setup +41.6 ps at SS, hold +10.5 ps at FF over all 42 slack items | SIGNOFF PASS; setup +48.3 ps at SS, hold +5.1 ps at FF over all 42 slack items | SIGNOFF PASS; setup +69.4 ps at SS, hold +5.0 ps at FF over all 42 slack items |
 | The project's IR script meets both limits on both rails under the virus | VDD 1.40% (clock tree 1.40%), VSS 1.40% (clock tree 1.29%) at 105.8 mW, against 3% and 2% | VDD 1.40% (clock tree 1.40%), VSS 1.39% (clock tree 1.29%) at 105.1 mW | VDD 1.23% (clock tree 1.21%), VSS 1.40% (clock tree 1.30%) at 105.3 mW |
