@@ -79,3 +79,5 @@ Make targets
      - the change's timing views against its flat timing and its sign-off run
    * - ``eco-picture``
      - the README's picture of the changed layout
+   * - ``eco-picture-spares``
+     - the release record's placement picture of the changed layout, with the spare, taken spare and revision cells marked (``runs/txg_spares.png``)
