@@ -276,6 +276,19 @@ Project checks on the changed layout
 
 The IR map and report in ``handoff/`` are those of the changed layout. ``make eco-model-compare`` timed the hand-off Liberty views, with the instance derate, against the flat layout and ``eco-1``. The largest difference is ``m_axis_tready`` setup at SS, 25.8 ps on the safe side, where the flat run of the layout's own timer reads 26 ps under sign-off and the view follows it within 0.5 ps, so the difference lies between the two timers and not in the view. Release 1.1's largest was 11.7 ps at the same row, and why the two timers now differ more there was not traced. The most optimistic row is ``m_axi_araddr[29]`` hold at SS, 7.3 ps, against 7.5 ps in release 1.1.
 
+Layout pictures
+---------------
+
+.. image:: txg_routed.png
+   :alt: Routed layout of release 1.2
+
+The routed layout of release 1.2, the change on the base, drawn by ``make eco-picture`` with the lower metal layers shown, as in the README.
+
+.. image:: txg_spares.png
+   :alt: Spare and revision cells of release 1.2
+
+The same layout's placement, drawn by ``make eco-picture-spares`` (``scripts/spare_picture.py``) from the changed layout's DEF and the change's map of taken spares, north up: standard cells in grey, macros in blue, the 121 spare groups (2,299 cells) in yellow, the 45 spares that the change took in red, each marked by a square, and the 16 revision cells in cyan on the west edge. Fill, tap and decap cells are left out, and every spare cell is drawn at least three pixels tall so that its group shows at this size. The groups at a regular pitch are the grid; those off it are the extra groups of the densest tiles and of the units. Most of the taken spares lie just north of the reorder buffer's macros, two west of them and two east. The picture drawn from the DEF of ``release-3`` is byte for byte the committed one.
+
 Release run
 -----------
 

@@ -4,13 +4,13 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 ![Routed layout](runs/txg_routed.png)
 
-The picture is the routed design of release 1.2, drawn by `make eco-picture`: the layout of the engineering change on the base with spare cells, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown.
+The picture is the routed design of release 1.2, drawn by `make eco-picture`: the layout of the engineering change on the base with spare cells, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.2.rst` also shows its placement with the spare groups, the spares that the change took and the revision cells marked (`make eco-picture-spares`).
 
 **Release 1.2 is signed off.** Release 1.2 puts spare cells and revision cells into the base and adds an invalidation-done interrupt in metal alone, as the engineering change *TXG engineering change 1* (`eco/`). Its release run `release-3`, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of commit `f5f4bef` with an empty build folder, rebuilt the base and the change byte for byte to their checksums, ended in SIGNOFF PASS on the change's configuration and passed the project's 7 steps. The whole sign-off of the base (run `spares-1`, commit `ced5f2e`) and of the change (run `eco-1`, commit `d8358ab`) had each ended in SIGNOFF PASS on one build and recorded its figures, and `release-3` found every figure equal. `signoff/pending` is empty. The section Releases below gives every release, and `runs/release-1.2.rst` the record of 1.2.
 
 ## Targets and results
 
-Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run `release-3`, on a clean checkout of commit `f5f4bef`, rebuilt the same layout and measured every figure below again with the same result. The commits after `d8358ab` add documents, the sign-off records, the IR map of the change, a make target that compares the change's timing views, two CI steps and comments in the sign-off configurations, and change no layout; those after `f5f4bef` change documents alone.
+Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run `release-3`, on a clean checkout of commit `f5f4bef`, rebuilt the same layout and measured every figure below again with the same result. The commits after `d8358ab` add documents, the sign-off records, the IR map of the change, a make target that compares the change's timing views, two CI steps and comments in the sign-off configurations, and change no layout; those after `f5f4bef` change documents and add the script and make target that draw the placement picture of the spares.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
