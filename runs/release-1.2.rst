@@ -143,7 +143,7 @@ Sign-off of the base
 
 Synthesis gave eight more cells: the 16 tie cells of the revision field, less the logic that the folded constant had taken. The spare and revision cells add 2,315 cells, but the routed count grew by 1,601, because the layout needed 226 fewer hold cells and 488 fewer other cells, which we did not break down. The cell area grew by 263.1 um2, less than the spares' 278.7 um2, and the wire by 6.3 mm (0.7%), for the tie nets and the clock and scan wiring of the spare flops. The power grew by 0.21 mW (0.26%), against the spares' own 0.31 mW, almost all of it the clock of their 242 flops. Every chain of ``clk`` is 16 flops longer.
 
-Setup at SS improved by 21.1 ps. The worst path is now ``g_walker[0].u_walker.cursor[2]`` to ``g_walker[0].u_walker.piece[6]`` at +69.4 ps, where it was ``u_split.completion_read_pointer[0]`` to ``u_split.completion[30]``. The spare groups, fixed right after global placement, change the legalised placement around them, and we did not trace which move helped the splitter's path. At TT and FF the worst setup path is still ``iommu_rsp_valid`` into the enable of the translation unit's response clock gate. Hold at FF fell by 0.6 ps on the same kind of endpoint, ``m_axi_rdata[150]`` into ``u_axi.port_data[150]``, a padded input, and rose by 1.1 ps at TT. Skew fell by 3 to 5 ps at each corner, and the VDD drop by 0.17 points, with the same grid and bumps. Neither was traced to a cause beyond the new placement.
+Setup at SS improved by 21.1 ps. The worst path is now ``g_walker[0].u_walker.cursor[2]`` to ``g_walker[0].u_walker.piece[6]`` at +69.4 ps, where it was ``u_split.completion_read_pointer[0]`` to ``u_split.completion[30]``. The spare groups, fixed right after global placement, change the legalised placement around them; which move helped the splitter's path was not traced. At TT and FF the worst setup path is still ``iommu_rsp_valid`` into the enable of the translation unit's response clock gate. Hold at FF fell by 0.6 ps on the same kind of endpoint, ``m_axi_rdata[150]`` into ``u_axi.port_data[150]``, a padded input, and rose by 1.1 ps at TT. Skew fell by 3 to 5 ps at each corner, and the VDD drop by 0.17 points, with the same grid and bumps. Neither was traced to a cause beyond the new placement.
 
 The change
 ----------
