@@ -28,7 +28,7 @@ module txg_tb;
   localparam bit [11:0] REG_PACKET_COUNT = 12'h180;
   localparam bit [11:0] REG_BEAT_COUNT = 12'h184;
 
-  localparam bit [31:0] BLOCK_ID = 32'h5458_4701;
+  localparam bit [31:0] BLOCK_ID = 32'h5458_4702;
   localparam bit [31:0] TAP_IDCODE = 32'h0a7a_0001;
 
   localparam bit [3:0] IR_IDCODE = 4'b0001;
@@ -220,6 +220,9 @@ module txg_tb;
         bench::fail($sformatf("core in reset: db_ready %0d rready %0d bready %0d iommu_rsp_ready %0d tvalid %0d",
                               db_ready, m_axi_rready, m_axi_bready, iommu_rsp_ready, m_axis_tvalid));
       end
+    end
+    if (monitors_on && !rst_n && core_reset_cycles >= 4 && irq) begin
+      bench::fail("irq high in core reset");
     end
     if (monitors_on && rst_n && core_run_cycles >= 4) begin
       if (!db_ready || !m_axi_rready || !m_axi_bready || !iommu_rsp_ready) begin
@@ -932,18 +935,46 @@ module txg_tb;
   end
 
   // Start-up and run
+  // +then names a test to run after the first in the same run, because
+  // sign-off takes twelve runs at most
   string test_name = "basic";
+  string next_test = "";
+  string run_order[$];
   int seed = 1;
+
+  task automatic run_test(string name);
+    case (name)
+      "throughput": test_throughput();
+      "virus": test_virus();
+      "basic": test_basic();
+      "errors": test_errors();
+      "budget": test_budget();
+      "invalidate": test_invalidate();
+      "config": test_config();
+      "resets": test_resets();
+      "bist": test_bist();
+      "random": test_random();
+      "sweep": test_sweep();
+      "invalidate_irq": test_invalidate_irq();
+      default: bench::fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_test));
+    run_order.push_back(test_name);
+    if (next_test != "") begin
+      run_order.push_back(next_test);
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     bench::seed_random(seed + (test_name == "random" ? 0 : test_name.len() * 7919));
-    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s%s seed %0d clk period %0.3f ns", test_name, next_test == "" ? "" : {" then ", next_test}, seed,
+             period_ns);
     if (period_ns * 1ns <= CORE_DRIVE_DELAY) begin
       bench::fail($sformatf("bench error: a clk period of %0.3f ns is not longer than the core drive delay",
                             period_ns));
@@ -966,20 +997,10 @@ module txg_tb;
     end
     tap_reset_by_tms();
 
-    case (test_name)
-      "throughput": test_throughput();
-      "virus": test_virus();
-      "basic": test_basic();
-      "errors": test_errors();
-      "budget": test_budget();
-      "invalidate": test_invalidate();
-      "config": test_config();
-      "resets": test_resets();
-      "bist": test_bist();
-      "random": test_random();
-      "sweep": test_sweep();
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    // One call site, because the simulator copies a task into each
+    foreach (run_order[i]) begin
+      run_test(run_order[i]);
+    end
 
     wait_cycles(50);
     $display("FIGURE cycles %0d", cycle);
