@@ -88,7 +88,7 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sweep"
+      "+test=sweep +then=invalidate_irq"
     ]
   },
   "spec": "doc/specification.rst",

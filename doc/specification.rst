@@ -720,9 +720,9 @@ The testbench is self-checking against a reference model and is written from thi
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic, ring layouts, misses, errors, invalidations and register accesses against the reference model.
      - All ordering rules
-   * - ``+test=sweep``
-     - Invalidations of a stage-1 domain and of a VMID that no queue uses, in mid-traffic with every page cached. Lookups are held through each sweep and hit after it, so the IOMMU must see no request.
-     - DR-07
+   * - ``+test=sweep +then=invalidate_irq``
+     - Invalidations of a stage-1 domain and of a VMID that no queue uses, in mid-traffic with every page cached. Lookups are held through each sweep and hit after it, so the IOMMU must see no request. Then the invalidation-done interrupt: every kind with its enable on and off beside the queue-error source, each reset alone while an invalidation is held busy, accesses to ``XLATE_STATUS`` and ``IRQ_ENABLE`` in the first cycle after each reset ends, and clears whose arrival is swept across the end of an invalidation.
+     - DR-07, DR-28
 
 .. list-table::
    :header-rows: 1

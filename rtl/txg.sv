@@ -355,7 +355,7 @@ module txg
     .request_valid(core_request_valid),
     .request(core_request),
     .request_ack(core_request_ack),
-    .response(core_response),
+    .answer(core_response),
     .commit_valid(commit_valid),
     .commit_state(commit_state),
     .commit_done(commit_done),

@@ -24,7 +24,7 @@ module txg_apb (
 );
 
   localparam logic [23:0] ID_PART = 24'h54_5847;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   typedef enum logic [1:0] {
     IDLE,
