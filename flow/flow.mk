@@ -15,6 +15,9 @@ export LOG_DIR ?= $(PNR_DIR)/logs
 export PNR_NETLIST ?= build/syn/txg_synth.v
 export PNR_SDC ?= constraints/txg_flow.sdc
 
+# The speed grade, TXG_GRADE, is set in the top Makefile
+GRADE_FILES := constraints/txg_grade.tcl
+
 # Kit
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -94,7 +97,7 @@ define pnr_stage
 	  || { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan,$(PNR_SDC) $(PNR_SCRIPTS) $(FLOORPLAN_SCRIPTS))
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan,$(PNR_SDC) $(GRADE_FILES) $(PNR_SCRIPTS) $(FLOORPLAN_SCRIPTS))
 	$(call pnr_stage,floorplan)
 
 $(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(call stage_stamp,scan_swap,$(FLOW_DIR)/scan_swap.tcl)
@@ -115,7 +118,7 @@ $(RESULTS_DIR)/3_4_place.odb: $(RESULTS_DIR)/3_3_repair.odb $(call stage_stamp,d
 # The clock tree stage reads 3_4_place.odb, routing 4_cts.odb, and an ECO
 # starts from the routed database.
 
-.PHONY: pnr-floorplan pnr-global pnr-place pnr-picture pnr-ci check-floorplan check-floorplan-placed \
+.PHONY: pnr-floorplan pnr-global pnr-place pnr-picture pnr-ci check-floorplan check-floorplan-placed check-floorplan-routed \
   check-floorplan-bad check-flow-stops
 pnr-floorplan: $(RESULTS_DIR)/2_2_scan.odb
 pnr-global: $(RESULTS_DIR)/3_2_stitch.odb
@@ -136,6 +139,13 @@ check-floorplan-placed: $(RESULTS_DIR)/3_4_place.odb
 	  --start $(RESULTS_DIR)/2_2_scan.def --placed $(RESULTS_DIR)/3_4_place.def \
 	  > $(REPORTS_DIR)/check_floorplan_placed.txt 2>&1 || { grep '^FAIL' $(REPORTS_DIR)/check_floorplan_placed.txt; exit 1; }
 	@tail -n 1 $(REPORTS_DIR)/check_floorplan_placed.txt
+
+# The routed layout keeps the floorplan: pins, keep-outs and the M7 reservation
+check-floorplan-routed: $(FINAL).def
+	$(CHECK_FLOORPLAN) --settings $(FLOW_DIR)/flow.mk \
+	  --start $(RESULTS_DIR)/2_2_scan.def --placed $(FINAL).def \
+	  > $(REPORTS_DIR)/check_floorplan_routed.txt 2>&1 || { grep '^FAIL' $(REPORTS_DIR)/check_floorplan_routed.txt; exit 1; }
+	@tail -n 1 $(REPORTS_DIR)/check_floorplan_routed.txt
 
 # The bad case must fail on each fault planted in it, and not by crashing
 check-floorplan-bad:

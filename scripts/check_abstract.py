@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 import traceback
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 # Pin sides and layers, as in scripts/check_floorplan.py (TXG specification, section Pins)
 PIN_SIDES = [
@@ -39,16 +39,19 @@ def um(value):
 
 # LEF: wire widths and fixed vias of the technology, outline, pins and obstructions of the block
 def read_lef(path):
-    lef = {"widths": {}, "vias": {}, "size": None, "pins": {}, "obs": defaultdict(list)}
+    lef = {"widths": {}, "vias": {}, "units": None, "size": None, "origin": None, "foreign": None,
+           "pins": {}, "obs": defaultdict(list)}
     group = layer = None
     with open(path) as stream:
         lines = stream.readlines()
     for line in lines:
         tokens = line.split("#")[0].replace(";", " ; ").split() or [""]
-        if tokens[0] == "VIA" and len(tokens) > 2:
+        if tokens[0] in ("POLYGON", "PATH", "VIA", "ITERATE") and isinstance(group, dict):
+            group["unread"].append(" ".join(tokens[:-1]))
+        elif tokens[0] == "VIA" and len(tokens) > 2:
             group = lef["vias"][tokens[1]] = []
         elif tokens[0] == "PIN":
-            group = lef["pins"][tokens[1]] = {"direction": None, "use": "signal", "rects": []}
+            group = lef["pins"][tokens[1]] = {"direction": None, "use": "signal", "rects": [], "unread": []}
         elif tokens[0] == "OBS":
             group = "OBS"
         elif tokens[0] == "LAYER":
@@ -57,6 +60,13 @@ def read_lef(path):
             lef["widths"][layer] = nm(tokens[1])
         elif tokens[0] == "SIZE":
             lef["size"] = (nm(tokens[1]), nm(tokens[3]))
+        elif tokens[0] == "DATABASE":
+            lef["units"] = int(tokens[2])
+        elif tokens[0] == "ORIGIN" and group is None:
+            lef["origin"] = (nm(tokens[1]), nm(tokens[2]))
+        elif tokens[0] == "FOREIGN" and group is None:
+            words = tokens[1:tokens.index(";")]
+            lef["foreign"] = (words[0], *map(nm, words[1:3]), *words[3:])
         elif tokens[0] in ("DIRECTION", "USE") and isinstance(group, dict):
             group[tokens[0].lower()] = tokens[1].lower()
         elif tokens[0] == "RECT" and group is not None:
@@ -332,6 +342,49 @@ def check_pins(abstract, ports, library):
     compare_ports("pins_liberty", ports, library, "Liberty")
 
 
+# Outline and pins against a reference abstract
+def outline(lef):
+    origin = " ".join(map(um, lef["origin"])) if lef["origin"] else "none"
+    foreign = " ".join(word if isinstance(word, str) else um(word) for word in lef["foreign"] or ["none"])
+    size = " by ".join(map(um, lef["size"])) + " um" if lef["size"] else "none"
+    return f"size {size}, origin {origin}, foreign {foreign}, {lef['units'] or 'no'} units a micron"
+
+
+def shapes(rects):
+    return [f"{layer} ({' '.join(map(um, rect))})" for layer, *rect in sorted(rects.elements())]
+
+
+def pin_differences(pin, reference):
+    found = [f"{field} {pin[field]}, reference {reference[field]}"
+             for field in ("direction", "use") if pin[field] != reference[field]]
+    extra = Counter(pin["rects"]) - Counter(reference["rects"])
+    lost = Counter(reference["rects"]) - Counter(pin["rects"])
+    if extra or lost:
+        found.append(f"shapes {shapes(extra)[:2]} not in the reference, reference shapes {shapes(lost)[:2]} missing")
+    return found
+
+
+def check_reference(abstract, reference):
+    same = all(abstract[field] == reference[field] for field in ("size", "origin", "foreign"))
+    units = abstract["units"] == reference["units"] == DBU
+    report("reference_outline", reference["size"] is not None and same and units,
+           f"abstract ({outline(abstract)}), reference ({outline(reference)})")
+
+    pins, reference_pins = abstract["pins"], reference["pins"]
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    shared = set(pins) & set(reference_pins)
+    differences = {name: pin_differences(pins[name], reference_pins[name]) for name in shared}
+    changed = [f"{name}: {', '.join(found)}" for name, found in sorted(differences.items()) if found]
+    # Pin vias and polygons are not compared. A pin with them fails rather than pass on its rectangles alone.
+    unread = sorted(f"{name} {statement}" for lef in (abstract, reference)
+                    for name, pin in lef["pins"].items() for statement in pin["unread"])
+    report("reference_pins", bool(reference_pins) and not missing and not extra and not changed and not unread,
+           f"{len(pins)} pins, {len(reference_pins)} reference pins, missing {missing[:5]}, "
+           f"not in the reference {extra[:5]}, {len(changed)} different {changed[:3]}, "
+           f"{len(unread)} shapes not read {unread[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tech-lef", required=True)
@@ -340,6 +393,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--design", default="txg")
+    parser.add_argument("--reference", help="abstract whose outline and pins the block must keep")
     args = parser.parse_args()
 
     tech = read_lef(args.tech_lef)
@@ -349,6 +403,8 @@ def main():
     design = check_cover(abstract, args.def_path, tech)
     check_reservation(abstract, design, tech["widths"])
     check_pins(abstract, ports, library)
+    if args.reference:
+        check_reference(abstract, read_lef(args.reference))
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

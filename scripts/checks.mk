@@ -145,7 +145,7 @@ four-state-bad: $(RTL_FILES) $(FOUR_STATE_BENCH) scripts/four_state.py
 # The power table is sign-off's from the virus workload once it has one for
 # this layout. Until then a run at the typical corner with a stated activity
 # stands in for it.
-SIGNOFF_POWER ?= build/signoff/txg/power/instances.tsv
+SIGNOFF_POWER ?= build/signoff/txg_1200/power/instances.tsv
 IR_STANDIN_ACTIVITY := 0.5
 IR_TYPICAL_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -157,9 +157,19 @@ IR_STANDIN := $(CHECK_DIR)/ir/$(notdir $(basename $(CHECK_DEF)))_power_standin.t
 IR_POWER := $(if $(wildcard $(SIGNOFF_POWER)),$(SIGNOFF_POWER),$(IR_STANDIN))
 IR_POWER_SOURCE := $(if $(wildcard $(SIGNOFF_POWER)),(sign-off's virus workload),(stand-in: activity $(IR_STANDIN_ACTIVITY) on every signal))
 
-# The specification's macro power at one access a cycle; a reorder-buffer
-# macro is read and written each cycle, so it draws two port accesses.
-IR_MACROS := --macro-mw fakeram7_64x256=2.0 --macro-mw fakeram7_128x64=1.2 --macro-mw fakeregfile_128x64=2.4
+# The specification's macro power at one access a cycle at 943 ps; a
+# reorder-buffer macro is read and written each cycle, so it draws two port
+# accesses. An access takes the same energy at either grade, so the power
+# scales with the clock. Leakage is scaled with it, which errs high.
+IR_CORE_PERIOD_NS := $(shell python3 -c 'import re, sys; \
+  grade = re.search(r"\b$(TXG_GRADE) \{core_period (\d+)", open("constraints/txg_grade.tcl").read()); \
+  print(int(grade.group(1)) / 1000) if grade else sys.exit(1)')
+ifeq ($(IR_CORE_PERIOD_NS),)
+$(error no core period for grade $(TXG_GRADE) in constraints/txg_grade.tcl)
+endif
+ir_macro_mw = $(shell python3 -c 'print(f"{$(2) * 0.943 / $(IR_CORE_PERIOD_NS):.3f}")')
+IR_MACROS := $(foreach macro,fakeram7_64x256:2.0 fakeram7_128x64:1.2 fakeregfile_128x64:2.4,\
+  --macro-mw $(word 1,$(subst :, ,$(macro)))=$(call ir_macro_mw,$(word 1,$(subst :, ,$(macro))),$(word 2,$(subst :, ,$(macro)))))
 
 IR_KIT := --tech-lef $(TECH_LEF) $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
   --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules
@@ -196,27 +206,40 @@ ir-bad: scripts/ir_drop.py tests/cases/ir_grid/make_case.py
 	@echo "the IR check passes the whole grid and fails the one with straps taken out"
 
 # LEF abstract against the routed block
+# Every speed grade of the block keeps the outline and pins of release 1.2.
 ABSTRACT_VIEWS := --lef $(CHECK_LAYOUT).lef --def $(CHECK_LAYOUT).def --netlist $(CHECK_LAYOUT).v --liberty $(CHECK_LAYOUT).ss.lib
+ABSTRACT_REFERENCE ?= handoff/reference/txg_release_1.2.lef
 ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --tech-lef $(TECH_LEF)
 ABSTRACT_CASE := tests/cases/abstract_bad
+ABSTRACT_REFERENCE_CASE := tests/cases/abstract_reference_bad
+ABSTRACT_CASE_VIEWS := --lef $(ABSTRACT_CASE).lef --def $(ABSTRACT_CASE).def --netlist $(ABSTRACT_CASE).v --liberty $(ABSTRACT_CASE).lib
 
 .PHONY: check-abstract check-abstract-bad
 
-check-abstract: $(CHECK_LAYOUT).lef $(CHECK_LAYOUT).def $(CHECK_LAYOUT).v $(CHECK_LAYOUT).ss.lib scripts/check_abstract.py
+check-abstract: $(CHECK_LAYOUT).lef $(CHECK_LAYOUT).def $(CHECK_LAYOUT).v $(CHECK_LAYOUT).ss.lib $(ABSTRACT_REFERENCE) scripts/check_abstract.py
 	@mkdir -p $(CHECK_DIR)/abstract
-	@$(ABSTRACT_CHECK) $(ABSTRACT_VIEWS) > $(CHECK_DIR)/abstract/report.txt 2>&1; status=$$?; cat $(CHECK_DIR)/abstract/report.txt; exit $$status
+	@$(ABSTRACT_CHECK) $(ABSTRACT_VIEWS) --reference $(ABSTRACT_REFERENCE) > $(CHECK_DIR)/abstract/report.txt 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/abstract/report.txt; exit $$status
 
-# The bad case must fail on each fault planted in it, and not by crashing
-check-abstract-bad: scripts/check_abstract.py $(addprefix $(ABSTRACT_CASE),.lef .def .v .lib .faults)
+# The bad case must fail on each fault planted in it, and not by crashing.
+# Its reference differs from it in the outline, one pin's shape and one pin,
+# and each difference must fail too. Against itself it must pass both
+# reference lines.
+check-abstract-bad: scripts/check_abstract.py $(addprefix $(ABSTRACT_CASE),.lef .def .v .lib .faults) \
+  $(addprefix $(ABSTRACT_REFERENCE_CASE),.lef .faults)
 	@mkdir -p $(CHECK_DIR)/abstract_bad
-	@$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASE).lef --def $(ABSTRACT_CASE).def --netlist $(ABSTRACT_CASE).v \
-	  --liberty $(ABSTRACT_CASE).lib > $(CHECK_DIR)/abstract_bad/report.txt 2>&1; status=$$?; \
+	@$(ABSTRACT_CHECK) $(ABSTRACT_CASE_VIEWS) --reference $(ABSTRACT_REFERENCE_CASE).lef \
+	  > $(CHECK_DIR)/abstract_bad/report.txt 2>&1; status=$$?; \
 	test $$status = 1 || { cat $(CHECK_DIR)/abstract_bad/report.txt; echo "the abstract check ended with $$status on the bad case, not 1"; exit 1; }
-	@while read -r key text; do \
+	@cat $(ABSTRACT_CASE).faults $(ABSTRACT_REFERENCE_CASE).faults | while read -r key text; do \
 	  grep "^FAIL $$key:" $(CHECK_DIR)/abstract_bad/report.txt | grep -qF "$$text" \
 	    || { cat $(CHECK_DIR)/abstract_bad/report.txt; echo "bad abstract not caught: $$key $$text"; exit 1; }; \
-	done < $(ABSTRACT_CASE).faults
-	@echo "check_abstract fails the bad abstract on every planted fault"
+	done
+	@grep "^FAIL reference_" $(CHECK_DIR)/abstract_bad/report.txt
+	@$(ABSTRACT_CHECK) $(ABSTRACT_CASE_VIEWS) --reference $(ABSTRACT_CASE).lef > $(CHECK_DIR)/abstract_bad/itself.txt 2>&1; \
+	test $$(grep -c "^PASS reference_" $(CHECK_DIR)/abstract_bad/itself.txt) = 2 \
+	  || { cat $(CHECK_DIR)/abstract_bad/itself.txt; echo "the abstract check failed the bad abstract against itself"; exit 1; }
+	@echo "check_abstract fails the bad abstract on every planted fault and passes its outline and pins against itself"
 
 # Timing models against flat timing and sign-off
 # Each corner's flat run gives the reference pins' arrivals that turn the port
@@ -227,7 +250,7 @@ check-abstract-bad: scripts/check_abstract.py $(addprefix $(ABSTRACT_CASE),.lef 
 MODEL_DIR := $(CHECK_DIR)/model
 MODEL_LAYOUT ?= $(FINAL)
 MODEL_VIEWS ?= build/handoff
-MODEL_SIGNOFF ?= build/signoff/txg/timing/func
+MODEL_SIGNOFF ?= build/signoff/txg_1200/timing/func
 MODEL_SDC ?= $(if $(wildcard $(MODEL_LAYOUT)_func.sdc),$(MODEL_LAYOUT)_func.sdc,$(MODEL_VIEWS)/txg_func.sdc)
 MODEL_CORNERS := ss tt ff
 
@@ -292,7 +315,7 @@ model-compare-bad: $(MODEL_FLAT_TABLES) $(MODEL_TABLES) scripts/model_compare.py
 # point at another build, such as a release. The ECO's database is the
 # layout under test once it exists.
 HOLD_PNR_DIR ?= $(PNR_DIR)
-HOLD_POWER ?= build/signoff/txg/power/instances.tsv
+HOLD_POWER ?= build/signoff/txg_1200/power/instances.tsv
 HOLD_DIR := $(CHECK_DIR)/hold
 HOLD_RESULTS = $(HOLD_PNR_DIR)/results
 HOLD_FINAL = $(HOLD_PNR_DIR)/final/$(DESIGN_NAME)
@@ -374,7 +397,7 @@ hold-classes-bad: $(HOLD_SLACKS)
 # of the fast corner. The comparison samples sign-off's endpoints in both
 # modes from its own tables.
 CORRELATION_PNR_DIR ?= $(PNR_DIR)
-CORRELATION_SIGNOFF ?= build/signoff/txg/timing
+CORRELATION_SIGNOFF ?= build/signoff/txg_1200/timing
 CORRELATION_CORNERS ?= $(PNR_CORNERS)
 CORRELATION_DIR := $(CHECK_DIR)/hold_correlation
 CORRELATION_FINAL := $(CORRELATION_PNR_DIR)/final/$(DESIGN_NAME)
