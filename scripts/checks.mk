@@ -592,3 +592,30 @@ spares-bad: scripts/spare_report.py tests/cases/spares_case.py $(addprefix $(SPA
 	test -z "$$others" || { cat $(SPARES_BAD)/bad.txt; echo "the spare report failed the bad case on faults not planted:" $$others; exit 1; }
 	@grep '^FAIL' $(SPARES_BAD)/bad.txt
 	@echo "the spare report passes the clean case and fails the bad case on every planted fault"
+
+# Probes
+# Timing with the macros' late derate raised, since their typical-only view
+# may be slower at SS than the 10% derate allows
+MACRO_DERATES ?= 1.10 1.25 1.45
+
+.PHONY: probe-macro-derate probe-latency
+probe-macro-derate: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(CHECK_DIR)/probes
+	PNR_CORNERS=slow MACRO_DERATES="$(MACRO_DERATES)" $(PNR) $(PNR_FLAGS) scripts/macro_derate.tcl \
+	  > $(CHECK_DIR)/probes/macro_derate.log 2>&1 || { tail -n 20 $(CHECK_DIR)/probes/macro_derate.log; exit 1; }
+	@grep -E '^(late macro derate|worst slack|endpoints under zero)' $(CHECK_DIR)/probes/macro_derate.log
+
+# The throughput run on a copy of the bench with another memory latency, to
+# see the same memory in nanoseconds at the faster grade. The bench itself
+# is not changed.
+PROBE_LATENCY ?= 226
+PROBE_BENCH := $(CHECK_DIR)/probes/latency_$(PROBE_LATENCY)
+
+probe-latency: $(TB_FILES) $(TB_HEADERS)
+	rm -rf $(PROBE_BENCH) && mkdir -p $(PROBE_BENCH) && cp -r tb $(PROBE_BENCH)/tb
+	sed -i -E '/task automatic test_throughput/,/endtask/s/(_latency_(min|max)) = 200;/\1 = $(PROBE_LATENCY);/' $(PROBE_BENCH)/tb/txg_tb_tests.svh
+	test $$(grep -c '_latency_m[ai][nx] = $(PROBE_LATENCY);' $(PROBE_BENCH)/tb/txg_tb_tests.svh) -ge 4
+	cd $(PROBE_BENCH) && $(call build_bench,obj,Vtxg_tb,$(TB_THREADS),$(addprefix $(CURDIR)/,$(TB_RTL)) $(TB_FILES)) \
+	  > build.log 2>&1 || { grep -m 20 -i error build.log; exit 1; }
+	$(PROBE_BENCH)/obj/Vtxg_tb +test=throughput +period_ns=0.833 > $(PROBE_BENCH)/run.log 2>&1
+	@grep -E '^(throughput|FIGURE|BENCH)' $(PROBE_BENCH)/run.log
