@@ -7,6 +7,8 @@ Findings DR-01 to DR-17 come from the first round and DR-18 to DR-23 from the se
 
 The plan of release 1.2, the spare and revision cells of the base and the engineering change (*TXG engineering change 1*), changes the architecture, so it was reviewed in the same way by one reviewer who had no part in it and who got the requirements, the specification and the plan. It worked cases through the spares within reach of the changed logic, the clock and hold of a spare flop on the tree, the interrupt at each reset alone and in mid-traffic, metal-only routing under the M7 reservation and the straps, and scan. Findings DR-28 to DR-31 come from that review.
 
+The plan of release 1.3, the 1.2 GHz speed grade on the same layout (*TXG specification*, section Speed grades), was reviewed in the same way by one reviewer who had no part in it and who got the requirements, the specification and the plan. It worked cases through a path class that the budget might have missed, the input ports at their new budgets, hold at FF after upsizing and lower threshold voltages, IR at the grade's power, the clock tree's latency against the ports, scan shift and BIST at the grade, and the fixed items. Findings DR-32 to DR-39 come from that review.
+
 Every finding but DR-30 is covered by a run of the testbench or by a check, named in the last column. Bench runs are named by their plusargs.
 
 Findings
@@ -191,5 +193,45 @@ The queue ownership rules, ring fetches and translation epochs are checked by sm
      - Minor
      - The plan gives the counts of the script's map of spares.
      - ``eco_map.tsv`` and the script's count of spares taken
+   * - DR-32
+     - The IOMMU budget shrinks from 519 to 458 ps with the period, but the chip's wire to the IOMMU's walker across the die does not get faster. The worst IOMMU input, ``iommu_rsp_valid`` into the enable of ``u_xlate.u_response_gate``, had +97.2 ps at 943 ps. At the grade's 458 ps it keeps about +48 ps inside, but a chip that keeps its 519 ps outside would leave the block about -13 ps.
+     - Serious
+     - The grade's budgets are the locked limits, and the block is signed off at them. The integration notes state every budget of each grade and that the chip must time its own paths to the IOMMU, AXI4, stream and doorbell ports to the grade's budgets. The IOMMU path loses 61 ps outside, so the chip may have to place its end nearer or add a register stage.
+     - ``txg_1200`` sign-off at the grade's budgets; integration notes, section Clocks
+   * - DR-33
+     - The nested hit closes at 833 ps only under the macros' 10% derate. The kit's own cells are 1.35 to 1.59 times slower at SS than at TT, and if the macros' read scaled like a flip-flop the translation arrays' outputs would lose about 76 ps more, which the plan's estimate of +13.2 ps does not cover.
+     - Moderate
+     - The specification states the fallback: register the macros' read data, which takes the spare edge and gives 7 edges, the limit. A timing probe on the first routed layout at the grade raised the macros' late derate. At 1.25 no macro path was the worst, and at 1.45 two endpoints missed: ``u_mbist.bist_fail[3]`` by 15.8 ps and ``u_xlate.u_stage1.result_page[5]`` by 1.0 ps. The figures rest on the macros' typical model and are estimates.
+     - The probe's figures in *TXG release 1.3 record*; the latency assertion in every bench run
+   * - DR-34
+     - The project's IR script gave the macros their power at 943 ps (2.0, 1.2 and 2.4 mW). Sign-off's views hold energy per access, so at 833 ps the macros draw 2.26, 1.36 and 2.72 mW, 12% more, and a reorder-buffer macro is the worst instance on both rails.
+     - Moderate
+     - The IR check scales the specification's power by 943 ps over the grade's period, read from the grade file. Its leakage is scaled too, which errs high.
+     - ``make ir`` at the grade, whose report lists the macros at 2.26, 1.36 and 2.72 mW
+   * - DR-35
+     - At the grade's power the block's own drop rises, so the share of the IR budget that the integration notes leave to the chip shrinks. Scaled from release 1.2 (105.3 mW at 1.25 times virus power) to about 123 mW, the clock-tree cells on VSS would read about 1.52% against 2%, and the chip would keep 0.48% where the notes gave 0.70%.
+     - Moderate
+     - The integration notes give each grade's drop and the share left to the chip, from the project's IR check at the grade's measured power.
+     - ``make ir`` at the grade; integration notes, section Power
+   * - DR-36
+     - The throughput target counts a 200-cycle memory latency. The same memory at 1.2 GHz is 226 cycles, which needs 17 descriptors in flight against a window of 16.
+     - Moderate
+     - The target stays stated in cycles, at 200. A probe build of a copy of the bench with 226 cycles, outside the repository since the bench is locked, gave 888, 953, 984, 994 and 997 beats per 1,000 cycles, the same as at 200, so the window's one descriptor short costs nothing in the bench's mix. The specification gives both figures.
+     - ``+test=throughput`` (200 cycles); the probe at 226 cycles, *TXG release 1.3 record*
+   * - DR-37
+     - Nothing checked the energy target of the grade (77.0 pJ a cycle in release 1.2, at most 5% more).
+     - Minor
+     - The grade's sign-off configuration has a goal on ``power_mw * period_ns`` of at most 80.85 pJ.
+     - ``txg_1200`` sign-off, goals
+   * - DR-38
+     - The APB chain's scan ports ``scan_in[15]`` and ``scan_out[15]`` are timed on ``apb_clk`` but took the AXI4 budget, so the grade moved them from 377 to 333 ps although their clock does not change.
+     - Minor
+     - They keep 377 ps in both grades, which meets both grades' limits.
+     - ``txg_1200`` and ``txg`` sign-off, sdc
+   * - DR-39
+     - The chip balances its partners against the block's clock latency. Inputs have a 0 ps minimum budget and about 5 ps of hold at FF, so a new layout whose latency at FF moved by 5 ps would fail hold in a chip balanced to the old views.
+     - Minor
+     - The integration notes give the grade layout's latency beside release 1.2's at each corner and say that the chip must balance against the new views, which carry it.
+     - Sign-off's ``clock_latency_ns`` figure; integration notes, section Clocks
 
 Removing the rule that a doorbell in the same cycle as the assignment's clear wins broke nothing in the model, because a newly assigned context issues all its reads after the assignment. We keep the rule all the same.

@@ -206,9 +206,9 @@ Clocks, resets and modes
      - ``shift``
      - Notes
    * - ``clk``
-     - 943 ps
+     - 833 ps (1.2 GHz grade) or 943 ps (1.06 GHz grade)
      - 10 ns
-     - Core clock. Setup uncertainty 28 ps and hold uncertainty 8 ps, in every mode.
+     - Core clock. Setup uncertainty 28 ps and hold uncertainty 8 ps, in every mode and grade.
    * - ``apb_clk``
      - 10 ns
      - 10 ns
@@ -218,7 +218,7 @@ Clocks, resets and modes
      - 20 ns
      - Asynchronous to both. It may be stopped.
 
-Every crossing is a synchronizer or held data qualified by one. Each is bounded by ``set_max_delay -ignore_clock_latency`` of at most 943 ps with its hold check cut. There are no clock groups and no blanket false paths. The register crossing carries a request as held data qualified by a synchronized toggle, and its response the same way back.
+Every crossing is a synchronizer or held data qualified by one. Each is bounded by ``set_max_delay -ignore_clock_latency`` of one core period of the grade with its hold check cut. There are no clock groups and no blanket false paths. The register crossing carries a request as held data qualified by a synchronized toggle, and its response the same way back.
 
 Resets
 ~~~~~~
@@ -327,6 +327,8 @@ A context's ring index and wrap counter update in one cycle. The loop is the hea
 Port budgets
 ~~~~~~~~~~~~
 
+The table gives the 1.06 GHz grade. Speed grades gives the 1.2 GHz grade's budgets, which keep the same shares of the core period.
+
 Every data input and output of the AXI4, AXI4-Stream, doorbell and IOMMU ports is registered at the port, and ready signals come from skid buffers, so a budget covers one path between a port register and its pin. Every port is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Budgets count from the mean clock arrival at the port registers. What is left inside is the period less the outside budget and the setup uncertainty.
 
 .. list-table::
@@ -393,6 +395,157 @@ Cells
      - 46,500
 
 Timing repair, hold buffers and the clock tree add the rest. The first synthesis count decides ``WALKERS``. The locked cell figure is a ceiling at twice 50,000.
+
+Speed grades
+------------
+
+One layout serves two speed grades. The 1.06 GHz grade is the block of releases 1.0 to 1.2. The 1.2 GHz grade runs the core clock at 833 ps at the same slow corner (SS, 0.63 V, 100 C), with the same 28 ps setup and 8 ps hold uncertainty and the same derates, on the same outline and pins, so that it can take the slower part's place in the chip. We close the layout at 833 ps and sign it off against each grade's limits. Only the core clock and the budgets that scale with it differ between the grades. ``constraints/txg_grade.tcl`` holds those numbers, and every mode file and the flow's constraints read them for the grade named by ``TXG_GRADE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+     - Share of the core period
+   * - Core clock ``clk`` in ``func``
+     - 943 ps
+     - 833 ps
+     -
+   * - AXI4, AXI4-Stream, ``irq`` and scan ports, outside budget
+     - 377 ps
+     - 333 ps
+     - 40%
+   * - Doorbell (``db_``)
+     - 424 ps
+     - 375 ps
+     - 45%
+   * - IOMMU (``iommu_``)
+     - 519 ps
+     - 458 ps
+     - 55%
+   * - Crossing and reset bounds (``set_max_delay``)
+     - 943 ps
+     - 833 ps
+     - 100%
+   * - APB, TAP, and every port in ``shift``
+     - as in Port budgets
+     - as in Port budgets
+     -
+
+What is left inside a port path at 833 ps is 833 - 333 - 28 = 472 ps for AXI4 and the stream, 430 ps for the doorbell and 347 ps for the IOMMU port, against 538, 491 and 396 ps at 943 ps. A port path therefore loses 66, 61 or 49 ps, and every path inside the core clock loses the full 110 ps.
+
+Path budget
+~~~~~~~~~~~
+
+The budget starts from release 1.2's sign-off at 943 ps (run ``eco-1``, ``func`` at SS), which had 194 endpoints under 110 ps of setup slack. ``scripts/path_budget.py`` sorts every endpoint of that run into a class and subtracts its class's loss, so the estimate assumes the same netlist and clock tree. Every class under 110 ps, and each class that the plan must watch, is in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 52
+
+   * - Class (worst endpoint)
+     - At 943 ps
+     - Estimate at 833 ps
+     - How it closes
+   * - Walker piece, cursor and remaining (``piece`` from ``cursor``)
+     - +69.4
+     - -40.6
+     - Threshold voltage and sizing on the page-room subtract and its 32-bit compare with ``remaining``
+   * - Stream counters (``u_regs.beat_count``)
+     - +73.6
+     - -36.4
+     - Threshold voltage and a faster adder from synthesis at the grade. A lagging carry is not allowed, because a read could see a torn value.
+   * - Walker fetch address (``fetch_addr`` from ``plan_next_size``)
+     - +78.7
+     - -31.3
+     - Threshold voltage and sizing on the 64-bit add
+   * - Completion handler address (``u_complete.handler_guest``)
+     - +81.1
+     - -28.9
+     - Threshold voltage and sizing on the 64-bit add
+   * - Scheduler pick (``u_sched.pick_queue``)
+     - +81.9
+     - -28.1
+     - Threshold voltage on the 64-to-6 priority encoder
+   * - Register read multiplexer (``u_regs.response``)
+     - +95.6
+     - -14.4
+     - Threshold voltage, and ``u_regs`` placed beside ``u_register_link``
+   * - Walker window and entry flags
+     - +95.6
+     - -14.4
+     - Sizing of the write-enable tree to 2,048 window flops, threshold voltage
+   * - Stitcher record (``u_stitch.current``)
+     - +97.8
+     - -12.2
+     - Threshold voltage and a buffered load enable
+   * - Walker segment store
+     - +99.3
+     - -10.7
+     - Threshold voltage
+   * - Other walker, splitter and translation registers (``stage_state``, ``stitch_segment``, ``slots_free``, ``access_count``, ``base_guest``, ``info_addr``)
+     - +101.6 to +108.7
+     - -8.4 to -1.3
+     - Threshold voltage and sizing
+   * - Translation hit pipeline (issue select into the tag macros' ``addr_in``)
+     - +101.9
+     - -8.1
+     - Threshold voltage on the issue decision, the select placed at the macro pins
+   * - Clock-gate enables (the walker's window gate)
+     - +97.2
+     - -6.9
+     - Threshold voltage on the enable cone. The gate's own check moves with the tree.
+   * - Ring-index and wrap-counter loop (``index``)
+     - +104.6
+     - -5.4
+     - Threshold voltage and sizing on the 15-bit compare and increment, with the loop's registers placed together
+   * - Macro outputs, translation arrays (into ``result_page``)
+     - +123.2
+     - +13.2
+     - Placement at the macro pins. The figure rests on the macros' typical model.
+   * - AXI4 inputs (``m_axi_arready`` into the address load)
+     - +113.2
+     - +47.2
+     - Met on the budget
+   * - IOMMU inputs and outputs
+     - +155.0
+     - +106.0
+     - Met on the budget, registers at the east edge
+   * - Crossing bounds
+     - +566.0
+     - +456.0
+     - Met
+   * - Reset bounds, ``shift`` (``rst_n`` through the reset bypass)
+     - +212.2
+     - +102.2
+     - Met
+
+The reorder buffer's macro outputs never set the worst path at their endpoints, so the run has no figure for them. At 943 ps the block was 95% RVT cells and 0.01% SLVT, so threshold voltage is the main lever. An LVT cell is about a fifth faster than its RVT twin, which on a 700 ps path gives far more than the 41 ps that the worst class lacks. Synthesis maps at the grade's period with every threshold voltage, and the layout's repairs swap and size on top. The flow keeps SLVT out of its repairs, so the SLVT share stays far below its 25% limit.
+
+The grade needs no RTL change. Synthesis at 833 ps left 5 endpoints under zero at placement (``worst slack max -26.7`` before the clock tree), and the layout's own repairs then met setup with ``6_final slow setup worst 19.4 ps`` after routing, on the first layout at the grade. If a class had stayed open, the fallbacks were a registered page-room in the walker (used at least six cycles after the cursor moves) and a split scheduler pick (one more cycle against a reload of about 215 cycles), neither of which touches a fixed item.
+
+Fixed items at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+*Ring-index loop.* It stays in one cycle, with 833 - 28 = 805 ps less one clock-to-output and one setup. The RTL is unchanged, so the ``index_step`` assertion still holds it in every bench run.
+
+*Nested hit.* It still takes 6 edges against the limit of 7. Cycles 3 and 5 get 833 - 28 - 240 = 565 ps after the macros' derated clock-to-output, for the wire from the macro pins, the 55-bit compare of four ways, the select and the setup. This rests on the macros' typical model and is an estimate. If the macros' real read at SS turns out slower than their 10% derate allows, the read data is registered at the macro pins. That takes the spare edge and gives 7 edges, the limit, and needs no other change. On the first routed layout at the grade, the translation arrays' paths stayed positive up to a late derate of about 1.44 on the macros (DR-33).
+
+*Throughput.* Every figure in Throughput counts cycles, and the RTL is unchanged, so the bench's 888 beats per 1,000 cycles at 256 bytes holds at either grade. At 1.2 GHz the target of 7 beats in 8 carries 7/8 x 32 bytes x 1.2 GHz = 33.6 GB/s. The target keeps its memory latency of 200 cycles. The same memory is 226 cycles at 833 ps, for which the window needs 17 descriptors in flight against its 16. A probe build of a copy of the bench at 226 cycles gave the same five figures as at 200 (888 to 997 beats per 1,000 cycles), so the bench's mix does not feel the shortfall (DR-36).
+
+*Scan shift and BIST.* Shift runs at 10 ns in either grade. BIST runs on the core clock, so its paths into the macros and to ``bist_fail`` are timed at 833 ps in ``func``, and some of them were among the five endpoints under zero at placement.
+
+Hazards of the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Hold at FF.* Faster cells and upsizing shorten the early paths too. The flow's hold margin is taken again from the measured gap between its hold slack and sign-off's at the grade, as in release 1.1.
+
+*Power and IR.* Dynamic power rises with the clock. The target is an energy per core cycle no more than 5% above release 1.2's (81.651 mW at 943 ps, 77.0 pJ a cycle), which is about 97 mW at 833 ps. Static drop follows the current, so the IR limits are checked again at the grade's virus power.
+
+*Clock latency against the ports.* Budgets count from the mean arrival at the port registers, so the tree's insertion delay does not eat into them, but the spread of port registers about that mean must stay within sign-off's port skew bound, which at 833 ps is the tighter one.
+
+*Leakage.* Each LVT cell leaks several times its RVT twin, so the record states leakage and the share in LVT cells.
 
 Floorplan
 ---------
@@ -569,12 +722,12 @@ The stage places the groups right after global placement, fixed, so that legalis
 Revision cells
 ~~~~~~~~~~~~~~
 
-``txg_revision`` gives each bit of the version field its own tie-high and tie-low cell, and the bit's net comes from the one that its parameter selects. The 16 cells stand side by side in pairs next to the APB read-data registers of the field, fixed and marked do-not-touch, so synthesis and the layout keep both cells of every pair. To change the version, a bit's net is moved from the output of one cell of its pair to the other, which touches only the wires and vias between two neighbouring pins. The base reads ``ID`` = 0x54584701.
+``txg_revision`` gives each bit of the version field its own tie-high and tie-low cell, and the bit's net comes from the one that its parameter selects. The 16 cells stand side by side in pairs next to the APB read-data registers of the field, fixed and marked do-not-touch, so synthesis and the layout keep both cells of every pair. To change the version, a bit's net is moved from the output of one cell of its pair to the other, which touches only the wires and vias between two neighbouring pins. Release 1.2's base read ``ID`` = 0x54584701 and its change in metal 0x54584702. From release 1.3 the RTL selects 0x02, so the layout reads 0x54584702.
 
 A change in metal
 ~~~~~~~~~~~~~~~~~
 
-A change starts from the base's routed database, which make rebuilds byte for byte from the frozen RTL and flow. The RTL, bench and document changes stand as patches in ``eco/``, which make applies to a copy. A script maps the patched logic onto free spares, moves their inputs from the ties to their nets, reroutes the changed nets and writes the new layout, and its own sign-off configuration holds the base's cells, fill, ports, pins, outline and the grid layers above M7 to the base. The first change, release 1.2, is described in the ECO plan (*TXG engineering change 1*).
+A change starts from the base's routed database, which make rebuilds byte for byte from the frozen RTL and flow. The RTL, bench and document changes stand as patches in ``eco/``, which make applies to a copy. A script maps the patched logic onto free spares, moves their inputs from the ties to their nets, reroutes the changed nets and writes the new layout, and its own sign-off configuration holds the base's cells, fill, ports, pins, outline and the grid layers above M7 to the base. The first change, release 1.2, is described in the ECO plan (*TXG engineering change 1*). Release 1.3 folds that change into the RTL, so ``eco/`` now records it and serves as the worked procedure for the next change, which starts from the base of the release it changes.
 
 Power grid and IR drop
 ----------------------
@@ -636,10 +789,10 @@ Targets and who checks them
      - Limit
      - Checked by
    * - Core clock at SS, 0.63 V, 100 C
-     - 943 ps, uncertainty 28 ps setup and 8 ps hold
+     - 833 ps (1.2 GHz grade) and 943 ps (1.06 GHz grade) on one layout, uncertainty 28 ps setup and 8 ps hold
      - Sign-off timing, every mode, slow and fast corners
    * - Port budgets
-     - Table above
+     - Port budgets, and Speed grades for the 1.2 GHz grade
      - Sign-off timing
    * - Throughput
      - 875 beats per 1,000 cycles or more
