@@ -3,6 +3,10 @@ TXG engineering change 1
 
 Release 1.2 adds an interrupt for the end of a translation invalidation and sets the version field of ``ID`` to 0x02. Software used to learn that an invalidation had finished only by polling ``XLATE_STATUS.INVALIDATE_BUSY``. The change is made in metal alone on the routed base of release 1.2, which holds the spare and revision cells of the specification (section Spare cells and revision cells).
 
+Release 1.3 folds this change into the RTL, the documents and the bench, so ``rtl/`` now equals the patched copy that ``make eco-src`` built at release 1.2's commit ``f5f4bef``. What stands in this folder applies to release 1.2's base. The patches, the mapping script, its make rules (``eco.mk``) and its sign-off configuration (``txg_eco.toml``, at ``signoff/`` in that commit) run from a checkout of ``f5f4bef``, whose Makefile includes ``eco.mk``. The tree of release 1.3 no longer includes ``eco.mk``, and CI no longer applies the patches, which would not apply to the folded tree.
+
+The folder stays as the worked procedure for the next change in metal. Such a change starts from the routed base of the release that it changes, with its patches applied to a copy of that release's tree, a mapping script on that base's spares and a configuration with a ``[frozen]`` table on that base, as here. The spare and revision cells stay in the flow, so every later base carries them.
+
 What changes
 ------------
 
@@ -51,7 +55,7 @@ The new registers are spare flops that are already on the core clock's tree and 
 Sign-off
 --------
 
-``signoff/txg_eco.toml`` (name ``txg-eco``) includes the same locked limits as the base. It reads the patched copy's ``design.json`` and the synthesized patched RTL, so the bench runs on the patched RTL and the changed netlist, and the changed netlist is proved equal to the patched RTL. Its ``[frozen]`` table starts from the base's routed database and keeps the base layers (cells and fill in their places), ports, pins, pin order and outline, and the layers V7 to M9, which carry only the power grid. Its goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` to 0 and record ``nets_rerouted``.
+``txg_eco.toml`` (name ``txg-eco``, at ``signoff/`` in ``f5f4bef``) includes the same locked limits as the base. It reads the patched copy's ``design.json`` and the synthesized patched RTL, so the bench runs on the patched RTL and the changed netlist, and the changed netlist is proved equal to the patched RTL. Its ``[frozen]`` table starts from the base's routed database and keeps the base layers (cells and fill in their places), ports, pins, pin order and outline, and the layers V7 to M9, which carry only the power grid. Its goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` to 0 and record ``nets_rerouted``.
 
 The project's checks run on the changed layout with ``make eco-checks``: skew, SLVT share, floorplan, scan shift, BIST on the netlist, four-state runs, IR drop and the abstract.
 

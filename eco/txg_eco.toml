@@ -1,3 +1,5 @@
+# Release 1.2's configuration, kept as the record of change 1. It runs from
+# a checkout of f5f4bef, where it stands in signoff/ and build/eco is made.
 # TXG sign-off configuration of the metal-only ECO on the routed base
 include = ["signoff/txg.limits.toml", "signoff/txg_bumps.toml"]
 name = "txg-eco"
