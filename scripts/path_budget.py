@@ -198,7 +198,11 @@ def period_loss(facts, clock):
 
 
 def budget_gain(facts, port):
-    _, delay = facts["port_delay"].get(port, (None, 0.0))
+    if abs(facts["clock_period"][CORE_CLOCK] - OLD_PERIOD) > 1e-6:
+        return 0.0
+    clock, delay = facts["port_delay"].get(port, (None, 0.0))
+    if clock != CORE_CLOCK:
+        return 0.0
     for old, new in NEW_BUDGET.items():
         if abs(delay - old) < 1e-6:
             return old - new
