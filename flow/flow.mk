@@ -57,6 +57,11 @@ export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE := 25
 export IO_PLACER_H := M4 M6
 export IO_PLACER_V := M3 M5
+
+# The 1.2 GHz grade takes the 1.06 GHz part's place in the chip, so its pins
+# are those of release 1.2's abstract. Left empty, the pin placer places them
+# by interface.
+export PIN_REFERENCE := handoff/reference/txg_release_1.2.lef
 export NOC_LAYER := M7
 export NOC_TRACK_STEP := 3
 
@@ -84,7 +89,7 @@ export SPARE_CLOCK := clk
 
 # Stages
 PNR_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/flow.mk
-FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/grid.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/grid.tcl $(PIN_REFERENCE)
 
 # A stage is redone when the contents of its own scripts change, not their
 # dates, or when the stage before it was redone. $(call stage_stamp,NAME,FILES)
@@ -141,9 +146,9 @@ check-floorplan-placed: $(RESULTS_DIR)/3_4_place.odb
 	@tail -n 1 $(REPORTS_DIR)/check_floorplan_placed.txt
 
 # The routed layout keeps the floorplan: pins, keep-outs and the M7 reservation
-check-floorplan-routed: $(FINAL).def
+check-floorplan-routed: $(PNR_DIR)/final/$(DESIGN_NAME).def
 	$(CHECK_FLOORPLAN) --settings $(FLOW_DIR)/flow.mk \
-	  --start $(RESULTS_DIR)/2_2_scan.def --placed $(FINAL).def \
+	  --start $(RESULTS_DIR)/2_2_scan.def --placed $(PNR_DIR)/final/$(DESIGN_NAME).def \
 	  > $(REPORTS_DIR)/check_floorplan_routed.txt 2>&1 || { grep '^FAIL' $(REPORTS_DIR)/check_floorplan_routed.txt; exit 1; }
 	@tail -n 1 $(REPORTS_DIR)/check_floorplan_routed.txt
 

@@ -5,6 +5,63 @@
 # pins sit on the east edge between the two translation pairs. All else is
 # on the west edge, clear of the ring-state macro.
 
+# Pins of a released abstract
+# A later grade takes the place of a released part in the chip, so with
+# PIN_REFERENCE set every signal pin gets the layer and shape that it has in
+# that abstract, and the placer places none. A port missing on either side
+# stops the floorplan.
+proc reference_pins {lef} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set shapes [dict create]
+  set pin ""
+  set stream [open $lef]
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} [string map {";" " "} $line]]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set use SIGNAL }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $use eq "SIGNAL"} {
+          dict lappend shapes $pin [list $layer {*}[lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]]
+        }
+      }
+      END { if {[lindex $words 1] eq $pin} { set pin "" } }
+    }
+  }
+  close $stream
+
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $shapes $name]} {
+      error "port $name has no pin in $lef"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $shapes $name] {
+      lassign $shape layer x1 y1 x2 y2
+      odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+    $bpin setPlacementStatus PLACED
+    dict unset shapes $name
+    incr placed
+  }
+  if {[dict size $shapes]} {
+    error "pins of $lef that are not ports: [dict keys $shapes]"
+  }
+  puts "pins placed as in $lef: $placed"
+}
+
+if {$::env(PIN_REFERENCE) ne ""} {
+  reference_pins $::env(PIN_REFERENCE)
+  return
+}
+
 proc bus_bits {pattern} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
