@@ -217,12 +217,14 @@ export MACRO_CLOCK_BUFFER_GAP := 3
 
 # Timing repair
 # The hold margin rests on the flow's hold slack against sign-off's on the
-# same endpoints at FF (make hold-correlation, release 1.0 layout): within
-# 30 ps of the limit the flow read at most 3.9 ps more than sign-off, and
-# up to 4.9 ps on paths with 80 ps of slack. The specification's 8 ps hold
-# uncertainty stays in the constraints on top of it.
+# same endpoints at FF (make hold-correlation). On the 1.2 GHz grade's
+# layout with a margin of 6 (run g1200-3) the flow read up to 5.55 ps more
+# than sign-off within 30 ps of the limit, and 5.92 ps over the whole
+# sample; release 1.1's rule (the largest gap, rounded up, plus 2 ps) gives
+# 8. The specification's 8 ps hold uncertainty stays in the constraints on
+# top of it.
 export SETUP_MARGIN := 10
-export HOLD_MARGIN := 6
+export HOLD_MARGIN := 8
 export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 
 # Routing
