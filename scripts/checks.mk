@@ -251,7 +251,7 @@ MODEL_DIR := $(CHECK_DIR)/model
 MODEL_LAYOUT ?= $(FINAL)
 MODEL_VIEWS ?= build/handoff
 MODEL_SIGNOFF ?= build/signoff/txg_1200/timing/func
-MODEL_SDC ?= $(if $(wildcard $(MODEL_LAYOUT)_func.sdc),$(MODEL_LAYOUT)_func.sdc,$(MODEL_VIEWS)/txg_func.sdc)
+MODEL_SDC ?= $(if $(wildcard $(MODEL_LAYOUT)_$(TXG_GRADE)_func.sdc),$(MODEL_LAYOUT)_$(TXG_GRADE)_func.sdc,$(MODEL_VIEWS)/txg_$(TXG_GRADE)_func.sdc)
 MODEL_CORNERS := ss tt ff
 
 # The chip derates the block's delay arcs as it derates its own cells, since
