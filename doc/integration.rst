@@ -1,14 +1,14 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Measured figures on this page come from run ``eco-1``, the sign-off of release 1.2's layout, and from the project's checks on the same build, unless another run is named. The release run ``release-3`` rebuilt that layout from a clean checkout and measured the same figures. Releases 1.0 and 1.1 have the same pins, outline and grid. Their chains were 16 flops shorter.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-3``, the sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 295.272 x 184.68 um (54,531 um2), fixed at RTL freeze (*TXG specification*, section RTL freeze). The M7 reservation and the bump lattice described below both count from its south-west corner, so a mirrored or rotated placement moves them and must be checked against the chip's grids.
 
-Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``eco-1``. The full list, with directions, is in *TXG interface*.
+Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``g1200-3``, whose layers and shapes are release 1.2's. The full list, with directions, is in *TXG interface*.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,47 @@ Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The 
      - 5
      - y = 111.5 to 115.4
 
-Every port of the AXI4, AXI4-Stream, doorbell and IOMMU interfaces is registered inside the block. The budget that each interface leaves outside the block is given in *TXG specification*, section Port budgets, and counts from the mean clock arrival at the registers given in the next section. The minimum input delay is 0, because hold is repaired inside the block. The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, so a longer wire outside needs a buffer near the pin.
+Every port of the AXI4, AXI4-Stream, doorbell and IOMMU interfaces is registered inside the block. The budget that each interface leaves outside the block is given for each grade under Speed grades below, and counts from the mean clock arrival at the registers given under Clocks. The minimum input delay is 0, because hold is repaired inside the block. The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output, so a longer wire outside needs a buffer near the pin.
+
+Speed grades
+------------
+
+The block comes in two speed grades on one layout. Both have the same outline, pins, bumps, grid and M7 reservation, so the chip takes the faster part in the slower one's place and changes nothing at the boundary but its timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz grade
+     - 1.06 GHz grade
+   * - Core period at SS
+     - 833 ps
+     - 943 ps
+   * - AXI4, AXI4-Stream, ``irq`` and core scan ports, outside budget
+     - 333 ps
+     - 377 ps
+   * - Doorbell
+     - 375 ps
+     - 424 ps
+   * - IOMMU port
+     - 458 ps
+     - 519 ps
+   * - APB, TAP, APB scan chain, and every port in ``shift``
+     - as the 1.06 GHz grade
+     - 5 ns, 8 ns, 377 ps and 4 ns
+   * - Virus power at TT
+     - 92.18 mW (``g1200-3``)
+     - not measured yet
+   * - Static drop at 1.25 times virus power, worst instance
+     - VDD 1.40%, VSS 1.57% at 119.3 mW
+     - not measured yet
+   * - Mode constraints
+     - ``txg_1200_func.sdc``, ``txg_1200_shift.sdc``
+     - ``txg_1060_func.sdc``, ``txg_1060_shift.sdc``
+
+The abstract and the Liberty views serve both grades, since a timing model holds arcs and no period. The chip times the block with the constraints of the grade that it builds.
+
+To take the faster part, the chip must do three things. First, it must time its own paths to the AXI4, stream, doorbell and IOMMU ports to the grade's budgets, which keep their share of the core period. The IOMMU port loses 61 ps outside, and its partner sits across the die, so the chip may have to move the partner's end nearer or add a register stage (DR-32 in *TXG design review*). Second, it must balance its partners against the clock latency of the new views (Clocks, below), because the latency moved with the new layout. Third, it must fit its own drop in the smaller share that the block leaves (Power, below).
 
 Clocks
 ------
@@ -72,7 +112,7 @@ Clocks
      - ``shift``
      - Relation
    * - ``clk``
-     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz grade) or 943 ps (1.06 GHz grade)
      - 10 ns
      - Core clock of the AXI4, AXI4-Stream, doorbell and IOMMU partners
    * - ``apb_clk``
@@ -86,7 +126,7 @@ Clocks
 
 Every clock has a setup uncertainty of 28 ps and a hold uncertainty of 8 ps in both modes.
 
-The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``eco-1`` with extracted parasitics to place the port budgets.
+The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``g1200-3`` with extracted parasitics to place the port budgets. The tree is the same at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -96,21 +136,21 @@ The block presents the following latency from each clock pin to its registers. E
      - ``apb_clk``
      - ``jtag_tck``
    * - SS, 0.63 V, 100 C
-     - 302 ps
-     - 135 ps
-     - 126 ps
+     - 306 ps
+     - 79 ps
+     - 99 ps
    * - TT, 0.70 V, 25 C
-     - 229 ps
-     - 102 ps
-     - 94 ps
+     - 233 ps
+     - 58 ps
+     - 71 ps
    * - FF, 0.77 V, 0 C
-     - 188 ps
-     - 83 ps
-     - 76 ps
+     - 192 ps
+     - 46 ps
+     - 56 ps
 
-These figures replace those that the notes gave for release 1.1 (313, 240 and 198 ps for ``clk``, 75, 55 and 44 ps for ``apb_clk``, 113, 85 and 68 ps for ``jtag_tck``). The run that measured the earlier figures is not recorded, so the difference, largest on ``apb_clk``, was not traced. The base of release 1.2 (``spares-1``) reads the same as ``eco-1`` within 0.1 ps.
+Release 1.2 (``eco-1``) read 302, 229 and 188 ps for ``clk``, 135, 102 and 83 ps for ``apb_clk``, and 126, 94 and 76 ps for ``jtag_tck``. The core clock's latency rose by 3.5 to 4.6 ps, and the two slow clocks' fell by 20 to 56 ps. Inputs have a minimum budget of 0 ps and the block's least hold slack at FF is 2.5 ps, so a chip balanced to release 1.2's views must balance again to the new ones (DR-39).
 
-The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 31.7 ps at SS, 27.9 ps at TT and 28.4 ps at FF on the layout of ``eco-1``, against a limit of 80 ps.
+The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 39.2 ps at SS, 30.0 ps at TT and 26.0 ps at FF on the layout of ``g1200-3``, against a limit of 80 ps.
 
 ``irq`` is a level in the ``clk`` domain and needs a synchronizer if the interrupt controller runs on another clock.
 
@@ -156,11 +196,11 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
      - Clock
      - Flip-flops in each
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 5, 10
      - ``clk``
      - 1,832
      - Same polarity
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
      - 1,833
      - Inverted
@@ -169,9 +209,9 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
      - 165
      - Inverted
 
-The lengths are those of release 1.2, 27,652 flip-flops in all. They include the 242 spare flip-flops (*TXG specification*, section Spare cells and revision cells), which is why each ``clk`` chain is 16 longer than in release 1.1. The engineering change of release 1.2 connects five of them as registers and leaves every chain as it was. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
+The lengths are those of release 1.3, 27,657 flip-flops in all. They include the 242 spare flip-flops (*TXG specification*, section Spare cells and revision cells) and the five registers of engineering change 1, which release 1.3 synthesizes with the rest. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
 
-On the layout of ``eco-1`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
+On the layout of ``g1200-3`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -183,14 +223,14 @@ Memory BIST runs a March C- over all 13 macros at the core clock. It is started 
 3. Bit 1 is the pass bit, and bits 14:2 hold a fail bit for each macro (cache macros 0 to 3, ring state 4, reorder buffer 5 to 12). A clean run reads ``0x0003``.
 4. Load ``BIST_CONTROL`` and shift a 0 to end the run.
 
-Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``eco-1`` BIST passed on all 13 macros of the final netlist.
+Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-3`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
 
 Spare cells and changes in metal
 --------------------------------
 
 The block carries 121 groups of spare cells, 2,299 cells in all, whose instance names begin with ``spare_``, and the version field of ``ID`` comes from 16 revision cells in ``u_apb.u_revision`` (*TXG specification*, section Spare cells and revision cells). A later fix can therefore be made in metal alone. Such a change keeps every cell and fill cell of the base in its place, the ports, pins and outline, and the grid on V7 to M9, so the block's footprint, pins, bumps and M7 reservation stay as they are, and the chip takes a new GDS, netlist, SPEF, abstract and timing views.
 
-Release 1.2 is the first such change (*TXG engineering change 1*). It adds ``XLATE_STATUS.INVALIDATE_DONE`` and its enable in ``IRQ_ENABLE`` bit 1, which raise ``irq`` when a translation invalidation ends, and ``ID`` reads 0x54584702. The registers are given in full by *TXG interface* with the change's patch applied. Software that never sets ``IRQ_ENABLE`` bit 1 sees the block as before, apart from ``ID`` and the new status bit.
+Release 1.2 was the first such change (*TXG engineering change 1*). It added ``XLATE_STATUS.INVALIDATE_DONE`` and its enable in ``IRQ_ENABLE`` bit 1, which raise ``irq`` when a translation invalidation ends, and ``ID`` reads 0x54584702. Release 1.3 carries the same function in its RTL, and *TXG interface* gives the registers in full. Software that never sets ``IRQ_ENABLE`` bit 1 sees the block as release 1.1, apart from ``ID`` and the new status bit. The procedure in ``eco/`` applies to release 1.2's base. A change in metal to release 1.3 would start from release 1.3's routed base in the same way, since its spare and revision cells are in place.
 
 M7 reservation
 --------------
@@ -214,29 +254,29 @@ The specification's limits are a static drop of 3% per rail at every instance an
 .. list-table::
    :header-rows: 1
 
-   * - Check (``eco-1``)
+   * - Check (``g1200-3``, 1.2 GHz grade)
      - Limit
      - Block
      - Left for the chip
-   * - Every instance, project IR script at 1.25 times virus power (105.3 mW)
+   * - Every instance, project IR script at 1.25 times virus power (119.3 mW)
      - 3%, 21.0 mV at 0.70 V
-     - VDD 1.23% (8.6 mV), VSS 1.40% (9.8 mV)
-     - VDD 1.77% (12.4 mV), VSS 1.60% (11.2 mV)
+     - VDD 1.40% (9.8 mV), VSS 1.57% (11.0 mV)
+     - VDD 1.60% (11.2 mV), VSS 1.43% (10.0 mV)
    * - Every clock-tree cell, same run
      - 2%, 14.0 mV
-     - VDD 1.21% (8.5 mV), VSS 1.30% (9.1 mV)
-     - VDD 0.79% (5.5 mV), VSS 0.70% (4.9 mV)
-   * - Largest drop, sign-off at 1.0 times virus power (81.7 mW)
+     - VDD 1.40% (9.8 mV), VSS 1.46% (10.2 mV)
+     - VDD 0.60% (4.2 mV), VSS 0.54% (3.8 mV)
+   * - Largest drop, sign-off at 1.0 times virus power (92.2 mW)
      - 2.4%, 16.8 mV
-     - VDD 0.69%, VSS 0.84%
-     - VDD 1.71%, VSS 1.56%
+     - not yet read: the run stopped before its report
+     - 
 
-The clock-tree row binds. On VSS it leaves 0.70% of the supply (4.9 mV) at 1.25 times virus power for everything outside the block. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
+The clock-tree row binds. On VSS it leaves 0.54% of the supply (3.8 mV) at 1.25 times virus power for everything outside the block, against 0.70% (4.9 mV) in release 1.2, because the faster grade draws more current through the same grid. The macros' power in the script is the specification's energy per access at the grade's clock. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
 
 Hand-off views
 --------------
 
-``make eco-handoff`` gathers the views of the release, the changed layout, in ``build/eco/handoff/``, and ``make handoff`` those of the base in ``build/handoff/``. The abstract, the timing views, the two modes' constraints and the IR map are committed in ``handoff/``, whose README lists which run and commit made them, and the GDS, netlist and parasitics are listed there by checksum. The views of the release come from the layout that passed sign-off.
+``make handoff`` gathers the views of the release in ``build/handoff/``. The abstract, the timing views, each grade's two modes' constraints and the IR map are committed in ``handoff/``, whose README lists which run and commit made them, and the GDS, netlist and parasitics are listed there by checksum. The views come from the layout that passed sign-off at the 1.2 GHz grade, and serve both grades.
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +289,14 @@ Hand-off views
    * - LEF abstract (``txg.lef``)
      - Outline, signal pins on M3 to M6, VDD and VSS pins on the M9 straps, and obstructions as described under M7 reservation.
    * - Liberty (``txg.ss.lib``, ``txg.tt.lib``, ``txg.ff.lib``)
-     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*), and on those of release 1.2 (``make eco-model-compare``) within 25.8 ps of ``eco-1`` and at most 7.3 ps optimistic (*TXG release 1.2 record*). The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
+     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*), and on those of release 1.2 (``make eco-model-compare``) within 25.8 ps of ``eco-1`` and at most 7.3 ps optimistic (*TXG release 1.2 record*). The views of release 1.3 were not compared again, since ``make model-compare`` needs a whole sign-off run of the release layout's timing and was not run on ``g1200-3``. A timing model's table serves the early and the late path alike, so the views cannot carry the derate themselves, and the chip keeps applying it on the instance. The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
    * - Netlist (``txg.v``)
      - The final Verilog netlist with scan, without tap and fill cells and without supply connections. It holds the spare cells, the taken ones as logic.
    * - SPEF (``txg.spef``)
      - Parasitics of the final layout. ASAP7 has one set of extraction rules, so one extraction serves every corner.
-   * - SDC (``txg_func.sdc``, ``txg_shift.sdc``)
-     - The constraints of the two modes that sign-off times, written from the routed design with each port budget's reference register resolved to a clock pin inside the block, so that they read in any static timing tool. The function mode holds ``test_mode`` and ``scan_en`` at 0 and the shift mode at 1. The reference register is the one whose clock arrival lies nearest the mean, found on the layout's own extraction, and sign-off may find a neighbour a few picoseconds away on its own.
+   * - SDC (``txg_1200_func.sdc``, ``txg_1200_shift.sdc``, ``txg_1060_func.sdc``, ``txg_1060_shift.sdc``)
+     - For each grade, the constraints of the two modes that sign-off times, written from the routed design with each port budget's reference register resolved to a clock pin inside the block, so that they read in any static timing tool. The function mode holds ``test_mode`` and ``scan_en`` at 0 and the shift mode at 1. The reference register is the one whose clock arrival lies nearest the mean, found on the layout's own extraction, and sign-off may find a neighbour a few picoseconds away on its own.
    * - IR map (``txg_ir_map_estimate.png``, ``txg_ir_report_estimate.txt``)
-     - Static drop on each rail at 1.25 times virus power, with the macros at the specification's power, marked as an estimate. ``make eco-checks`` (part of ``make signoff``) writes the map, the report with its 50 um tiles and the drop of every instance (``ir_instances_estimate.csv``, not committed) to ``build/eco/checks/ir/``.
+     - Static drop on each rail at 1.25 times the 1.2 GHz grade's virus power, with the macros at the specification's energy per access at that grade's clock, marked as an estimate. ``make ir`` (part of ``make signoff``) writes the map, the report with its 50 um tiles and the drop of every instance (``ir_instances_estimate.csv``, not committed) to ``build/checks/ir/``.
 
 The README states whether the delivered build is signed off and against which figures.

@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 943 ps. Every port below except APB and the TAP is timed to it.
+     - Core clock, 833 ps in the 1.2 GHz grade and 943 ps in the 1.06 GHz grade. Every port below except APB and the TAP is timed to it.
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a synchronizer.

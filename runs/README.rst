@@ -257,8 +257,38 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - the layout of ``eco-1``, every sign-off figure equal
      - `release-1.2.rst`_
+   * - ``g1200-1``
+     - ``7a1c41d``
+     - whole sign-off at the 1.2 GHz grade, stopped after the electrical check failed the buffer of ``jtag_trst_n``
+     - +28.0
+     - 0
+     - +5.2 (FF)
+     -
+     - 0
+     - first layout at 833 ps
+     - `release-1.3.rst`_
+   * - ``g1200-2``
+     - ``87cd89e``
+     - whole sign-off at the 1.2 GHz grade, stopped after 11 checks had passed, when the abstract check found 900 pins moved from release 1.2's
+     - +33.5 in the flow
+     - 0
+     - +6.1 in the flow
+     -
+     -
+     - input buffers kept
+     - `release-1.3.rst`_
+   * - ``g1200-3``
+     - ``d2d3b95``
+     - whole sign-off at the 1.2 GHz grade, stopped when the machine was shut down in the constraints audit, after 24 checks had passed; no record written
+     - +43.3
+     - 0
+     - +2.5 (FF)
+     -
+     - 0
+     - release 1.2's pins, hold margin 6 ps
+     - `release-1.3.rst`_
 
-``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, and so is that of ``eco-1`` and ``release-3``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``).
+``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, and so is that of ``eco-1`` and ``release-3``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``). Release 1.3 adds ``txg_1200`` (``g1200-3``); the ``txg`` rows are to be renewed by the 1.06 GHz grade's first run on the new layout.
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst
@@ -270,3 +300,4 @@ Each run that decided something has a record here. Figures come from the stage's
 .. _release-1.0.rst: release-1.0.rst
 .. _release-1.1.rst: release-1.1.rst
 .. _release-1.2.rst: release-1.2.rst
+.. _release-1.3.rst: release-1.3.rst

@@ -1,49 +1,50 @@
 # TXG
 
-TXG is the virtio packed-ring transmit gather engine of a virtualization-offload DPU, one for each 200 Gb/s port. A doorbell wakes one of 64 transmit queues, walker contexts fetch the queue's descriptors over a 256-bit AXI4 manager port, a two-stage translation cache maps guest I/O addresses to host pages, the buffers are read into a reorder buffer and stitched into whole packets on a 256-bit AXI4-Stream, and used descriptors are written back. It is one flat block in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) with 13 SRAM macros.
+TXG is the virtio packed-ring transmit gather engine of a virtualization-offload DPU, one for each 200 Gb/s port. A doorbell wakes one of 64 transmit queues, walker contexts fetch the queue's descriptors over a 256-bit AXI4 manager port, a two-stage translation cache maps guest I/O addresses to host pages, the buffers are read into a reorder buffer and stitched into whole packets on a 256-bit AXI4-Stream, and used descriptors are written back. It is one flat block in ASAP7 with 13 SRAM macros, in two speed grades on one layout: 1.2 GHz (833 ps at SS, 0.63 V, 100 C) and 1.06 GHz (943 ps).
 
 ![Routed layout](runs/txg_routed.png)
 
-The picture is the routed design of release 1.2, drawn by `make eco-picture`: the layout of the engineering change on the base with spare cells, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.2.rst` also shows its placement with the spare groups, the spares that the change took and the revision cells marked (`make eco-picture-spares`).
+The picture is the routed layout of release 1.3, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.2 is signed off.** Release 1.2 puts spare cells and revision cells into the base and adds an invalidation-done interrupt in metal alone, as the engineering change *TXG engineering change 1* (`eco/`). Its release run `release-3`, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of commit `f5f4bef` with an empty build folder, rebuilt the base and the change byte for byte to their checksums, ended in SIGNOFF PASS on the change's configuration and passed the project's 7 steps. The whole sign-off of the base (run `spares-1`, commit `ced5f2e`) and of the change (run `eco-1`, commit `d8358ab`) had each ended in SIGNOFF PASS on one build and recorded its figures, and `release-3` found every figure equal. `signoff/pending` is empty. The section Releases below gives every release, and `runs/release-1.2.rst` the record of 1.2.
+**Release 1.3 is in progress and not yet signed off as a release.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps, and run `g1200-3`, the whole sign-off of that layout at the 1.2 GHz grade (commit `d2d3b95`), passed every check up to the constraints audit (24 checks) and was stopped in that audit when the machine was shut down, so it wrote no record. The same layout's sign-off at the 1.06 GHz grade (`make signoff-1060`) and the release run (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout) have not been run yet, and the flow's hold margin is to move from 6 to 8 ps by the measured correlation at the grade before them (Open, below). Release 1.2, signed off by its release run `release-3`, is the released block until then, and stays buildable at commit `f5f4bef`.
 
 ## Targets and results
 
-Figures come from run `eco-1`, the whole sign-off of release 1.2's layout (the engineering change on the base), and from the project's checks on the same build, at commit `d8358ab`. Figures of the base come from run `spares-1` on the same build. `runs/signoff.csv` holds the figures that both runs recorded, `txg` for the base and `txg-eco` for the change. The release run `release-3`, on a clean checkout of commit `f5f4bef`, rebuilt the same layout and measured every figure below again with the same result. The commits after `d8358ab` add documents, the sign-off records, the IR map of the change, a make target that compares the change's timing views, two CI steps and comments in the sign-off configurations, and change no layout; those after `f5f4bef` change documents and add the script and make target that draw the placement picture of the spares.
+Figures come from run `g1200-3`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `d2d3b95`. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, beside those of release 1.2's runs (`txg`, `txg-eco`). The commits after `d2d3b95` add documents, the probes' make targets and the IR map, and change no layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup and hold | 943 ps at SS, every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +69.4 ps at SS, hold +5.0 ps at FF | `eco-1` |
-| Port budgets | AXI4 and stream 377 ps, doorbell 424 ps, IOMMU 519 ps, APB 5 ns | within the slack above; the constraints audit (clocks, sdc, constrained, exceptions) passes | `eco-1` |
-| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `eco-1` |
+| Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +43.3 ps at SS, hold +2.5 ps at FF | `g1200-3` |
+| Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit of `g1200-3` did not finish | `g1200-3` |
+| 1.06 GHz grade | 943 ps and its budgets, on the same layout | not run yet | |
+| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-3` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
-| Core clock skew | 80 ps or less | 31.7 ps at SS, 27.9 ps at TT, 28.4 ps at FF, over every flip-flop and macro clock pin | `eco-1` |
-| SLVT cells | 25% or less | 0.01% of the standard cells | `eco-1` |
-| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.23% (clock tree 1.21%), VSS 1.40% (clock tree 1.30%), at 105.3 mW; estimate | `eco-1` |
-| Outline | 1.6:1 at 52% starting utilization, die at most 54,531 um2 | core 288.36 x 180.36 um (1.599:1), 51.98%; die 295.27 x 184.68 um (54,531 um2) | `eco-1` |
-| Cells | about 50,000 (estimate) | 112,211 after synthesis, 123,814 standard cells placed, 125,187 routed, `WALKERS` = 4 | `spares-1` |
-| Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.42%; 24.04 um at most | `spares-1` |
-| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0 and 0; 45 spares taken, 108 nets rerouted, the base's layers, ports, pins, outline and V7 to M9 unchanged | `eco-1` |
-| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,652 flops); four-state: no control output unknown after reset | `eco-1` |
-| Equivalence | the final netlist equals the RTL | the changed netlist equals the patched RTL | `eco-1` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on a clean checkout (31 passed, none failed), and for the base (`spares-1`) and the change (`eco-1`) on one build | `release-3`, `spares-1`, `eco-1` |
+| Energy per core cycle | at most 5% above release 1.2's 77.0 pJ, about 97 mW at 833 ps | 92.18 mW at TT in the virus run, 76.8 pJ a cycle | `g1200-3` |
+| Core clock skew | 80 ps or less | 39.2 ps at SS, 30.0 ps at TT, 26.0 ps at FF, over every flip-flop and macro clock pin | `g1200-3` |
+| SLVT cells | 25% or less | 0.04% of the standard cells (LVT 11.4%) | `g1200-3` |
+| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.57% (clock tree 1.46%), at 119.3 mW; estimate | `g1200-3` |
+| Outline and pins | release 1.2's die, core and pins | die 295.27 x 184.68 um, core 288.36 x 180.36 um; the abstract's outline and all 1,266 pins equal release 1.2's | `g1200-3` |
+| Cells | about 50,000 (estimate) | 112,830 after synthesis, 126,907 standard cells routed, `WALKERS` = 4 | `g1200-3` |
+| Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.38%; 24.04 um at most | `g1200-3` |
+| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,657 flops); four-state: no control output unknown after reset | `g1200-3` |
+| Equivalence | the final netlist equals the RTL | passes | `g1200-3` |
+| Sign-off | SIGNOFF PASS with `--release` | not yet: `g1200-3` was stopped in the constraints audit | `g1200-3` |
 
-Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. Sign-off's power for the virus run at TT is 81.65 mW on both the base and the changed layout (81.648 and 81.651 mW), against 81.44 mW in release 1.1, and its own static drop at that power is 0.69% on VDD and 0.84% on VSS on both layouts. `runs/release-1.2.rst` holds the record of release 1.2, with release 1.1's figure beside each of the base's.
+Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.713 mW, 97.8% of it in the macros' views; of the standard cells' 0.037 mW, 57% is in the LVT cells. `runs/release-1.3.rst` holds the record, with release 1.2's figure beside each.
 
 ## RTL freeze
 
-The RTL is frozen at commit `689b5bd` with `WALKERS` = 4. The one change since is commit `e0a0bda` for release 1.2, which takes the version field of `ID` from the revision cells of `txg_revision`, still 0x01 in the base, because a constant folded into the read logic could not be changed in metal (*TXG specification*, section Spare cells and revision cells). The engineering change's RTL stands as a patch in `eco/`, applied to a copy, so `rtl/` stays as it is. The outline is a 288.36 x 180.36 um core (52,009 um2) in a 295.27 x 184.68 um die (54,531 um2), which the floorplan takes from the flow settings and the locked limits hold as a goal. When the crossing exceptions were restated, synthesis, which reads the flow constraints, mapped the same RTL to 112,216 cells in place of 112,564. From freeze on, CI also runs the coverage check, and an RTL change needs a reason from a report, a review finding or a failing test. The specification gives the derivation.
+The RTL was frozen at commit `689b5bd` with `WALKERS` = 4. Commit `e0a0bda` for release 1.2 took the version field of `ID` from the revision cells of `txg_revision`, because a constant folded into the read logic could not be changed in metal (*TXG specification*, section Spare cells and revision cells). Release 1.3 folds engineering change 1 into `rtl/` (commit `e34c979`), which then equals byte for byte the patched copy that `make eco-src` builds at release 1.2's commit, and `ID` reads 0x54584702. The 1.2 GHz grade needed no other RTL change (*TXG specification*, section Speed grades). The outline is a 288.36 x 180.36 um core (52,009 um2) in a 295.27 x 184.68 um die (54,531 um2), which the floorplan takes from the flow settings and the locked limits hold as a goal. From freeze on, CI also runs the coverage check, and an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Status
 
 Done:
-- Specification, interface and unit documents, the review table with its 27 findings, integration notes (`doc/`).
+- Specification, interface and unit documents, the review table, integration notes (`doc/`).
 - Murphi models of the ring protocol and the walker pipeline, and the Python reference model with its cases (`model/`, `tests/cases/`).
-- The whole RTL at full size with all 13 macros behind wrappers (`rtl/`), frozen.
+- The whole RTL at full size with all 13 macros behind wrappers (`rtl/`), frozen, with engineering change 1 folded in for release 1.3.
 - The self-checking testbench, 12 runs, all passing on the RTL and on both netlists, with coverage and the mutant check passing (`tb/`). The throughput run measures five packet sizes, and a sweep run catches a lookup let through during an invalidation.
-- Constraints by mode, the sign-off configuration, synthesis, and the whole flow from floorplan to GDS with scan, clock tree, routing, an ECO stage and the hand-off views (`constraints/`, `signoff/`, `flow/`, `tools/`). Each crossing exception names its launching registers, and `scripts/crossing_bounds.tcl` showed the same bound on every path between clocks before and after that change.
+- Constraints by mode for both speed grades from one source (`constraints/txg_grade.tcl`), the sign-off configurations of both grades on one shared file (`signoff/txg_1200.toml`, `signoff/txg.toml`, `signoff/txg_block.toml`), synthesis, and the whole flow from floorplan to GDS with scan, clock tree, routing, an ECO stage and the hand-off views (`constraints/`, `signoff/`, `flow/`, `tools/`). Each crossing exception names its launching registers, and `scripts/crossing_bounds.tcl` showed the same bound on every path between clocks before and after that change.
 - The project's checks: floorplan (with the frozen outline), equivalence of the placed netlist with the RTL, clock skew, SLVT, IR, scan shift, four-state and netlist BIST, each seen to fail on its bad case (`scripts/`, `tools/`).
 - `make signoff` from a clean checkout ends in SIGNOFF PASS, recorded in `runs/signoff.csv` (`runs/closure.rst`).
 - Integration notes for the chip team: pins, clocks and their latency, resets, the test port with every chain's length, the M7 reservation, bumps, the share of the IR budget left to the chip and the caveats of each view (`doc/integration.rst`).
@@ -52,28 +53,34 @@ Done:
 - The Liberty views compared with sign-off's timing at 17 sample ports and every corner (`make model-compare`, `runs/release-1.0.rst`). The views' clock-to-output arcs carry no on-chip-variation derate, and the integration notes give the derate that the chip must apply to the instance.
 - Every clocked input of the bench changes a fixed delay after its launching edge, so no netlist simulation can race (`tb/README.rst`).
 - Releases 1.0, 1.1 and 1.2 (below), each signed off by its release run from a clean checkout.
-- Spare cells and revision cells in the base (`flow/spares.tcl`, `rtl/txg_revision.sv`): 121 groups, 2,299 cells, 1.42% of the standard-cell area, every row point within 24.0 um of a spare flop, measured by `make spares`, which fails on its bad case (`make spares-bad`). The base's whole sign-off run `spares-1` passed and was recorded.
-- The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches applied to a copy, the script that maps the patched logic onto 45 spares and routes it in metal alone, its own sign-off configuration with a frozen table on the base (`signoff/txg_eco.toml`), its whole sign-off run `eco-1` and the project's checks on its layout (`make eco-checks`).
-- The review of release 1.2's plan, findings DR-28 to DR-31 (`doc/design_review.rst`), each fixed.
+- The 1.2 GHz grade's plan with its path budget from release 1.2's sign-off (*TXG specification*, section Speed grades, `scripts/path_budget.py`), and its review, findings DR-32 to DR-39, each fixed or answered by a probe (`make probe-macro-derate`, `make probe-latency`).
+- The layout of the grade, closed at 833 ps with no RTL change, with release 1.2's pins taken from its abstract (`handoff/reference/`), which the abstract check compares, and each input pin's buffer kept through every repair. Its whole sign-off `g1200-3` and the project's checks on its build (`runs/release-1.3.rst`).
+- Spare cells and revision cells in the flow (`flow/spares.tcl`, `rtl/txg_revision.sv`): 121 groups, 2,299 cells, 1.38% of the standard-cell area in release 1.3, every row point within 24.0 um of a spare flop, measured by `make spares`, which fails on its bad case (`make spares-bad`). The mix is taken from each layout's own placed netlist.
+- The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches, the script that maps the patched logic onto 45 spares and routes it in metal alone, and its sign-off configuration with a frozen table on the base (`eco/txg_eco.toml`). They apply to release 1.2's base and run from a checkout of `f5f4bef`, and stay as the worked procedure for the next change in metal. CI no longer applies the patches, which are in the RTL.
+- The reviews of release 1.2's plan (DR-28 to DR-31) and of release 1.3's (DR-32 to DR-39) in `doc/design_review.rst`.
 - Hold repair measured on the routed database by class, stage and miss before repair, the flow's hold slack against sign-off's on every endpoint of both modes, and each stage's hold estimate against the next stage's (`make hold-classes`, `make hold-correlation`, `make hold-stages`), each failing on its bad case.
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- The release run of release 1.2 signs off the change's configuration; the base's configuration passed whole in `spares-1`, without `--release`, and the release run holds the rebuilt base to that run's checksums.
+- Release 1.3 is not yet signed off as a release. Three runs remain, each long enough for a session of its own: the next layout with `HOLD_MARGIN` = 8 ps and its whole sign-off at the 1.2 GHz grade, the 1.06 GHz grade's sign-off of the same layout (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, then with `--release`), and the release run. `make hold-correlation` on `g1200-3` found the flow up to 5.55 ps optimistic on hold under 30 ps, which the margin of 6 ps covers with 0.45 ps to spare, against 2.1 ps by the rule of release 1.1, which gives 8 ps. Sign-off's hold at FF is +2.5 ps.
+- The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and the Liberty reader of the layout tools ignores the tables of early and late derates (the machine's notes). The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
-- The cell count is 2.24 times the specification's estimate; it passes the sign-off's size check.
+- The cell count after synthesis is 2.26 times the specification's estimate (112,830); it passes the sign-off's size check.
 - Two mutants of the default draw survive. `runs/closure.rst` shows why neither can change an output in a reachable state: the completion writer's table index away from its scan state, and `EXERCISE_MACROS` writes to idle reorder-buffer slots.
 
 Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - The block has no capture patterns, so the logic of the engineering change, like the rest of the block's, is tested by the bench alone; scan shift reaches its five flops (DR-30).
 - The bench cannot show from the ports that a clear of `INVALIDATE_DONE` met the set in its own cycle, only that the arrival of the clear passed over it, and it does not measure the one-cycle lag of `irq` behind its sources (*TXG testbench*, with the change's patch).
-- The spare mix was taken from release 1.1's routed netlist. In the base of release 1.2, AO22x1 has overtaken AO332x1 as the tenth most used logic cell, so the groups hold nine of the base's own ten.
-- The detailed router leaves shapes against a blockage out of its violation count, so the change's script would not stop on a wire on a reserved M7 track. The floorplan check on the changed layout covers that case (`tools/README.rst`).
+- The spare stage takes its mix from the placed netlist, by master, so the LVT AO32x1 counts as a kind of its own. In release 1.3 the groups hold nine of the routed netlist's ten most used logic cells, with the LVT AO32x1 in place of AO332x1.
+- The detailed router leaves shapes against a blockage out of its violation count, so a change's script would not stop on a wire on a reserved M7 track. The floorplan check on the routed layout covers that case (`tools/README.rst`).
+- The grade's port budgets keep their share of the core period, so the chip's own paths to the ports lose time too: 61 ps outside on the IOMMU port, whose partner sits across the die (DR-32).
+- The nested hit at 833 ps rests on the macros' 10% derate. With a late derate of 1.45 on the macros two endpoints missed, by 15.8 and 1.0 ps (DR-33), and the fallback is a register at the macros' read data.
+- The throughput target counts a 200-cycle memory latency, which is 226 cycles of the same memory at 833 ps. The bench cannot set it, and a probe copy at 226 cycles gave the same figures (DR-36).
 - Throughput at 256 bytes has 13 beats of margin (888 against 875). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build, and with every packet in two buffers the figure was 878 to 880. That queue is the place to add margin.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
-- Hold at FF is closer to the limit than in release 1.0, because the flow's hold margin is now 6 ps, set from the measured gap to sign-off (at most 3.9 ps near the limit). A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, but no margin beyond it for that.
-- Most of the hold cells left (215 of 230 in the base of release 1.2) pad the inputs `m_axi_rdata` and `iommu_rsp_page`, whose 0 ps minimum budget meets the whole derate of the capture clock. Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
+- Hold at FF is +2.5 ps at sign-off at the 1.2 GHz grade, on `iommu_req_ready` into `u_xlate.iommu_req_valid`, an input with a 0 ps minimum budget. A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, but no margin beyond it for that, and the next layout's margin of 8 ps is meant to give some back.
+- Most of the hold cells (265 of 362 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 82 more pad macro inputs. Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
 - The scan chains follow a walk over the clock tree, and where the walk steps from one subtree to the next a hop can be long; those nets are buffered for slew.
 - The flow sets the clock wires' resistance and capacitance for the tree builder. On the placement estimates that setting has no effect, and whether the tree builder uses it was not measured.
 - Every setting of the layout flow stands in `flow/flow.mk`, whose contents the floorplan stage depends on, so any edit to it reruns the flow from the floorplan.
@@ -101,7 +108,22 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 | SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `155e10dd4d6d6884582062edad19fce1aa29a0e097b178f22b5e5195aca4a6e5` | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` (base `38ca6d9b8d08043f8e028c299d0f001d2fd6f6eb31743a7898a851388260cb4f`) |
 | Record | `runs/release-1.0.rst` | `runs/release-1.1.rst` | `runs/release-1.2.rst` |
 
-A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base`, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). The hand-off views of releases 1.0 and 1.1 are in their commits' `handoff/`; those of 1.2 are in `handoff/` now.
+A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in its commit's `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base` there, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). Each release's hand-off views are in its commit's `handoff/`, and `handoff/README.rst` lists every release's checksums. `handoff/` now holds the views of release 1.3's layout of `g1200-3`, whose checksums stand in `handoff/SHA256SUMS`.
+
+Release 1.3 in progress, against release 1.2:
+
+| Item | Release 1.2 | Release 1.3 at 1.2 GHz | Release 1.3 at 1.06 GHz |
+| --- | --- | --- | --- |
+| Commit and run | `f5f4bef`, `release-3` | `d2d3b95`, `g1200-3` (whole sign-off, not the release run) | not run |
+| Core period, port budgets (AXI4, doorbell, IOMMU) | 943 ps; 377, 424, 519 ps | 833 ps; 333, 375, 458 ps | 943 ps; 377, 424, 519 ps |
+| Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +43.3 ps, +2.5 ps | |
+| Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.18 mW; 76.8 pJ | |
+| IR, project script at 1.25 times | VDD 1.23%, VSS 1.40% at 105.3 mW | VDD 1.40%, VSS 1.57% at 119.3 mW | |
+| Standard cells routed, hold cells | 125,187, 230 | 126,907, 362 | the same layout |
+| GDS SHA-256 | `88719416357bcdb4b55cf26454cc40fbfb5632e1380f06b658329030e04063ba` | `fa97ecbcc0daa4173d568fc9f7c0a2c9e5a891bd530e2b4ff17773d005fef69e` | the same layout |
+| Netlist SHA-256 | `d3be3fdffc6754f14f6e0eb82f4143207c72f2d39a798fdc03e2bd70e695e052` | `6fbf56ac261bdc308688cb9f32bcac02b573f39e8b8667791874be311279023e` | the same layout |
+| SPEF SHA-256 | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` | `16fe8eb73ee290c4ba95757b7130e2ac037b011d368c0dbde3583c4b34202b75` | the same layout |
+| Record | `runs/release-1.2.rst` | `runs/release-1.3.rst` | `runs/release-1.3.rst` |
 
 The four exit criteria on each release's build:
 
@@ -114,7 +136,7 @@ The four exit criteria on each release's build:
 
 ## Building
 
-`make` synthesizes the block. `make pnr-place` runs the layout through detailed placement, `make bench` runs the testbench, `make ci` runs what CI runs (the test command of `.ci/run`), `make handoff` builds the hand-off views of the base (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and both modes' SDC) into `build/handoff/`, `make handoff-check` holds the change's GDS, netlist and SPEF to the checksums in `handoff/SHA256SUMS`, `make model-compare` times the Liberty views against the flat layout and a finished sign-off run, `make spares` measures the spare cells of the base, `make eco-layout` makes the engineering change on the routed base (`eco/README.rst` lists its other targets), `make eco-checks` runs the project's checks on the changed layout, `make handoff-base-check` holds the base to `handoff/SHA256SUMS.base`, and `make signoff` rebuilds the base and the change to GDS and the hand-off views, signs off the change and then runs the project's own checks. Build results go to `build/`, which may be a link to a cache folder.
+`make` synthesizes the block at the 1.2 GHz grade. `make pnr-place` runs the layout through detailed placement, `make bench` runs the testbench, `make ci` runs what CI runs (the test command of `.ci/run`), `make handoff` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and both grades' mode constraints) into `build/handoff/`, `make handoff-check` holds the GDS, netlist and SPEF to the checksums in `handoff/SHA256SUMS`, `make model-compare` times the Liberty views against the flat layout and a finished sign-off run, `make spares` measures the spare cells, `make grade-checks` runs the project's checks on the routed layout, `make probe-macro-derate` and `make probe-latency` repeat the two probes of the grade's review, and `make signoff` rebuilds the layout to GDS and the hand-off views, signs it off at the 1.2 GHz grade and then runs the project's own checks. `make signoff-1060` signs off the same layout against the 1.06 GHz grade's limits. `SIGNOFF_FLAGS` passes options such as `--release` to both. Build results go to `build/`, which may be a link to a cache folder.
 
 The project needs the `signoff` command (the sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Python 3, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `make model` also needs rumur.
 
@@ -129,9 +151,9 @@ The project needs the `signoff` command (the sign-off), the synthesis, layout, s
 | `constraints/` | SDC for the functional and shift modes and for the flow |
 | `flow/` | Layout scripts and settings by stage |
 | `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configuration, locked limits, bump feed points, pending misses |
+| `signoff/` | Sign-off configurations of both grades, locked limits, bump feed points, pending misses |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | Specification, interface, units, integration notes, review table |
-| `eco/` | The engineering change of release 1.2: its plan, patches, script and make rules |
+| `eco/` | The engineering change of release 1.2, which applies to its base: plan, patches, script, make rules and sign-off configuration |
 | `handoff/` | The committed hand-off views, the IR map and the checksums of the views kept out of the repository |
 | `runs/` | Table of runs, their records and the layout picture |
