@@ -1,14 +1,14 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-3``, the sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-4``, the sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 295.272 x 184.68 um (54,531 um2), fixed at RTL freeze (*TXG specification*, section RTL freeze). The M7 reservation and the bump lattice described below both count from its south-west corner, so a mirrored or rotated placement moves them and must be checked against the chip's grids.
 
-Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``g1200-3``, whose layers and shapes are release 1.2's. The full list, with directions, is in *TXG interface*.
+Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``g1200-4``, whose layers and shapes are release 1.2's. The full list, with directions, is in *TXG interface*.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +88,11 @@ The block comes in two speed grades on one layout. Both have the same outline, p
      - as the 1.06 GHz grade
      - 5 ns, 8 ns, 377 ps and 4 ns
    * - Virus power at TT
-     - 92.18 mW (``g1200-3``)
-     - not measured yet
+     - 92.26 mW (``g1200-4``), 76.9 pJ a cycle
+     - not measured yet on this layout
    * - Static drop at 1.25 times virus power, worst instance
-     - VDD 1.40%, VSS 1.57% at 119.3 mW
-     - not measured yet
+     - VDD 1.40%, VSS 1.57% at 119.4 mW
+     - not measured yet on this layout
    * - Mode constraints
      - ``txg_1200_func.sdc``, ``txg_1200_shift.sdc``
      - ``txg_1060_func.sdc``, ``txg_1060_shift.sdc``
@@ -126,7 +126,7 @@ Clocks
 
 Every clock has a setup uncertainty of 28 ps and a hold uncertainty of 8 ps in both modes.
 
-The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``g1200-3`` with extracted parasitics to place the port budgets. The tree is the same at either grade.
+The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``g1200-4`` with extracted parasitics to place the port budgets. The tree is the same at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -136,21 +136,21 @@ The block presents the following latency from each clock pin to its registers. E
      - ``apb_clk``
      - ``jtag_tck``
    * - SS, 0.63 V, 100 C
-     - 306 ps
+     - 304 ps
      - 79 ps
      - 99 ps
    * - TT, 0.70 V, 25 C
-     - 233 ps
+     - 232 ps
      - 58 ps
      - 71 ps
    * - FF, 0.77 V, 0 C
-     - 192 ps
+     - 191 ps
      - 46 ps
      - 56 ps
 
-Release 1.2 (``eco-1``) read 302, 229 and 188 ps for ``clk``, 135, 102 and 83 ps for ``apb_clk``, and 126, 94 and 76 ps for ``jtag_tck``. The core clock's latency rose by 3.5 to 4.6 ps, and the two slow clocks' fell by 20 to 56 ps. Inputs have a minimum budget of 0 ps and the block's least hold slack at FF is 2.5 ps, so a chip balanced to release 1.2's views must balance again to the new ones (DR-39).
+Release 1.2 (``eco-1``) read 302, 229 and 188 ps for ``clk``, 135, 102 and 83 ps for ``apb_clk``, and 126, 94 and 76 ps for ``jtag_tck``. The core clock's latency rose by about 2 to 3 ps, and the two slow clocks' fell by 20 to 56 ps. Inputs have a minimum budget of 0 ps and the block's least hold slack at FF is 6.1 ps, so a chip balanced to release 1.2's views must balance again to the new ones (DR-39).
 
-The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 39.2 ps at SS, 30.0 ps at TT and 26.0 ps at FF on the layout of ``g1200-3``, against a limit of 80 ps.
+The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 39.2 ps at SS, 29.9 ps at TT and 25.6 ps at FF on the layout of ``g1200-4``, against a limit of 80 ps.
 
 ``irq`` is a level in the ``clk`` domain and needs a synchronizer if the interrupt controller runs on another clock.
 
@@ -211,7 +211,7 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
 
 The lengths are those of release 1.3, 27,657 flip-flops in all. They include the 242 spare flip-flops (*TXG specification*, section Spare cells and revision cells) and the five registers of engineering change 1, which release 1.3 synthesizes with the rest. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
 
-On the layout of ``g1200-3`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
+On the layout of ``g1200-4`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -223,7 +223,7 @@ Memory BIST runs a March C- over all 13 macros at the core clock. It is started 
 3. Bit 1 is the pass bit, and bits 14:2 hold a fail bit for each macro (cache macros 0 to 3, ring state 4, reorder buffer 5 to 12). A clean run reads ``0x0003``.
 4. Load ``BIST_CONTROL`` and shift a 0 to end the run.
 
-Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-3`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
+Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-4`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
 
 Spare cells and changes in metal
 --------------------------------
@@ -254,11 +254,11 @@ The specification's limits are a static drop of 3% per rail at every instance an
 .. list-table::
    :header-rows: 1
 
-   * - Check (``g1200-3``, 1.2 GHz grade)
+   * - Check (``g1200-4``, 1.2 GHz grade)
      - Limit
      - Block
      - Left for the chip
-   * - Every instance, project IR script at 1.25 times virus power (119.3 mW)
+   * - Every instance, project IR script at 1.25 times virus power (119.4 mW)
      - 3%, 21.0 mV at 0.70 V
      - VDD 1.40% (9.8 mV), VSS 1.57% (11.0 mV)
      - VDD 1.60% (11.2 mV), VSS 1.43% (10.0 mV)
@@ -266,10 +266,10 @@ The specification's limits are a static drop of 3% per rail at every instance an
      - 2%, 14.0 mV
      - VDD 1.40% (9.8 mV), VSS 1.46% (10.2 mV)
      - VDD 0.60% (4.2 mV), VSS 0.54% (3.8 mV)
-   * - Largest drop, sign-off at 1.0 times virus power (92.2 mW)
+   * - Largest drop, sign-off at 1.0 times virus power (92.3 mW)
      - 2.4%, 16.8 mV
-     - not yet read: the run stopped before its report
-     - 
+     - 0.97% (6.8 mV)
+     - 1.43% (10.0 mV)
 
 The clock-tree row binds. On VSS it leaves 0.54% of the supply (3.8 mV) at 1.25 times virus power for everything outside the block, against 0.70% (4.9 mV) in release 1.2, because the faster grade draws more current through the same grid. The macros' power in the script is the specification's energy per access at the grade's clock. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
 
@@ -289,7 +289,7 @@ Hand-off views
    * - LEF abstract (``txg.lef``)
      - Outline, signal pins on M3 to M6, VDD and VSS pins on the M9 straps, and obstructions as described under M7 reservation.
    * - Liberty (``txg.ss.lib``, ``txg.tt.lib``, ``txg.ff.lib``)
-     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*), and on those of release 1.2 (``make eco-model-compare``) within 25.8 ps of ``eco-1`` and at most 7.3 ps optimistic (*TXG release 1.2 record*). The views of release 1.3 were not compared again, since ``make model-compare`` needs a whole sign-off run of the release layout's timing and was not run on ``g1200-3``. A timing model's table serves the early and the late path alike, so the views cannot carry the derate themselves, and the chip keeps applying it on the instance. The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
+     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*), and on those of release 1.2 (``make eco-model-compare``) within 25.8 ps of ``eco-1`` and at most 7.3 ps optimistic (*TXG release 1.2 record*). On the views of release 1.3 (``make model-compare`` against ``g1200-4``) the derated model lay within 10.7 ps of sign-off at all 96 sample items, and at most 10.7 ps optimistic, on the hold of ``m_axi_araddr[29]`` at SS, which has 207 ps of slack. A timing model's table serves the early and the late path alike, so the views cannot carry the derate themselves, and the chip keeps applying it on the instance. The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
    * - Netlist (``txg.v``)
      - The final Verilog netlist with scan, without tap and fill cells and without supply connections. It holds the spare cells, the taken ones as logic.
    * - SPEF (``txg.spef``)

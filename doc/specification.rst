@@ -539,7 +539,7 @@ Fixed items at 833 ps
 Hazards of the faster grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Hold at FF.* Faster cells and upsizing shorten the early paths too. The flow's hold margin is taken again from the measured gap between its hold slack and sign-off's at the grade, as in release 1.1. On the first signed-off layout at the grade (``g1200-3``, margin 6 ps) the flow was up to 5.55 ps optimistic under 30 ps of hold, against 3.9 ps in release 1.1, so by that release's rule the margin becomes 8 ps.
+*Hold at FF.* Faster cells and upsizing shorten the early paths too. The flow's hold margin is taken again from the measured gap between its hold slack and sign-off's at the grade, as in release 1.1. On the first signed-off layout at the grade (``g1200-3``, margin 6 ps) the flow was up to 5.55 ps optimistic under 30 ps of hold, against 3.9 ps in release 1.1, so by that release's rule the margin became 8 ps. On the layout with 8 ps (``g1200-4``) sign-off's hold at FF is +6.1 ps and the flow was up to 3.94 ps optimistic under 30 ps, inside the margin.
 
 *Power and IR.* Dynamic power rises with the clock. The target is an energy per core cycle no more than 5% above release 1.2's (81.651 mW at 943 ps, 77.0 pJ a cycle), which is about 97 mW at 833 ps. Static drop follows the current, so the IR limits are checked again at the grade's virus power.
 
@@ -668,7 +668,7 @@ A late fix should not need new base layers. The base therefore carries spare cel
 Spare groups
 ~~~~~~~~~~~~
 
-A group holds the cells that the design itself uses most, so that a typical patch finds its gates nearby. The flow stage counts the placed netlist of each layout by query, so the mix follows the netlist. In the routed netlist of release 1.1 (123,586 standard cells) the ten most used logic cells were AO32x1 (20,646), OA332x1 (6,022), OAI22x1 (2,789), AO21x1 (2,296), AND2x2 (2,053), OR2x2 (1,976), NOR2x1 (1,853), AO331x1 (1,605), OA331x1 (1,324) and AO332x1 (1,101), all RVT, and the stage found the same ten, with SDFHx1 as the most used flip-flop and BUFx3 as the most used buffer. At the 1.2 GHz grade the stage takes AO32x1, OA332x1, AO32x1 in LVT, AO21x1, NOR2x1, AND2x2, OAI22x1, AO331x1, OR2x2 and AO22x1, which hold nine of the routed netlist's ten (AO332x1 is its tenth). A group is:
+A group holds the cells that the design itself uses most, so that a typical patch finds its gates nearby. The flow stage counts the placed netlist of each layout by query, so the mix follows the netlist. In the routed netlist of release 1.1 (123,586 standard cells) the ten most used logic cells were AO32x1 (20,646), OA332x1 (6,022), OAI22x1 (2,789), AO21x1 (2,296), AND2x2 (2,053), OR2x2 (1,976), NOR2x1 (1,853), AO331x1 (1,605), OA331x1 (1,324) and AO332x1 (1,101), all RVT, and the stage found the same ten, with SDFHx1 as the most used flip-flop and BUFx3 as the most used buffer. At the 1.2 GHz grade the stage takes AO32x1, OA332x1, AO32x1 in LVT, AO21x1, NOR2x1, AND2x2, OAI22x1, AO331x1, OR2x2 and AO22x1, which on the layout of ``g1200-4`` are also the routed netlist's ten most used (on the layout before it the routed netlist's tenth was AO332x1). A group is:
 
 .. list-table::
    :header-rows: 1

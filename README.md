@@ -6,32 +6,32 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is in progress and not yet signed off as a release.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps, and run `g1200-3`, the whole sign-off of that layout at the 1.2 GHz grade (commit `d2d3b95`), passed every check up to the constraints audit (24 checks) and was stopped in that audit when the machine was shut down, so it wrote no record. The same layout's sign-off at the 1.06 GHz grade (`make signoff-1060`) and the release run (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout) have not been run yet, and the flow's hold margin is to move from 6 to 8 ps by the measured correlation at the grade before them (Open, below). Release 1.2, signed off by its release run `release-3`, is the released block until then, and stays buildable at commit `f5f4bef`.
+**Release 1.3 is in progress and not yet signed off as a release.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps, and run `g1200-4`, the whole sign-off of that layout at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `7a613d7`), ended in SIGNOFF PASS with 29 checks passed, and the project's six steps passed. The release runs with `--release` at both grades, and the 1.06 GHz grade's record of the same layout, are still open (Open, below). Release 1.2, signed off by its release run `release-3`, is the released block until then, and stays buildable at commit `f5f4bef`.
 
 ## Targets and results
 
-Figures come from run `g1200-3`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `d2d3b95`. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, beside those of release 1.2's runs (`txg`, `txg-eco`). The commits after `d2d3b95` add documents, the probes' make targets and the IR map, and change no layout.
+Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, beside those of release 1.2's runs (`txg`, `txg-eco`). The commits after `7a613d7` add documents, the record and the IR map, and change no layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +43.3 ps at SS, hold +2.5 ps at FF | `g1200-3` |
-| Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit of `g1200-3` did not finish | `g1200-3` |
+| Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +60.7 ps at SS, hold +6.1 ps at FF | `g1200-4` |
+| Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit passes (clocks, sdc, constrained, exceptions) | `g1200-4` |
 | 1.06 GHz grade | 943 ps and its budgets, on the same layout | not run yet | |
-| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-3` |
+| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-4` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
-| Energy per core cycle | at most 5% above release 1.2's 77.0 pJ, about 97 mW at 833 ps | 92.18 mW at TT in the virus run, 76.8 pJ a cycle | `g1200-3` |
-| Core clock skew | 80 ps or less | 39.2 ps at SS, 30.0 ps at TT, 26.0 ps at FF, over every flip-flop and macro clock pin | `g1200-3` |
-| SLVT cells | 25% or less | 0.04% of the standard cells (LVT 11.4%) | `g1200-3` |
-| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.57% (clock tree 1.46%), at 119.3 mW; estimate | `g1200-3` |
-| Outline and pins | release 1.2's die, core and pins | die 295.27 x 184.68 um, core 288.36 x 180.36 um; the abstract's outline and all 1,266 pins equal release 1.2's | `g1200-3` |
-| Cells | about 50,000 (estimate) | 112,830 after synthesis, 126,907 standard cells routed, `WALKERS` = 4 | `g1200-3` |
-| Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.38%; 24.04 um at most | `g1200-3` |
-| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,657 flops); four-state: no control output unknown after reset | `g1200-3` |
-| Equivalence | the final netlist equals the RTL | passes | `g1200-3` |
-| Sign-off | SIGNOFF PASS with `--release` | not yet: `g1200-3` was stopped in the constraints audit | `g1200-3` |
+| Energy per core cycle | at most 5% above release 1.2's 77.0 pJ, about 97 mW at 833 ps | 92.26 mW at TT in the virus run, 76.9 pJ a cycle | `g1200-4` |
+| Core clock skew | 80 ps or less | 39.2 ps at SS, 29.9 ps at TT, 25.6 ps at FF, over every flip-flop and macro clock pin | `g1200-4` |
+| SLVT cells | 25% or less | 0.05% of the standard cells (LVT 12.2%) | `g1200-4` |
+| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.57% (clock tree 1.46%), at 119.4 mW; estimate. Sign-off's own check at 1.0 times: 0.97%, against 2.4% | `g1200-4` |
+| Outline and pins | release 1.2's die, core and pins | die 295.27 x 184.68 um, core 288.36 x 180.36 um; the abstract's outline and all 1,266 pins equal release 1.2's | `g1200-4` |
+| Cells | about 50,000 (estimate) | 112,817 after synthesis, 127,067 standard cells routed, `WALKERS` = 4 | `g1200-4` |
+| Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.38%; 24.04 um at most | `g1200-4` |
+| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,657 flops); four-state: no control output unknown after reset | `g1200-4` |
+| Equivalence | the final netlist equals the RTL | passes | `g1200-4` |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS without `--release` (`g1200-4`, recorded); the release run is open | `g1200-4` |
 
-Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.713 mW, 97.8% of it in the macros' views; of the standard cells' 0.037 mW, 57% is in the LVT cells. `runs/release-1.3.rst` holds the record, with release 1.2's figure beside each.
+Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.714 mW, 97.7% of it in the macros' views; of the standard cells' 0.039 mW, 58% is in the LVT cells, which are 12.2% of them. `runs/release-1.3.rst` holds the record, with release 1.2's figure beside each.
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ Done:
 - Every clocked input of the bench changes a fixed delay after its launching edge, so no netlist simulation can race (`tb/README.rst`).
 - Releases 1.0, 1.1 and 1.2 (below), each signed off by its release run from a clean checkout.
 - The 1.2 GHz grade's plan with its path budget from release 1.2's sign-off (*TXG specification*, section Speed grades, `scripts/path_budget.py`), and its review, findings DR-32 to DR-39, each fixed or answered by a probe (`make probe-macro-derate`, `make probe-latency`).
-- The layout of the grade, closed at 833 ps with no RTL change, with release 1.2's pins taken from its abstract (`handoff/reference/`), which the abstract check compares, and each input pin's buffer kept through every repair. Its whole sign-off `g1200-3` and the project's checks on its build (`runs/release-1.3.rst`).
+- The layout of the grade, closed at 833 ps with no RTL change, with release 1.2's pins taken from its abstract (`handoff/reference/`), which the abstract check compares, and each input pin's buffer kept through every repair. The flow's hold margin of 8 ps from the correlation measured at the grade. Its whole sign-off `g1200-4` (SIGNOFF PASS, recorded) and the project's checks on its build (`runs/release-1.3.rst`).
 - Spare cells and revision cells in the flow (`flow/spares.tcl`, `rtl/txg_revision.sv`): 121 groups, 2,299 cells, 1.38% of the standard-cell area in release 1.3, every row point within 24.0 um of a spare flop, measured by `make spares`, which fails on its bad case (`make spares-bad`). The mix is taken from each layout's own placed netlist.
 - The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches, the script that maps the patched logic onto 45 spares and routes it in metal alone, and its sign-off configuration with a frozen table on the base (`eco/txg_eco.toml`). They apply to release 1.2's base and run from a checkout of `f5f4bef`, and stay as the worked procedure for the next change in metal. CI no longer applies the patches, which are in the RTL.
 - The reviews of release 1.2's plan (DR-28 to DR-31) and of release 1.3's (DR-32 to DR-39) in `doc/design_review.rst`.
@@ -62,25 +62,25 @@ Done:
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- Release 1.3 is not yet signed off as a release. Three runs remain, each long enough for a session of its own: the next layout with `HOLD_MARGIN` = 8 ps and its whole sign-off at the 1.2 GHz grade, the 1.06 GHz grade's sign-off of the same layout (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, then with `--release`), and the release run. `make hold-correlation` on `g1200-3` found the flow up to 5.55 ps optimistic on hold under 30 ps, which the margin of 6 ps covers with 0.45 ps to spare, against 2.1 ps by the rule of release 1.1, which gives 8 ps. Sign-off's hold at FF is +2.5 ps.
-- The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and the Liberty reader of the layout tools ignores the tables of early and late derates (the machine's notes). The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
+- Release 1.3 is not yet signed off as a release. Three whole sign-off runs remain, each about two hours and each alone on the machine: the 1.06 GHz grade's record of the same layout (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`), the release run at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder), and the 1.06 GHz grade's run with `--release`. `signoff.csv` must hold the 1.06 GHz grade's figures of this layout before its release run, since the record check compares them.
+- The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
-- The cell count after synthesis is 2.26 times the specification's estimate (112,830); it passes the sign-off's size check.
+- The cell count after synthesis is 2.26 times the specification's estimate (112,817); it passes the sign-off's size check.
 - Two mutants of the default draw survive. `runs/closure.rst` shows why neither can change an output in a reachable state: the completion writer's table index away from its scan state, and `EXERCISE_MACROS` writes to idle reorder-buffer slots.
 
 Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - The block has no capture patterns, so the logic of the engineering change, like the rest of the block's, is tested by the bench alone; scan shift reaches its five flops (DR-30).
 - The bench cannot show from the ports that a clear of `INVALIDATE_DONE` met the set in its own cycle, only that the arrival of the clear passed over it, and it does not measure the one-cycle lag of `irq` behind its sources (*TXG testbench*, with the change's patch).
-- The spare stage takes its mix from the placed netlist, by master, so the LVT AO32x1 counts as a kind of its own. In release 1.3 the groups hold nine of the routed netlist's ten most used logic cells, with the LVT AO32x1 in place of AO332x1.
+- The spare stage takes its mix from the placed netlist, by master, so the LVT AO32x1 counts as a kind of its own. In release 1.3's layout of `g1200-4` the groups hold all ten of the routed netlist's ten most used logic cells, the LVT AO32x1 among them; on the layout of `g1200-3` they held nine.
 - The detailed router leaves shapes against a blockage out of its violation count, so a change's script would not stop on a wire on a reserved M7 track. The floorplan check on the routed layout covers that case (`tools/README.rst`).
 - The grade's port budgets keep their share of the core period, so the chip's own paths to the ports lose time too: 61 ps outside on the IOMMU port, whose partner sits across the die (DR-32).
 - The nested hit at 833 ps rests on the macros' 10% derate. With a late derate of 1.45 on the macros two endpoints missed, by 15.8 and 1.0 ps (DR-33), and the fallback is a register at the macros' read data.
 - The throughput target counts a 200-cycle memory latency, which is 226 cycles of the same memory at 833 ps. The bench cannot set it, and a probe copy at 226 cycles gave the same figures (DR-36).
 - Throughput at 256 bytes has 13 beats of margin (888 against 875). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build, and with every packet in two buffers the figure was 878 to 880. That queue is the place to add margin.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
-- Hold at FF is +2.5 ps at sign-off at the 1.2 GHz grade, on `iommu_req_ready` into `u_xlate.iommu_req_valid`, an input with a 0 ps minimum budget. A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, but no margin beyond it for that, and the next layout's margin of 8 ps is meant to give some back.
-- Most of the hold cells (265 of 362 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 82 more pad macro inputs. Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
+- Hold at FF is +6.1 ps at sign-off at the 1.2 GHz grade, on `iommu_rsp_valid` into `u_xlate.answer_valid`, an input with a 0 ps minimum budget. A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, and the flow's margin of 8 ps is set by the gap between the flow and sign-off, not by that between the block and the chip.
+- Most of the hold cells (283 of 463 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 132 more pad macro inputs (`make hold-classes` on `g1200-4`). The margin of 8 ps took 101 cells more than the 6 ps of `g1200-3`. Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
 - The scan chains follow a walk over the clock tree, and where the walk steps from one subtree to the next a hop can be long; those nets are buffered for slew.
 - The flow sets the clock wires' resistance and capacitance for the tree builder. On the placement estimates that setting has no effect, and whether the tree builder uses it was not measured.
 - Every setting of the layout flow stands in `flow/flow.mk`, whose contents the floorplan stage depends on, so any edit to it reruns the flow from the floorplan.
@@ -108,21 +108,22 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 | SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `155e10dd4d6d6884582062edad19fce1aa29a0e097b178f22b5e5195aca4a6e5` | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` (base `38ca6d9b8d08043f8e028c299d0f001d2fd6f6eb31743a7898a851388260cb4f`) |
 | Record | `runs/release-1.0.rst` | `runs/release-1.1.rst` | `runs/release-1.2.rst` |
 
-A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in its commit's `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base` there, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). Each release's hand-off views are in its commit's `handoff/`, and `handoff/README.rst` lists every release's checksums. `handoff/` now holds the views of release 1.3's layout of `g1200-3`, whose checksums stand in `handoff/SHA256SUMS`.
+A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in its commit's `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base` there, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). Each release's hand-off views are in its commit's `handoff/`, and `handoff/README.rst` lists every release's checksums. `handoff/` now holds the views of release 1.3's layout of `g1200-4`, whose checksums stand in `handoff/SHA256SUMS`.
 
 Release 1.3 in progress, against release 1.2:
 
 | Item | Release 1.2 | Release 1.3 at 1.2 GHz | Release 1.3 at 1.06 GHz |
 | --- | --- | --- | --- |
-| Commit and run | `f5f4bef`, `release-3` | `d2d3b95`, `g1200-3` (whole sign-off, not the release run) | not run |
+| Commit and run | `f5f4bef`, `release-3` | `7a613d7`, `g1200-4` (whole sign-off, recorded; not the release run) | not run yet |
 | Core period, port budgets (AXI4, doorbell, IOMMU) | 943 ps; 377, 424, 519 ps | 833 ps; 333, 375, 458 ps | 943 ps; 377, 424, 519 ps |
-| Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +43.3 ps, +2.5 ps | |
-| Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.18 mW; 76.8 pJ | |
-| IR, project script at 1.25 times | VDD 1.23%, VSS 1.40% at 105.3 mW | VDD 1.40%, VSS 1.57% at 119.3 mW | |
-| Standard cells routed, hold cells | 125,187, 230 | 126,907, 362 | the same layout |
-| GDS SHA-256 | `88719416357bcdb4b55cf26454cc40fbfb5632e1380f06b658329030e04063ba` | `fa97ecbcc0daa4173d568fc9f7c0a2c9e5a891bd530e2b4ff17773d005fef69e` | the same layout |
-| Netlist SHA-256 | `d3be3fdffc6754f14f6e0eb82f4143207c72f2d39a798fdc03e2bd70e695e052` | `6fbf56ac261bdc308688cb9f32bcac02b573f39e8b8667791874be311279023e` | the same layout |
-| SPEF SHA-256 | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` | `16fe8eb73ee290c4ba95757b7130e2ac037b011d368c0dbde3583c4b34202b75` | the same layout |
+| Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +60.7 ps, +6.1 ps | not run yet |
+| Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.26 mW; 76.9 pJ | not run yet |
+| IR, project script at 1.25 times | VDD 1.23%, VSS 1.40% at 105.3 mW | VDD 1.40%, VSS 1.57% at 119.4 mW | lower power |
+| Standard cells routed, hold cells | 125,187, 230 | 127,067, 463 | the same layout |
+| Cell area, wire length (sign-off) | 19,577.0 um2, 943.1 mm | 19,692.4 um2, 955.3 mm | the same layout |
+| GDS SHA-256 | `88719416357bcdb4b55cf26454cc40fbfb5632e1380f06b658329030e04063ba` | `6bb2367c205f2435b549b01abda30ff7fae1356d16c305254fa3b83492faaaad` | the same layout |
+| Netlist SHA-256 | `d3be3fdffc6754f14f6e0eb82f4143207c72f2d39a798fdc03e2bd70e695e052` | `ba4fc5d2072532569d050d7e7aa5fac878abeb55da320a31afe8b88072b75cc8` | the same layout |
+| SPEF SHA-256 | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` | `eede8a7b32ce8dfb167ef3247ee6ae5b37f1cb72107a5d4b190c5a9349c52609` | the same layout |
 | Record | `runs/release-1.2.rst` | `runs/release-1.3.rst` | `runs/release-1.3.rst` |
 
 The four exit criteria on each release's build:
