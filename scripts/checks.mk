@@ -185,6 +185,19 @@ ir: $(IR_POWER) $(CHECK_DEF) scripts/ir_drop.py signoff/txg_bumps.toml
 	  --power $(IR_POWER) --power-source "$(IR_POWER_SOURCE)" $(IR_MACROS) \
 	  --bumps signoff/txg_bumps.toml --out $(CHECK_DIR)/ir
 
+# The 1.06 GHz grade's drop on the same layout, from that grade's own
+# sign-off power run (make signoff-1060), with the macros at the
+# specification's power at 943 ps. It fails without that power table.
+IR_1060_POWER ?= build/signoff/txg/power/instances.tsv
+IR_1060_MACROS := --macro-mw fakeram7_64x256=2.000 --macro-mw fakeram7_128x64=1.200 --macro-mw fakeregfile_128x64=2.400
+
+.PHONY: ir-1060
+ir-1060: $(CHECK_DEF) scripts/ir_drop.py signoff/txg_bumps.toml
+	@test -f $(IR_1060_POWER) || { echo "FAIL ir-1060: no power table $(IR_1060_POWER), run make signoff-1060 first"; exit 1; }
+	THREADS=$(CHECK_THREADS) $(PYTHON) scripts/ir_drop.py --def $(CHECK_DEF) $(IR_KIT) \
+	  --power $(IR_1060_POWER) --power-source "(sign-off's virus workload at the 1.06 GHz grade)" $(IR_1060_MACROS) \
+	  --bumps signoff/txg_bumps.toml --out $(CHECK_DIR)/ir_1060
+
 # A small block must pass with its grid whole and fail with the M8 straps
 # over its cells taken out, at the same load. Straps removed late to finish
 # the signal routing are the usual way a grid loses its margin (Power
