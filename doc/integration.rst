@@ -1,7 +1,7 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-4``, the sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-4``, the sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named; ``t1060-1`` is the same layout's sign-off at the 1.06 GHz grade. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
 
 Outline and pins
 ----------------
@@ -89,10 +89,13 @@ The block comes in two speed grades on one layout. Both have the same outline, p
      - 5 ns, 8 ns, 377 ps and 4 ns
    * - Virus power at TT
      - 92.26 mW (``g1200-4``), 76.9 pJ a cycle
-     - not measured yet on this layout
-   * - Static drop at 1.25 times virus power, worst instance
-     - VDD 1.40%, VSS 1.57% at 119.4 mW
-     - not measured yet on this layout
+     - 82.03 mW (``t1060-1``), 77.4 pJ a cycle
+   * - Static drop at 1.25 times virus power, worst instance (clock-tree cells)
+     - VDD 1.40% (1.40%), VSS 1.57% (1.46%) at 119.4 mW
+     - VDD 1.24% (1.24%), VSS 1.39% (1.30%) at 105.8 mW (``make ir-1060``)
+   * - Worst setup at SS, hold at FF, at sign-off
+     - +60.7 ps, +6.1 ps
+     - +127.3 ps, +6.1 ps
    * - Mode constraints
      - ``txg_1200_func.sdc``, ``txg_1200_shift.sdc``
      - ``txg_1060_func.sdc``, ``txg_1060_shift.sdc``

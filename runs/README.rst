@@ -297,8 +297,18 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - 54,531 um2 die, 19,692 um2 cells, 2,299 spare cells, 463 hold cells; hold margin 8 ps
      - `release-1.3.rst`_
+   * - ``t1060-1``
+     - ``22401cb``
+     - whole sign-off of ``g1200-4``'s layout at the 1.06 GHz grade with ``make signoff-1060``, recorded: SIGNOFF PASS (29 passed)
+     - +127.3
+     - 0
+     - +6.1 (FF)
+     -
+     - 0
+     - the same layout
+     - `release-1.3.rst`_
 
-``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, and so is that of ``eco-1`` and ``release-3``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``). Release 1.3 adds ``txg_1200`` (``g1200-4``); the ``txg`` rows are to be renewed by the 1.06 GHz grade's first record run on the new layout.
+``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, and so is that of ``eco-1`` and ``release-3``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``). Release 1.3 adds ``txg_1200`` (``g1200-4``), and ``t1060-1`` renewed the ``txg`` rows with the 1.06 GHz grade's figures of the same layout.
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst

@@ -180,7 +180,7 @@ Flow changes
 Both grades against release 1.2
 -------------------------------
 
-Sign-off figures of ``g1200-4`` and of ``eco-1``, release 1.2's layout, and the project's checks on the same builds. The 1.06 GHz grade's column is filled by that grade's own record run of the same layout.
+Sign-off figures of ``g1200-4`` and of ``eco-1``, release 1.2's layout, and the project's checks on the same builds. The 1.06 GHz grade's column comes from ``t1060-1``, ``make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`` on the same build at commit ``22401cb`` (SIGNOFF PASS, 29 checks passed, about 1 hour 30 minutes), and ``make ir-1060`` on its power.
 
 .. list-table::
    :header-rows: 1
@@ -188,23 +188,23 @@ Sign-off figures of ``g1200-4`` and of ``eco-1``, release 1.2's layout, and the 
    * - Figure
      - Release 1.2 (``eco-1``, 943 ps)
      - Release 1.3 at 1.2 GHz (``g1200-4``, 833 ps)
-     - Release 1.3 at 1.06 GHz
+     - Release 1.3 at 1.06 GHz (``t1060-1``, 943 ps)
    * - Setup, worst at SS, TT, FF (``func``)
      - +69.4, +190.4, +243.3 ps
      - +60.7, +174.1, +215.5 ps
-     - not run yet
+     - +127.3, +223.1, +264.5 ps
    * - Hold, worst at SS, TT, FF
      - +28.6, +15.5, +5.0 ps
      - +28.1, +14.1, +6.1 ps
-     - not run yet
+     - +28.1, +14.1, +6.1 ps
    * - Virus power at TT, energy per core cycle
      - 81.651 mW, 77.0 pJ
      - 92.261 mW, 76.85 pJ (goal 80.85 pJ, 0.2% under release 1.2's)
-     - not run yet
+     - 82.032 mW, 77.36 pJ (0.5% over release 1.2's)
    * - Power at TT: internal, switching, leakage
      - 
      - 74.358, 16.189, 1.714 mW; clock network 21.19 mW, macros 28.89 mW
-     - 
+     - 65.825, 14.493, 1.714 mW; clock network 18.73 mW, macros 25.76 mW
    * - Leakage at TT
      - 1.709 mW
      - 1.714 mW, of which the macros 1.676 mW (97.7%); of the standard cells' 0.039 mW, 58% in LVT cells
@@ -228,11 +228,11 @@ Sign-off figures of ``g1200-4`` and of ``eco-1``, release 1.2's layout, and the 
    * - IR at 1.25 times virus power, project script
      - VDD 1.23% (clock tree 1.21%), VSS 1.40% (1.30%) at 105.3 mW
      - VDD 1.40% (1.40%), VSS 1.57% (1.46%) at 119.4 mW
-     - lower power
+     - VDD 1.24% (1.24%), VSS 1.39% (1.30%) at 105.8 mW
    * - IR at 1.0 times, sign-off's check
      - 
      - 0.97% (6.8 mV), limit 2.4%
-     - 
+     - 0.86% (6.1 mV)
    * - Spares
      - 2,299 cells, 1.42%, 24.04 um
      - 2,299 cells, 1.38%, 24.04 um, all ten of the routed netlist's ten most used logic cells
@@ -271,6 +271,8 @@ From the timing facts of ``g1200-4``:
    * - ``shift`` SS, TT, FF
      - +180.1, +377.8, +484.6 ps, from ``rst_n`` through the reset bypass (``u_regs.info_addr[29]``, ``u_xlate.g_slot[3].stored[36]``, ``u_stitch.slots_left[0]``)
      - as ``func``
+
+At 943 ps (``t1060-1``) the worst setup at SS is +127.3 ps, on ``u_axi.m_axi_arid[2]`` from ``m_axi_arready``, an AXI4 input at its 377 ps budget, and at TT and FF it is the same enable as at 833 ps. Hold is the same at both grades, since no hold check depends on the period.
 
 The worst hold at FF is an IOMMU input with its 0 ps minimum budget. The flow read 8.86 ps there, 2.71 ps more than sign-off, so its margin of 8 ps bound on this endpoint and left sign-off 6.1 ps.
 
@@ -342,6 +344,5 @@ Its placement, drawn by ``make picture-spares``: standard cells in grey, macros 
 What was not done
 -----------------
 
-- The 1.06 GHz grade's record run of the same layout (``make signoff-1060 SIGNOFF_FLAGS="--record -j 8"``), whose figures the 1.06 GHz column above awaits.
 - The release run on a clean checkout (``make signoff SIGNOFF_FLAGS="--release -j 8"``), and the 1.06 GHz grade's run with ``--release``.
 - The macros' views are typical only, so every path through a macro and the macros' power stay estimates, as in every release.

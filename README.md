@@ -6,17 +6,17 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is in progress and not yet signed off as a release.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps, and run `g1200-4`, the whole sign-off of that layout at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `7a613d7`), ended in SIGNOFF PASS with 29 checks passed, and the project's six steps passed. The release runs with `--release` at both grades, and the 1.06 GHz grade's record of the same layout, are still open (Open, below). Release 1.2, signed off by its release run `release-3`, is the released block until then, and stays buildable at commit `f5f4bef`.
+**Release 1.3 is in progress and not yet signed off as a release.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps. Run `g1200-4`, the whole sign-off of that layout at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `7a613d7`), ended in SIGNOFF PASS with 29 checks passed, and the project's six steps passed. Run `t1060-1`, the sign-off of the same layout at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, commit `22401cb`), ended in SIGNOFF PASS with 29 checks passed. The release runs with `--release` at both grades are still open (Open, below). Release 1.2, signed off by its release run `release-3`, is the released block until then, and stays buildable at commit `f5f4bef`.
 
 ## Targets and results
 
-Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, beside those of release 1.2's runs (`txg`, `txg-eco`). The commits after `7a613d7` add documents, the record and the IR map, and change no layout.
+Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`, and for the 1.06 GHz grade from run `t1060-1` on the same build. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, and under `txg` those of `t1060-1`, beside release 1.2's change (`txg-eco`). The commits after `7a613d7` add documents, the record and the IR map, and change no layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +60.7 ps at SS, hold +6.1 ps at FF | `g1200-4` |
 | Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit passes (clocks, sdc, constrained, exceptions) | `g1200-4` |
-| 1.06 GHz grade | 943 ps and its budgets, on the same layout | not run yet | |
+| 1.06 GHz grade | 943 ps and its budgets, on the same layout | SIGNOFF PASS, 29 checks (recorded, not the release run): setup +127.3 ps at SS, hold +6.1 ps at FF, 82.03 mW at TT in the virus run (77.4 pJ a cycle); IR VDD 1.24%, VSS 1.39% at 1.25 times (`make ir-1060`) | `t1060-1` |
 | Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-4` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
@@ -62,7 +62,7 @@ Done:
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- Release 1.3 is not yet signed off as a release. Three whole sign-off runs remain, each about two hours and each alone on the machine: the 1.06 GHz grade's record of the same layout (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`), the release run at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder), and the 1.06 GHz grade's run with `--release`. `signoff.csv` must hold the 1.06 GHz grade's figures of this layout before its release run, since the record check compares them.
+- Release 1.3 is not yet signed off as a release. Two whole sign-off runs remain, each about two hours and each alone on the machine: the release run at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder) and the 1.06 GHz grade's run with `--release` (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` on the same build). Both grades' figures of this layout are in `runs/signoff.csv`, which their record checks compare.
 - The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
@@ -114,11 +114,11 @@ Release 1.3 in progress, against release 1.2:
 
 | Item | Release 1.2 | Release 1.3 at 1.2 GHz | Release 1.3 at 1.06 GHz |
 | --- | --- | --- | --- |
-| Commit and run | `f5f4bef`, `release-3` | `7a613d7`, `g1200-4` (whole sign-off, recorded; not the release run) | not run yet |
+| Commit and run | `f5f4bef`, `release-3` | `7a613d7`, `g1200-4` (whole sign-off, recorded; not the release run) | `22401cb`, `t1060-1` (whole sign-off, recorded; not the release run) |
 | Core period, port budgets (AXI4, doorbell, IOMMU) | 943 ps; 377, 424, 519 ps | 833 ps; 333, 375, 458 ps | 943 ps; 377, 424, 519 ps |
-| Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +60.7 ps, +6.1 ps | not run yet |
-| Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.26 mW; 76.9 pJ | not run yet |
-| IR, project script at 1.25 times | VDD 1.23%, VSS 1.40% at 105.3 mW | VDD 1.40%, VSS 1.57% at 119.4 mW | lower power |
+| Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +60.7 ps, +6.1 ps | +127.3 ps, +6.1 ps |
+| Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.26 mW; 76.9 pJ | 82.03 mW; 77.4 pJ |
+| IR, project script at 1.25 times | VDD 1.23%, VSS 1.40% at 105.3 mW | VDD 1.40%, VSS 1.57% at 119.4 mW | VDD 1.24%, VSS 1.39% at 105.8 mW |
 | Standard cells routed, hold cells | 125,187, 230 | 127,067, 463 | the same layout |
 | Cell area, wire length (sign-off) | 19,577.0 um2, 943.1 mm | 19,692.4 um2, 955.3 mm | the same layout |
 | GDS SHA-256 | `88719416357bcdb4b55cf26454cc40fbfb5632e1380f06b658329030e04063ba` | `6bb2367c205f2435b549b01abda30ff7fae1356d16c305254fa3b83492faaaad` | the same layout |
@@ -137,7 +137,7 @@ The four exit criteria on each release's build:
 
 ## Building
 
-`make` synthesizes the block at the 1.2 GHz grade. `make pnr-place` runs the layout through detailed placement, `make bench` runs the testbench, `make ci` runs what CI runs (the test command of `.ci/run`), `make handoff` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and both grades' mode constraints) into `build/handoff/`, `make handoff-check` holds the GDS, netlist and SPEF to the checksums in `handoff/SHA256SUMS`, `make model-compare` times the Liberty views against the flat layout and a finished sign-off run, `make spares` measures the spare cells, `make grade-checks` runs the project's checks on the routed layout, `make probe-macro-derate` and `make probe-latency` repeat the two probes of the grade's review, and `make signoff` rebuilds the layout to GDS and the hand-off views, signs it off at the 1.2 GHz grade and then runs the project's own checks. `make signoff-1060` signs off the same layout against the 1.06 GHz grade's limits. `SIGNOFF_FLAGS` passes options such as `--release` to both. Build results go to `build/`, which may be a link to a cache folder.
+`make` synthesizes the block at the 1.2 GHz grade. `make pnr-place` runs the layout through detailed placement, `make bench` runs the testbench, `make ci` runs what CI runs (the test command of `.ci/run`), `make handoff` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and both grades' mode constraints) into `build/handoff/`, `make handoff-check` holds the GDS, netlist and SPEF to the checksums in `handoff/SHA256SUMS`, `make model-compare` times the Liberty views against the flat layout and a finished sign-off run, `make spares` measures the spare cells, `make grade-checks` runs the project's checks on the routed layout, `make probe-macro-derate` and `make probe-latency` repeat the two probes of the grade's review, and `make signoff` rebuilds the layout to GDS and the hand-off views, signs it off at the 1.2 GHz grade and then runs the project's own checks. `make signoff-1060` signs off the same layout against the 1.06 GHz grade's limits, and `make ir-1060` then runs the project's IR check at that grade's power. `SIGNOFF_FLAGS` passes options such as `--release` to both. Build results go to `build/`, which may be a link to a cache folder.
 
 The project needs the `signoff` command (the sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Python 3, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `make model` also needs rumur.
 
