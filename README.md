@@ -10,7 +10,7 @@ The picture is the routed layout of release 1.3, drawn by `make pnr-picture-rout
 
 ## Targets and results
 
-Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`, and for the 1.06 GHz grade from run `t1060-1` on the same build. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, and under `txg` those of `t1060-1`, beside release 1.2's change (`txg-eco`). The commits after `7a613d7` add documents, the record and the IR map, and change no layout.
+Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`, and for the 1.06 GHz grade from run `t1060-1` on the same build. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, and under `txg` those of `t1060-1`, beside release 1.2's change (`txg-eco`). The commits after `7a613d7` add documents, the two records, the IR map and the `make ir-1060` check, and change no layout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
