@@ -1,7 +1,7 @@
 TXG release 1.3 record
 ======================
 
-Release 1.3 is a second speed grade of ``txg``: the core clock at 833 ps (1.2 GHz) at the same slow corner, on the same outline and pins as release 1.2, so that the faster part can take the slower one's place in the chip. One layout is closed at 833 ps and signed off at both grades. Engineering change 1 of release 1.2 is folded into the RTL, so the layout carries release 1.2's function. Run ``g1200-4`` is the whole sign-off of the layout with a hold margin of 8 ps at the 1.2 GHz grade, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` at commit ``7a613d7``: SIGNOFF PASS, 29 checks passed and none failed, and the project's six steps passed. The layout before it, with a margin of 6 ps, was signed off by ``g1200-3`` up to the constraints audit, where a machine shutdown stopped it. The release runs at both grades and the 1.06 GHz grade's record are still to be run (section What was not done).
+Release 1.3 is a second speed grade of ``txg``: the core clock at 833 ps (1.2 GHz) at the same slow corner, on the same outline and pins as release 1.2, so that the faster part can take the slower one's place in the chip. One layout is closed at 833 ps and signed off at both grades. Engineering change 1 of release 1.2 is folded into the RTL, so the layout carries release 1.2's function. Run ``g1200-4`` is the whole sign-off of the layout with a hold margin of 8 ps at the 1.2 GHz grade, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` at commit ``7a613d7``: SIGNOFF PASS, 29 checks passed and none failed, and the project's six steps passed. The layout before it, with a margin of 6 ps, was signed off by ``g1200-3`` up to the constraints audit, where a machine shutdown stopped it. The release run ``release-4`` on a clean checkout of commit ``f395a64`` ended in SIGNOFF PASS with ``--release`` (section Release run). ``t1060-1`` signed off the same layout at the 1.06 GHz grade with ``--record``; that grade's run with ``--release`` is still to be run (section What was not done).
 
 Change 1 in the RTL
 -------------------
@@ -328,6 +328,55 @@ The check lines of ``g1200-4``'s sign-off command (``build/signoff-steps/signoff
 
 The layout was built in the working tree at commit ``7a613d7``, and ``make handoff-check`` found its GDS, netlist and SPEF equal to ``handoff/SHA256SUMS`` before the sign-off. The layout and views took 4 minutes, the sign-off command 1 hour 30 minutes on 8 threads, and the project's steps 7 minutes more.
 
+Release run
+-----------
+
+``release-4`` ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of commit ``f395a64`` with an empty build folder, alone on the machine, and took 1 hour 52 minutes: 5 minutes to rebuild the layout and its views, 1 hour 40 minutes for the sign-off command and 7 minutes for the project's checks. ``make handoff-check`` found the rebuilt GDS, netlist and SPEF equal to ``handoff/SHA256SUMS``, so the layout is that of ``g1200-4``, and the rebuilt check found the abstract, the three Liberty views and both grades' mode constraints equal to ``handoff/`` (8 of 8). The sign-off command ended in SIGNOFF PASS with ``--release``: 30 checks passed, none failed and none was open, and the record check found all 18 figures within its bounds of the ``txg_1200`` rows that ``g1200-4`` wrote. The project's IR check on the rebuild gave the same report as on ``g1200-4``'s build. The check lines of the sign-off command (notes left out), and the project's steps::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      8 of 8 items passed, 5 s
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 82 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 116 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 265 s
+    PASS  equiv        6 of 6 items passed, 314 s
+    PASS  lvs          7 of 7 items passed, 661 s
+    PASS  placement    4 of 4 items passed, 684 s
+    PASS  rtl          6 of 6 items passed, 965 s
+    PASS  gatesim      24 of 24 items passed, 2139 s
+    PASS  crossings    8 of 8 items passed, 2216 s
+    PASS  drc          3 of 3 items passed, 2296 s
+    PASS  mutants      2 of 2 items passed, 2331 s
+    PASS  power        5 of 5 items passed, 2372 s
+    PASS  grid         7 of 7 items passed, 2460 s
+    PASS  electrical   13 of 13 items passed, 2816 s
+    PASS  parasitics   3 of 3 items passed, 2819 s
+    PASS  slack        42 of 42 items passed, 2829 s
+    PASS  corners      11 of 11 items passed, 2829 s
+    PASS  ir           2 of 2 items passed, 3019 s
+    PASS  exceptions   3 of 3 items passed, 5547 s
+    PASS  constrained  19 of 19 items passed, 5547 s
+    PASS  clocks       22 of 22 items passed, 5548 s
+    PASS  sdc          24 of 24 items passed, 5549 s
+    PASS  macros       15 of 15 items passed, 5549 s
+    PASS  routing      6 of 6 items passed, 5994 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS txg_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    handoff-check            pass    290 s
+    signoff-run              pass   6017 s
+    check-floorplan-placed   pass     25 s
+    check-floorplan-routed   pass     51 s
+    spares                   pass     10 s
+    grade-checks             pass    312 s
+    6 passed, 0 failed
+
 Layout picture
 --------------
 
@@ -344,5 +393,5 @@ Its placement, drawn by ``make picture-spares``: standard cells in grey, macros 
 What was not done
 -----------------
 
-- The release run on a clean checkout (``make signoff SIGNOFF_FLAGS="--release -j 8"``), and the 1.06 GHz grade's run with ``--release``.
+- The 1.06 GHz grade's run with ``--release`` (``make signoff-1060 SIGNOFF_FLAGS="--release -j 8"``), which needs about an hour and a half alone on the machine.
 - The macros' views are typical only, so every path through a macro and the macros' power stay estimates, as in every release.

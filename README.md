@@ -6,7 +6,7 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is in progress and not yet signed off as a release.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps. Run `g1200-4`, the whole sign-off of that layout at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `7a613d7`), ended in SIGNOFF PASS with 29 checks passed, and the project's six steps passed. Run `t1060-1`, the sign-off of the same layout at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, commit `22401cb`), ended in SIGNOFF PASS with 29 checks passed. The release runs with `--release` at both grades are still open (Open, below). Release 1.2, signed off by its release run `release-3`, is the released block until then, and stays buildable at commit `f5f4bef`.
+**Release 1.3 is signed off at the 1.2 GHz grade; its release run at the 1.06 GHz grade is open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps. The release run `release-4`, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of commit `f395a64` with an empty build folder, rebuilt the layout byte for byte to `handoff/SHA256SUMS`, ended in SIGNOFF PASS with `--release` (30 passed, none failed, the record check 18 of 18), and the project's six steps passed. Run `t1060-1`, the sign-off of the same layout at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, commit `22401cb`), ended in SIGNOFF PASS with 29 checks passed, but that grade's run with `--release` has not been run yet (Open, below), so release 1.3 as a whole is not yet released. Release 1.2, signed off by its release run `release-3`, stays buildable at commit `f5f4bef`.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at t
 | Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.38%; 24.04 um at most | `g1200-4` |
 | Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,657 flops); four-state: no control output unknown after reset | `g1200-4` |
 | Equivalence | the final netlist equals the RTL | passes | `g1200-4` |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS without `--release` (`g1200-4`, recorded); the release run is open | `g1200-4` |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at the 1.2 GHz grade; the 1.06 GHz grade's run with `--release` is open | `release-4` |
 
 Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.714 mW, 97.7% of it in the macros' views; of the standard cells' 0.039 mW, 58% is in the LVT cells, which are 12.2% of them. `runs/release-1.3.rst` holds the record, with release 1.2's figure beside each.
 
@@ -54,7 +54,7 @@ Done:
 - Every clocked input of the bench changes a fixed delay after its launching edge, so no netlist simulation can race (`tb/README.rst`).
 - Releases 1.0, 1.1 and 1.2 (below), each signed off by its release run from a clean checkout.
 - The 1.2 GHz grade's plan with its path budget from release 1.2's sign-off (*TXG specification*, section Speed grades, `scripts/path_budget.py`), and its review, findings DR-32 to DR-39, each fixed or answered by a probe (`make probe-macro-derate`, `make probe-latency`).
-- The layout of the grade, closed at 833 ps with no RTL change, with release 1.2's pins taken from its abstract (`handoff/reference/`), which the abstract check compares, and each input pin's buffer kept through every repair. The flow's hold margin of 8 ps from the correlation measured at the grade. Its whole sign-off `g1200-4` (SIGNOFF PASS, recorded) and the project's checks on its build (`runs/release-1.3.rst`).
+- The layout of the grade, closed at 833 ps with no RTL change, with release 1.2's pins taken from its abstract (`handoff/reference/`), which the abstract check compares, and each input pin's buffer kept through every repair. The flow's hold margin of 8 ps from the correlation measured at the grade. Its whole sign-off `g1200-4` (SIGNOFF PASS, recorded), the 1.06 GHz grade's `t1060-1` (SIGNOFF PASS, recorded), the release run `release-4` at the 1.2 GHz grade (SIGNOFF PASS with `--release`), and the project's checks on its build (`runs/release-1.3.rst`).
 - Spare cells and revision cells in the flow (`flow/spares.tcl`, `rtl/txg_revision.sv`): 121 groups, 2,299 cells, 1.38% of the standard-cell area in release 1.3, every row point within 24.0 um of a spare flop, measured by `make spares`, which fails on its bad case (`make spares-bad`). The mix is taken from each layout's own placed netlist.
 - The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches, the script that maps the patched logic onto 45 spares and routes it in metal alone, and its sign-off configuration with a frozen table on the base (`eco/txg_eco.toml`). They apply to release 1.2's base and run from a checkout of `f5f4bef`, and stay as the worked procedure for the next change in metal. CI no longer applies the patches, which are in the RTL.
 - The reviews of release 1.2's plan (DR-28 to DR-31) and of release 1.3's (DR-32 to DR-39) in `doc/design_review.rst`.
@@ -62,7 +62,7 @@ Done:
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- Release 1.3 is not yet signed off as a release. Two whole sign-off runs remain, each about two hours and each alone on the machine: the release run at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder) and the 1.06 GHz grade's run with `--release` (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` on the same build). Both grades' figures of this layout are in `runs/signoff.csv`, which their record checks compare.
+- The 1.06 GHz grade's run with `--release` (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` on the build of a clean checkout) has not been run. It takes about an hour and a half alone on the machine, and did not fit in the session after `release-4`. Its record run `t1060-1` passed on the same layout, and its figures are in `runs/signoff.csv`, which the release run's record check compares.
 - The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
@@ -110,11 +110,11 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 
 A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in its commit's `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base` there, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). Each release's hand-off views are in its commit's `handoff/`, and `handoff/README.rst` lists every release's checksums. `handoff/` now holds the views of release 1.3's layout of `g1200-4`, whose checksums stand in `handoff/SHA256SUMS`.
 
-Release 1.3 in progress, against release 1.2:
+Release 1.3, against release 1.2 (the 1.06 GHz grade's release run is open):
 
 | Item | Release 1.2 | Release 1.3 at 1.2 GHz | Release 1.3 at 1.06 GHz |
 | --- | --- | --- | --- |
-| Commit and run | `f5f4bef`, `release-3` | `7a613d7`, `g1200-4` (whole sign-off, recorded; not the release run) | `22401cb`, `t1060-1` (whole sign-off, recorded; not the release run) |
+| Commit and run | `f5f4bef`, `release-3` | `f395a64`, `release-4` (release run, SIGNOFF PASS with `--release`); figures of `g1200-4` (`7a613d7`), the same layout | `22401cb`, `t1060-1` (whole sign-off, recorded; not the release run) |
 | Core period, port budgets (AXI4, doorbell, IOMMU) | 943 ps; 377, 424, 519 ps | 833 ps; 333, 375, 458 ps | 943 ps; 377, 424, 519 ps |
 | Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +60.7 ps, +6.1 ps | +127.3 ps, +6.1 ps |
 | Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.26 mW; 76.9 pJ | 82.03 mW; 77.4 pJ |
@@ -126,14 +126,14 @@ Release 1.3 in progress, against release 1.2:
 | SPEF SHA-256 | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` | `eede8a7b32ce8dfb167ef3247ee6ae5b37f1cb72107a5d4b190c5a9349c52609` | the same layout |
 | Record | `runs/release-1.2.rst` | `runs/release-1.3.rst` | `runs/release-1.3.rst` |
 
-The four exit criteria on each release's build:
+The four exit criteria on each release's build (release 1.3's at the 1.2 GHz grade):
 
-| Exit criterion | Release 1.0 (`release-1`) | Release 1.1 (`release-2`) | Release 1.2 (`release-3`) |
-| --- | --- | --- | --- |
-| Sign-off passes with timing closed after the last grid or clock change | SIGNOFF PASS; setup +41.6 ps at SS, hold +10.5 ps at FF over all 42 slack items | SIGNOFF PASS; setup +48.3 ps at SS, hold +5.1 ps at FF over all 42 slack items | SIGNOFF PASS; setup +69.4 ps at SS, hold +5.0 ps at FF over all 42 slack items |
-| The project's IR script meets both limits on both rails under the virus | VDD 1.40% (clock tree 1.40%), VSS 1.40% (clock tree 1.29%) at 105.8 mW, against 3% and 2% | VDD 1.40% (clock tree 1.40%), VSS 1.39% (clock tree 1.29%) at 105.1 mW | VDD 1.23% (clock tree 1.21%), VSS 1.40% (clock tree 1.30%) at 105.3 mW |
-| Measured throughput meets the requirement at every size | 888, 953, 984, 994, 997 beats per 1,000 cycles at 256 to 9,000 bytes, against 875 | 888, 953, 984, 994, 997, the same RTL and bench | 888, 953, 984, 994, 997, the patched RTL and bench |
-| Memory BIST and every scan chain pass in simulation on the final netlist | BIST on all 13 macros; 16 chains, 27,410 flops, no mismatch | BIST on all 13 macros; 16 chains in the new order, 27,410 flops, no mismatch | BIST on all 13 macros; 16 chains with the spare flops, 27,652 flops, no mismatch |
+| Exit criterion | Release 1.0 (`release-1`) | Release 1.1 (`release-2`) | Release 1.2 (`release-3`) | Release 1.3 at 1.2 GHz (`release-4`) |
+| --- | --- | --- | --- | --- |
+| Sign-off passes with timing closed after the last grid or clock change | SIGNOFF PASS; setup +41.6 ps at SS, hold +10.5 ps at FF over all 42 slack items | SIGNOFF PASS; setup +48.3 ps at SS, hold +5.1 ps at FF over all 42 slack items | SIGNOFF PASS; setup +69.4 ps at SS, hold +5.0 ps at FF over all 42 slack items | SIGNOFF PASS with `--release`; setup +60.7 ps at SS, hold +6.1 ps at FF over all 42 slack items |
+| The project's IR script meets both limits on both rails under the virus | VDD 1.40% (clock tree 1.40%), VSS 1.40% (clock tree 1.29%) at 105.8 mW, against 3% and 2% | VDD 1.40% (clock tree 1.40%), VSS 1.39% (clock tree 1.29%) at 105.1 mW | VDD 1.23% (clock tree 1.21%), VSS 1.40% (clock tree 1.30%) at 105.3 mW | VDD 1.40% (clock tree 1.40%), VSS 1.57% (clock tree 1.46%) at 119.4 mW |
+| Measured throughput meets the requirement at every size | 888, 953, 984, 994, 997 beats per 1,000 cycles at 256 to 9,000 bytes, against 875 | 888, 953, 984, 994, 997, the same RTL and bench | 888, 953, 984, 994, 997, the patched RTL and bench | 888, 953, 984, 994, 997, the folded RTL and the locked bench |
+| Memory BIST and every scan chain pass in simulation on the final netlist | BIST on all 13 macros; 16 chains, 27,410 flops, no mismatch | BIST on all 13 macros; 16 chains in the new order, 27,410 flops, no mismatch | BIST on all 13 macros; 16 chains with the spare flops, 27,652 flops, no mismatch | BIST on all 13 macros; 16 chains, 27,657 flops, no mismatch |
 
 ## Building
 
