@@ -213,6 +213,46 @@ module txg_tb;
     end
   end
 
+  // Port log for the directed timing checks
+  bit port_log_on = 0;
+  longint logged_read_cycle[$];
+  address_t logged_read_address[$];
+  int logged_read_id[$];
+  int logged_read_beats[$];
+  longint logged_error_beat_cycle[$];
+  longint logged_fault_cycle[$];
+  longint logged_used_cycle[$];
+
+  always @(posedge clk) begin
+    if (port_log_on && rst_n) begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        logged_read_cycle.push_back(cycle);
+        logged_read_address.push_back(m_axi_araddr);
+        logged_read_id.push_back(int'(m_axi_arid));
+        logged_read_beats.push_back(int'(m_axi_arlen) + 1);
+      end
+      if (m_axi_rvalid && m_axi_rready && m_axi_rresp[1] && m_axi_rid < 6'(DESC_ID_BASE)) begin
+        logged_error_beat_cycle.push_back(cycle);
+      end
+      if (iommu_rsp_valid && iommu_rsp_ready && iommu_rsp_fault) begin
+        logged_fault_cycle.push_back(cycle);
+      end
+      if (m_axi_awvalid && m_axi_awready) begin
+        logged_used_cycle.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic void clear_port_log();
+    logged_read_cycle.delete();
+    logged_read_address.delete();
+    logged_read_id.delete();
+    logged_read_beats.delete();
+    logged_error_beat_cycle.delete();
+    logged_fault_cycle.delete();
+    logged_used_cycle.delete();
+  endfunction
+
   // Ports in and out of core reset
   always @(posedge clk) begin
     if (monitors_on && !rst_n && core_reset_cycles >= 3) begin
@@ -734,7 +774,7 @@ module txg_tb;
     apb_read(REG_ERROR_ADDR, low);
     apb_read(REG_ERROR_ADDR + 12'h4, high);
     address = {high, low};
-    if (address != stop_address[queue] && address != other_stop_address[queue]) begin
+    if (address != stop_address[queue]) begin
       bench::fail($sformatf("ERROR_ADDR %h, expected %h", address, stop_address[queue]));
     end
     apb_check_pair(REG_QUEUE_ERROR, queue_bit(queue));

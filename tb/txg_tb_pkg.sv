@@ -93,7 +93,6 @@ package txg_tb_pkg;
   bit queue_stopped[QUEUES];
   int stop_cause[QUEUES];
   address_t stop_address[QUEUES];
-  address_t other_stop_address[QUEUES];
 
   // Traffic shape
   int chain_kind = 0;
@@ -472,7 +471,6 @@ package txg_tb_pkg;
       queue_stopped[queue] = 0;
       stop_cause[queue] = 0;
       stop_address[queue] = 0;
-      other_stop_address[queue] = 0;
       queue_packets[queue] = 0;
       responses_due[queue] = 0;
       packet_queue[queue].delete();
@@ -678,7 +676,6 @@ package txg_tb_pkg;
         int slots = 0;
         int cause = 0;
         address_t cause_address = 0;
-        address_t other_address = 0;
         bit buffer_error = 0;
         bit [7:0] data[$];
         int last_id = 0;
@@ -731,10 +728,10 @@ package txg_tb_pkg;
               int entry_flags;
               int entry_status = read_guest_descriptor(queue, buffer + address_t'(e * DESCRIPTOR), entry_buffer,
                                                        entry_length, entry_id, entry_flags);
+              // The table's own address, whichever beat or page fails
               if (entry_status != 0) begin
                 cause = entry_status;
                 cause_address = buffer;
-                other_address = buffer + address_t'(e * DESCRIPTOR);
                 break;
               end
               if ((entry_flags & FLAG_INDIRECT) != 0) begin
@@ -767,13 +764,10 @@ package txg_tb_pkg;
           end
         end
 
-        // For a table that cannot be read, the failing entry's address is
-        // taken as well as the table's
         if (cause != 0) begin
           queue_stopped[queue] = 1;
           stop_cause[queue] = cause;
           stop_address[queue] = cause_address;
-          other_stop_address[queue] = other_address != 0 ? other_address : cause_address;
           if (slots > 0) begin
             packet = new;
             packet.queue = queue;
@@ -802,7 +796,6 @@ package txg_tb_pkg;
           queue_stopped[queue] = 1;
           stop_cause[queue] = CAUSE_USED_FAULT;
           stop_address[queue] = queue_base[queue] + address_t'(walk_index[queue] * DESCRIPTOR);
-          other_stop_address[queue] = stop_address[queue];
         end else begin
           used = new;
           used.queue = queue;
@@ -816,7 +809,6 @@ package txg_tb_pkg;
             queue_stopped[queue] = 1;
             stop_cause[queue] = CAUSE_USED_WRITE;
             stop_address[queue] = queue_base[queue] + address_t'(walk_index[queue] * DESCRIPTOR);
-            other_stop_address[queue] = stop_address[queue];
           end
         end
         walk_index[queue] = index;

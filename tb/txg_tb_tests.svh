@@ -497,6 +497,108 @@
     end
   endtask
 
+  // A chain of 24 buffers of 1 KB, four to a page, on warm pages with reads
+  // of 2 cycles. Either buffer 1 starts with a read error beat or buffer 8
+  // lies on a page whose stage-1 answer is a fault. No read of the rest of
+  // the packet's data may be taken more than 8 cycles after the error beat
+  // or the fault answer.
+  task automatic buffer_error_reads(bit fault);
+    address_t base;
+    address_t page;
+    bit remaining[address_t];
+    int first = fault ? 8 : 1;
+    longint error_cycle;
+    longint last_read = 0;
+    int reads = 0;
+    int late_reads = 0;
+    string what = fault ? "fault on buffer 8" : "read error on buffer 1";
+
+    error_queue++;
+    new_queue(error_queue, 32, 0, 8'h60 + error_queue % 4, 8'h70 + error_queue % 3, 6);
+    base = data_base[error_queue];
+    page = (base >> 12) + 2;
+
+    // Warm-up
+    bench::chain_start();
+    for (int p = 0; p < 6; p++) begin
+      if (!fault || p != 2) begin
+        bench::chain_buffer(base + address_t'(p * PAGE + 64), 32);
+      end
+    end
+    bench::post_chain(error_queue, 16'h200);
+    ring_doorbell(error_queue);
+    wait_drained(4000);
+
+    for (int b = first; b < 24; b++) begin
+      for (int beat = (b == 1 ? 1 : 0); beat < 32; beat++) begin
+        remaining[bench::host_of(error_queue, base + address_t'(b * 1024 + beat * 32)) >> 5] = 1;
+      end
+    end
+    if (fault) begin
+      stage1_table[bench::table_key(queue_domain[error_queue], page)] = FAULT;
+    end else begin
+      read_error_beat[bench::host_of(error_queue, base + 1024) >> 5] = 1;
+    end
+
+    data_latency_min = 2;
+    data_latency_max = 2;
+    descriptor_latency_min = 2;
+    descriptor_latency_max = 2;
+    clear_port_log();
+    port_log_on = 1;
+    bench::chain_start();
+    for (int b = 0; b < 24; b++) begin
+      bench::chain_buffer(base + address_t'(b * 1024), 1024);
+    end
+    bench::post_chain(error_queue, 16'h210);
+    ring_doorbell(error_queue);
+    wait_drained(6000);
+    port_log_on = 0;
+    data_latency_min = 10;
+    data_latency_max = 60;
+    descriptor_latency_min = 20;
+    descriptor_latency_max = 60;
+
+    if ((fault ? logged_fault_cycle.size() : logged_error_beat_cycle.size()) == 0) begin
+      bench::fail($sformatf("bench error: %s, but no error seen at the ports", what));
+      return;
+    end
+    error_cycle = fault ? logged_fault_cycle[0] : logged_error_beat_cycle[0];
+    foreach (logged_read_cycle[i]) begin
+      bit hit = 0;
+      if (logged_read_id[i] >= DESC_ID_BASE) begin
+        continue;
+      end
+      for (int beat = 0; beat < logged_read_beats[i]; beat++) begin
+        if (remaining.exists((logged_read_address[i] >> 5) + address_t'(beat))) begin
+          hit = 1;
+        end
+      end
+      if (!hit) begin
+        continue;
+      end
+      reads++;
+      last_read = logged_read_cycle[i] - error_cycle;
+      if (last_read > 8) begin
+        late_reads++;
+        if (late_reads <= 3) begin
+          bench::fail($sformatf("%s: read of %h for %0d beats %0d cycles after the error", what,
+                                logged_read_address[i], logged_read_beats[i], last_read));
+        end
+      end
+    end
+    if (reads == 0) begin
+      $display("%s: no read of the packet's remaining data", what);
+    end else begin
+      $display("%s: %0d reads of the packet's remaining data, the last %0d cycles after the error, %0d later than 8",
+               what, reads, last_read, late_reads);
+    end
+    apb_check(REG_ERROR_INFO, 0);
+    apb_check_pair(REG_QUEUE_ERROR, 0);
+    apb_check_pair(REG_QUEUE_ENABLE, queue_bit(error_queue));
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, queue_bit(error_queue));
+  endtask
+
   task automatic test_errors();
     address_t base;
     address_t page;
@@ -595,6 +697,45 @@
     read_error_beat[bench::host_of(error_queue, table_base[error_queue] + 96) >> 5] = 1;
     bench::post_chain(error_queue, 16'h80);
     run_error_case(1);
+
+    // A table of six entries behind a buffer, whose second beat reads with
+    // an error. ERROR_ADDR must give the table, not the failing beat.
+    error_case_queue(64, 0);
+    base = data_base[error_queue];
+    bench::chain_start();
+    bench::chain_buffer(base + 12, 100);
+    bench::chain_table(table_base[error_queue] + 32'h1a0);
+    for (int e = 0; e < 6; e++) begin
+      bench::table_buffer(base + address_t'(300 + e * 80), 20 + e * 8);
+    end
+    read_error_beat[bench::host_of(error_queue, table_base[error_queue] + 32'h1c0) >> 5] = 1;
+    bench::post_chain(error_queue, 16'h84);
+    run_error_case(1);
+
+    // Tables of five entries that start 48 and 16 bytes before a page
+    // boundary, whose second page faults at stage 1 and at stage 2
+    for (int stage = 0; stage < 2; stage++) begin
+      error_case_queue(8, 0);
+      base = data_base[error_queue];
+      page = bench::allocate_iova(2);
+      bench::map_range(queue_domain[error_queue], queue_vmid[error_queue], page, 2 * PAGE);
+      bench::chain_start();
+      bench::chain_buffer(base + 30, 70);
+      bench::chain_table(page + PAGE - (stage == 0 ? 48 : 16));
+      for (int e = 0; e < 5; e++) begin
+        bench::table_buffer(base + address_t'(200 + e * 50), 40);
+      end
+      bench::write_chain(error_queue, 16'h88 + stage * 8);
+      page = (page >> 12) + 1;
+      if (stage == 0) begin
+        stage1_table[bench::table_key(queue_domain[error_queue], page)] = FAULT;
+      end else begin
+        page = stage1_table[bench::table_key(queue_domain[error_queue], page)];
+        stage2_table[bench::table_key(queue_vmid[error_queue], page)] = FAULT;
+      end
+      bench::predict_chains(error_queue);
+      run_error_case(1);
+    end
 
     // Malformed tables: length 0, length not a multiple of 16, a nested table,
     // and INDIRECT with NEXT
@@ -695,7 +836,6 @@
     queue_stopped[error_queue] = 1;
     stop_cause[error_queue] = CAUSE_USED_FAULT;
     stop_address[error_queue] = queue_base[error_queue];
-    other_stop_address[error_queue] = queue_base[error_queue];
     stream_hold = 0;
     wait_invalidate_done();
     wait_drained(6000);
@@ -735,6 +875,10 @@
     bench::chain_buffer(base + 3100, 40);
     bench::post_chain(error_queue, 16'he0);
     run_error_case(0);
+
+    // Reads of a packet's remaining segments stop soon after a buffer error
+    buffer_error_reads(0);
+    buffer_error_reads(1);
 
     // A beat that read with an error waits in the reorder buffer behind a
     // stopped stream while later beats arrive
@@ -1677,6 +1821,7 @@
 
   task automatic test_resets();
     bit [31:0] read_data;
+    bit [31:0] enabled;
     bit error;
     bit [31:0] status;
     longint doorbells_before;
@@ -1821,8 +1966,13 @@
     end
     check_counters();
 
-    // A core-register read cut by a core reset completes with PSLVERR and
-    // reads 0
+    // A core-register read cut by a core reset either was carried out
+    // before the reset and returns its data, or completes with PSLVERR
+    // and reads 0
+    apb_read(REG_QUEUE_ENABLE + 12'h4, enabled);
+    if (enabled == 0) begin
+      bench::fail("bench error: no queue of 32 to 63 enabled for the read cut by core reset");
+    end
     fork
       apb_access(0, REG_QUEUE_ENABLE + 12'h4, 0, 4'h0, read_data, error);
       begin
@@ -1831,8 +1981,9 @@
         rst_n = 0;
       end
     join
-    if (!error || read_data != 0) begin
-      bench::fail($sformatf("APB read cut by core reset: PSLVERR %0d data %h", error, read_data));
+    if (error ? read_data != 0 : read_data != enabled) begin
+      bench::fail($sformatf("APB read cut by core reset: PSLVERR %0d data %h, expected PSLVERR with 0 or %h",
+                            error, read_data, enabled));
     end
     wait_cycles(20);
     @(negedge clk);
@@ -1844,6 +1995,223 @@
       apb_read(REG_APB_STATUS, status);
     end
     apb_check_pair(REG_QUEUE_ENABLE, 0);
+    check_counters();
+
+    // QUEUE_COMMIT cut by a core reset
+    commit_cut_sweep(80);
+  endtask
+
+  // QUEUE_COMMIT cut by a core reset at every core cycle of its course.
+  // Queue 9 switches between two rings of its own, and each round commits
+  // the ring it does not walk while a reset falls n cycles after the
+  // access's setup phase. A refused commit must leave the queue on its old
+  // ring at the kept index, an accepted one must start the new ring at
+  // slot 0 with wrap counter 1. After each reset the queue is enabled again
+  // without a commit and sent a few chains.
+  localparam int COMMIT_CUT_QUEUE = 9;
+  address_t cut_ring_base[2];
+  int cut_ring_size[2];
+  int cut_ring_domain[2];
+  int cut_ring_vmid[2];
+  address_t cut_ring_data[2];
+
+  function automatic address_t cut_slot_host(int ring, int slot);
+    address_t host;
+    void'(bench::translate(cut_ring_domain[ring], cut_ring_vmid[ring],
+                           cut_ring_base[ring] + address_t'(slot * DESCRIPTOR), host));
+    return host;
+  endfunction
+
+  // Which slot's beat a descriptor fetch starts on
+  function automatic string cut_fetch_place(address_t address, int old_ring);
+    for (int ring = 0; ring < 2; ring++) begin
+      for (int slot = 0; slot < cut_ring_size[ring]; slot++) begin
+        if ((cut_slot_host(ring, slot) & ~address_t'(31)) == address) begin
+          return $sformatf("%s ring slot %0d", ring == old_ring ? "old" : "new", slot);
+        end
+      end
+    end
+    return $sformatf("%h, on neither ring", address);
+  endfunction
+
+  function automatic void cut_ring_model(int ring);
+    bench::setup_queue(COMMIT_CUT_QUEUE, cut_ring_base[ring], cut_ring_size[ring], cut_ring_domain[ring],
+                       cut_ring_vmid[ring]);
+    data_base[COMMIT_CUT_QUEUE] = cut_ring_data[ring];
+    data_pages[COMMIT_CUT_QUEUE] = 1;
+  endfunction
+
+  // Short chains that leave the avail index at 2 or more
+  task automatic cut_ring_chains();
+    int queue = COMMIT_CUT_QUEUE;
+    int count = 2;
+    while ((walk_index[queue] + count) % queue_size[queue] < 2) begin
+      count++;
+    end
+    for (int c = 0; c < count; c++) begin
+      int length = bench::random_range(16, 64);
+      bench::chain_start();
+      bench::chain_buffer(bench::random_place(queue, length), length);
+      bench::post_chain(queue, chain_serial);
+      chain_serial += 4;
+    end
+    ring_doorbell(queue);
+  endtask
+
+  task automatic cut_ring_stage(int ring);
+    for (int slot = 0; slot < cut_ring_size[ring]; slot++) begin
+      address_t host = cut_slot_host(ring, slot);
+      for (int b = 0; b < DESCRIPTOR; b++) begin
+        bench::write_host_byte(host + address_t'(b), 0);
+      end
+    end
+    apb_write(REG_QUEUE_BASE_LO, cut_ring_base[ring][31:0]);
+    apb_write(REG_QUEUE_SIZE, cut_ring_size[ring]);
+    apb_write(REG_QUEUE_DOMAIN, {16'h0, 8'(cut_ring_vmid[ring]), 8'(cut_ring_domain[ring])});
+  endtask
+
+  task automatic cut_ring_idle(int limit);
+    int waited = 0;
+    while ((bench::expected_left() > 0 || responses_due[COMMIT_CUT_QUEUE] > 0) && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic commit_cut_sweep(int last);
+    int queue = COMMIT_CUT_QUEUE;
+    int current = 0;
+    int refused = 0;
+    int accepted = 0;
+    int last_refused = -1;
+    int first_accepted = -1;
+    int first_done = -1;
+    bit [31:0] status;
+
+    iommu_latency_min = 8;
+    iommu_latency_max = 16;
+    data_latency_min = 10;
+    data_latency_max = 20;
+    descriptor_latency_min = 10;
+    descriptor_latency_max = 20;
+
+    // Ring 1 first, so that the model ends on ring 0
+    for (int ring = 1; ring >= 0; ring--) begin
+      bench::build_queue(queue, ring == 0 ? 16 : 12, ring == 0 ? 32'h140 : 32'h390, 8'h31 + ring, 8'h41 + ring);
+      bench::build_data(queue, 1);
+      cut_ring_base[ring] = queue_base[queue];
+      cut_ring_size[ring] = queue_size[queue];
+      cut_ring_domain[ring] = queue_domain[queue];
+      cut_ring_vmid[ring] = queue_vmid[queue];
+      cut_ring_data[ring] = data_base[queue];
+    end
+    if (cut_ring_base[0][63:32] != cut_ring_base[1][63:32]) begin
+      bench::fail("bench error: the two rings differ in QUEUE_BASE_HI");
+    end
+    commit_queue(queue);
+    cut_ring_chains();
+    cut_ring_stage(1);
+    cut_ring_idle(4000);
+    wait_not_held(queue_bit(queue));
+
+    for (int n = 0; n <= last; n++) begin
+      int other = 1 - current;
+      int errors_before = error_count;
+      int ticket = apb_completed;
+      bit done_first = 0;
+      bit [31:0] read_data;
+      bit error;
+      address_t expected;
+      address_t fetch = 0;
+      bit fetched = 0;
+      string outcome;
+
+      fork
+        apb_access(1, REG_QUEUE_COMMIT, queue, 4'hf, read_data, error);
+        begin
+          while (!apb_psel) begin
+            @(posedge clk);
+          end
+          repeat (n) @(posedge clk);
+          @(negedge clk);
+          done_first = apb_completed > ticket;
+          if (done_first && first_done < 0) begin
+            first_done = n;
+          end
+          rst_n = 0;
+          repeat (4) @(posedge apb_clk);
+          @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      stream_packets = 0;
+      stream_beats = 0;
+      status = 1;
+      while (status[0]) begin
+        apb_read(REG_APB_STATUS, status);
+      end
+
+      if (error) begin
+        outcome = "PSLVERR";
+        refused++;
+        last_refused = n;
+      end else begin
+        outcome = "OKAY";
+        accepted++;
+        if (first_accepted < 0) begin
+          first_accepted = n;
+        end
+        cut_ring_model(other);
+      end
+      expected = bench::host_of(queue, queue_base[queue] + address_t'(walk_index[queue] * DESCRIPTOR))
+                 & ~address_t'(31);
+      clear_port_log();
+      port_log_on = 1;
+      apb_write_pair(REG_QUEUE_ENABLE_SET, queue_bit(queue));
+      cut_ring_chains();
+      cut_ring_stage(error ? other : current);
+      cut_ring_idle(3000);
+      port_log_on = 0;
+      foreach (logged_read_cycle[i]) begin
+        if (!fetched && logged_read_id[i] >= DESC_ID_BASE) begin
+          fetch = logged_read_address[i];
+          fetched = 1;
+        end
+      end
+
+      if (done_first && error) begin
+        bench::fail($sformatf("QUEUE_COMMIT refused before the core reset at cycle %0d fell", n));
+      end
+      if (!fetched || fetch != expected || bench::expected_left() > 0) begin
+        bench::fail($sformatf("QUEUE_COMMIT with core reset at cycle %0d: %s, first fetch %s, %0d packets missing",
+                              n, outcome,
+                              fetched ? cut_fetch_place(fetch, error ? current : other) : "none",
+                              packet_queue[queue].size()));
+      end
+      if (!error) begin
+        current = other;
+      end
+
+      // After a failure the queue starts again from a clean commit
+      if (error_count != errors_before) begin
+        bench::forget_expectations();
+        wait_cycles(200);
+        cut_ring_model(current);
+        bench::clear_ring(queue);
+        commit_queue(queue);
+        cut_ring_chains();
+        cut_ring_stage(1 - current);
+        cut_ring_idle(3000);
+      end
+    end
+    $display("QUEUE_COMMIT cut by core reset at cycles 0 to %0d: %0d PSLVERR (last at %0d), %0d OKAY (first at %0d)",
+             last, refused, last_refused, accepted, first_accepted);
+    $display("QUEUE_COMMIT complete before the core reset from cycle %0d", first_done);
+    if (refused == 0 || accepted == 0) begin
+      bench::fail("bench error: the commit sweep did not cross from PSLVERR to OKAY");
+    end
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, queue_bit(queue));
     check_counters();
   endtask
 
@@ -1994,6 +2362,119 @@
     commit_queue(5);
     post_some(5, 5, 20, 600);
     wait_drained(10000);
+    check_counters();
+
+    bist_core_reset();
+  endtask
+
+  // Core reset, held for the given number of APB cycles, and the wait for
+  // APB_STATUS to clear after it
+  task automatic core_reset_pulse(int apb_cycles);
+    bit [31:0] status = 1;
+    @(negedge clk);
+    rst_n = 0;
+    repeat (apb_cycles) @(posedge apb_clk);
+    @(negedge clk);
+    rst_n = 1;
+    stream_packets = 0;
+    stream_beats = 0;
+    while (status[0]) begin
+      apb_read(REG_APB_STATUS, status);
+    end
+  endtask
+
+  // BIST_STATUS must read 0 until the given cycle
+  task automatic bist_status_stays_clear(longint last_cycle, string after);
+    bit [63:0] value;
+    int polls = 0;
+    int set = 0;
+    tap_instruction(IR_BIST_STATUS);
+    while (cycle < last_cycle) begin
+      tap_data(15, 0, value);
+      polls++;
+      if (value[14:0] != 0) begin
+        set++;
+        if (set == 1) begin
+          bench::fail($sformatf("BIST_STATUS %h after %s, poll %0d", value[14:0], after, polls));
+        end
+      end
+    end
+    if (set > 1) begin
+      bench::fail($sformatf("BIST_STATUS set in %0d of %0d polls after %s", set, polls, after));
+    end
+  endtask
+
+  task automatic bist_run_to_end();
+    bit [14:0] status;
+    int polls = 0;
+    bist_status(status);
+    while (!status[0] && polls < 40) begin
+      tap_idle(20);
+      bist_status(status);
+      polls++;
+    end
+    if (status != 15'b000_0000_0000_0011) begin
+      bench::fail($sformatf("BIST status %b, expected done and pass with no failing macro", status));
+    end
+  endtask
+
+  // A core reset after a finished run and one in the middle of a run. Neither
+  // may start a run again while BIST_CONTROL stays at 1.
+  task automatic bist_core_reset();
+    bit [63:0] value;
+    longint start;
+    bit [63:0] queues = 64'hf << 8;
+
+    // Finished run left at 1, then four queues in use
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 1, value);
+    bist_run_to_end();
+    wait_xlate_ready();
+    for (int q = 8; q < 12; q++) begin
+      new_queue(q, 16, 0, 4 + q % 2, 3, 1);
+      post_some(q, 4, 20, 300);
+    end
+    wait_drained(10000);
+    for (int q = 8; q < 12; q++) begin
+      while (responses_due[q] > 0) begin
+        wait_cycles(1);
+      end
+    end
+
+    // The kept indexes go on after the reset without a commit
+    core_reset_pulse(bench::random_range(3, 8));
+    start = cycle;
+    apb_write_pair(REG_QUEUE_ENABLE_SET, queues);
+    for (int q = 8; q < 12; q++) begin
+      post_some(q, 3, 20, 300);
+    end
+    bist_status_stays_clear(start + 5000, "a core reset with BIST_CONTROL at 1");
+    wait_drained(10000);
+    apb_check_pair(REG_QUEUE_ENABLE, queues);
+    check_counters();
+
+    // A run cut by a core reset about 500 cycles in
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 0, value);
+    tap_data(1, 1, value);
+    wait_cycles(500);
+    core_reset_pulse(4);
+    bist_status_stays_clear(cycle + 5000, "a core reset in the middle of a run");
+
+    // A new run needs a 0 and then a 1
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 0, value);
+    tap_data(1, 1, value);
+    bist_run_to_end();
+    tap_instruction(IR_BIST_CONTROL);
+    tap_data(1, 0, value);
+    wait_xlate_ready();
+    for (int q = 8; q < 12; q++) begin
+      recommit_queue(q);
+      post_some(q, 3, 20, 300);
+    end
+    wait_drained(10000);
+    apb_write_pair(REG_QUEUE_ENABLE_CLEAR, queues);
     check_counters();
   endtask
 
