@@ -131,6 +131,7 @@ module txg_walker
   logic [BUDGET_W-1:0] budget_count;
   logic budget_reached;
   logic [ADDR_W-1:0] table_cursor;
+  logic [ADDR_W-1:0] table_addr;
   logic [TABLE_W-1:0] table_left;
 
   // Window
@@ -467,6 +468,7 @@ module txg_walker
   always_ff @(posedge clk) begin
     if (flush_table) begin
       table_cursor <= cursor;
+      table_addr <= cursor;
       table_left <= remaining[31:4];
     end else if (consume && table_mode) begin
       table_cursor <= table_cursor + ADDR_W'(16);
@@ -529,6 +531,11 @@ module txg_walker
             stage_next = STAGE_RELEASE;
           end
           COMMAND_ERROR: begin
+            // A read error or fault on a table entry is reported at the
+            // table's own address, whichever beat or page it falls on
+            if (from_table) begin
+              abort_addr = table_addr;
+            end
             if (chain_open) begin
               start_abort = 1'b1;
             end else begin
