@@ -2,7 +2,7 @@
 // the core clock: the word address counts up to 128 (the cache macros take
 // part below 64) and each read is compared on the next cycle, when its data
 // arrives. The run starts when the TAP's request rises, and is aborted when
-// the request falls or the TAP is reset. Its end or abort is pulsed so the
+// the request falls, the TAP is reset or the core is reset. Its end or abort is pulsed so the
 // core clears the queue enables and initializes the translation caches.
 module txg_mbist (
   input  logic clk,
@@ -32,20 +32,24 @@ module txg_mbist (
 );
 
   // Request from the TAP
+  // The request level and its last seen value are cleared by the TAP reset
+  // alone, and the seen value holds through a core reset. A core reset then
+  // aborts a run without a new rising edge after it, so BIST_CONTROL left at
+  // 1 starts nothing.
   logic run_synced;
   logic run_seen;
 
   txg_sync u_run_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(jtag_rst_n),
     .d(bist_run),
     .q(run_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!jtag_rst_n) begin
       run_seen <= 1'b0;
-    end else begin
+    end else if (rst_n) begin
       run_seen <= run_synced;
     end
   end
