@@ -92,8 +92,6 @@ module txg
   // Resets
   logic core_rst_n;
   logic apb_side_rst_n;
-  logic core_link_rst_n;
-  logic apb_link_rst_n;
   logic jtag_core_rst_n;
   logic apb_rst_in_core_n;
   logic core_rst_in_apb_n;
@@ -132,10 +130,6 @@ module txg
     .rst_n(jtag_trst_n),
     .rst_sync_n(jtag_core_rst_n)
   );
-
-  // Either reset clears both halves of the register crossing
-  assign core_link_rst_n = core_rst_n & apb_rst_in_core_n;
-  assign apb_link_rst_n = apb_side_rst_n & core_rst_in_apb_n;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;
@@ -312,7 +306,6 @@ module txg
     .clk(apb_clk),
     .rst_n(apb_side_rst_n),
     .core_in_reset_n(core_rst_in_apb_n),
-    .link_rst_n(apb_link_rst_n),
     .psel(apb_psel),
     .penable(apb_penable),
     .pwrite(apb_pwrite),
@@ -333,13 +326,15 @@ module txg
     .RESPONSE_W(33)
   ) u_register_link (
     .source_clk(apb_clk),
-    .source_rst_n(apb_link_rst_n),
+    .source_rst_n(apb_side_rst_n),
     .source_valid(apb_request_valid),
     .source_request(apb_request),
     .source_done(apb_request_done),
     .source_response(apb_response),
     .target_clk(clk),
-    .target_rst_n(core_link_rst_n),
+    .target_rst_n(apb_rst_in_core_n),
+    .target_active(core_rst_n),
+    .target_refusal({1'b1, 32'd0}),
     .target_valid(core_request_valid),
     .target_request(core_request),
     .target_ack(core_request_ack),

@@ -1,13 +1,12 @@
 // APB4 subordinate in the APB clock domain. It answers its own two
 // registers at once and sends every access at 0x100 and above through the
 // register crossing to the core, waiting for the answer. While the core is
-// in reset, or if it enters reset during the wait, the access ends with
-// PSLVERR and reads 0.
+// in reset the access ends with PSLVERR at once, and one that the core's
+// reset cuts gets its PSLVERR from the crossing.
 module txg_apb (
   input  logic clk,
   input  logic rst_n,
   input  logic core_in_reset_n,
-  input  logic link_rst_n,
   input  logic psel,
   input  logic penable,
   input  logic pwrite,
@@ -103,12 +102,7 @@ module txg_apb (
           end
         end
         WAIT_CORE: begin
-          if (!core_in_reset_n || !link_rst_n) begin
-            pready <= 1'b1;
-            pslverr <= 1'b1;
-            prdata <= '0;
-            state <= FINISH;
-          end else if (request_done) begin
+          if (request_done) begin
             pready <= 1'b1;
             pslverr <= response[32];
             prdata <= response[32] ? 32'd0 : response[31:0];

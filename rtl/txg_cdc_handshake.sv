@@ -1,4 +1,8 @@
-// Request and response crossing between two clock domains
+// Request and response crossing between two clock domains. The target's own
+// reset does not clear its half: while the target is inactive, the half
+// answers a request that the target has not answered with the error
+// response, so each request gets exactly one answer, and one that agrees
+// with what the target did.
 module txg_cdc_handshake #(
   parameter int REQUEST_W = 32,
   parameter int RESPONSE_W = 32
@@ -11,6 +15,8 @@ module txg_cdc_handshake #(
   output logic [RESPONSE_W-1:0] source_response,
   input  logic target_clk,
   input  logic target_rst_n,
+  input  logic target_active,
+  input  logic [RESPONSE_W-1:0] target_refusal,
   output logic target_valid,
   output logic [REQUEST_W-1:0] target_request,
   input  logic target_ack,
@@ -41,6 +47,10 @@ module txg_cdc_handshake #(
   // Target half
   logic request_toggle_synced;
   logic request_toggle_seen;
+  logic request_new;
+  logic target_busy;
+  logic refuse;
+  logic answer;
   logic ack_toggle;
   logic [RESPONSE_W-1:0] response_held;
 
@@ -51,18 +61,32 @@ module txg_cdc_handshake #(
     .q(request_toggle_synced)
   );
 
+  assign request_new = request_toggle_synced ^ request_toggle_seen;
+
+  // Requests in flight
+  // The target's answer wins in the cycle in which it goes inactive, since
+  // what it answers then has already been done.
+  assign refuse = ~target_active & ~target_ack & (target_busy | request_new);
+  assign answer = target_ack | refuse;
+
   always_ff @(posedge target_clk) begin
     if (!target_rst_n) begin
       request_toggle_seen <= 1'b0;
       target_valid <= 1'b0;
+      target_busy <= 1'b0;
     end else begin
       request_toggle_seen <= request_toggle_synced;
-      target_valid <= request_toggle_synced ^ request_toggle_seen;
+      target_valid <= request_new & target_active;
+      if (request_new && target_active) begin
+        target_busy <= 1'b1;
+      end else if (answer) begin
+        target_busy <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge target_clk) begin
-    if (request_toggle_synced ^ request_toggle_seen) begin
+    if (request_new) begin
       target_request <= request_held;
     end
   end
@@ -70,14 +94,14 @@ module txg_cdc_handshake #(
   always_ff @(posedge target_clk) begin
     if (!target_rst_n) begin
       ack_toggle <= 1'b0;
-    end else if (target_ack) begin
+    end else if (answer) begin
       ack_toggle <= ~ack_toggle;
     end
   end
 
   always_ff @(posedge target_clk) begin
-    if (target_ack) begin
-      response_held <= target_response;
+    if (answer) begin
+      response_held <= target_ack ? target_response : target_refusal;
     end
   end
 

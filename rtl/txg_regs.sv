@@ -1,7 +1,7 @@
 // Core-domain registers. Accesses arrive one at a time from the register
 // crossing and are answered with an acknowledge pulse. Most answer on the
-// next cycle; a queue commit waits for the scheduler's write of the ring
-// state. Error reports from the contexts and the completion writer set the
+// next cycle; a queue commit is answered in the cycle in which the scheduler
+// starts its write of the ring state. Error reports from the contexts and the completion writer set the
 // queue's error bit, and the first one since the last clear is recorded.
 // The end of an invalidation sets a done bit of its own, and either source
 // can raise the interrupt.
@@ -127,12 +127,13 @@ module txg_regs
 
   // Access sequencing
   logic commit_wait;
+  logic access_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_wait <= 1'b0;
       commit_valid <= 1'b0;
-      request_ack <= 1'b0;
+      access_ack <= 1'b0;
       response <= '0;
       invalidate_valid <= 1'b0;
       invalidate_kind <= '0;
@@ -140,7 +141,7 @@ module txg_regs
       enable_set <= '0;
       enable_clear <= '0;
     end else begin
-      request_ack <= 1'b0;
+      access_ack <= 1'b0;
       commit_valid <= 1'b0;
       invalidate_valid <= 1'b0;
       enable_set <= '0;
@@ -148,11 +149,9 @@ module txg_regs
       if (commit_wait) begin
         if (commit_done) begin
           commit_wait <= 1'b0;
-          request_ack <= 1'b1;
-          response <= {commit_error, 32'd0};
         end
       end else if (request_valid) begin
-        request_ack <= 1'b1;
+        access_ack <= 1'b1;
         response <= {1'b0, read_data};
         if (write) begin
           response <= '0;
@@ -170,7 +169,7 @@ module txg_regs
               if (size_bad || base_bad) begin
                 response <= {1'b1, 32'd0};
               end else begin
-                request_ack <= 1'b0;
+                access_ack <= 1'b0;
                 commit_valid <= 1'b1;
                 commit_wait <= 1'b1;
               end
@@ -291,7 +290,13 @@ module txg_regs
     end
   end
 
-  assign answer = response | {30'd0, read_extra, 1'b0};
+  // The commit's answer goes to the crossing in the cycle in which the
+  // scheduler starts it, since from then on a core reset cannot stop it.
+  logic commit_answer;
+
+  assign commit_answer = commit_wait & commit_done;
+  assign request_ack = access_ack | commit_answer;
+  assign answer = commit_answer ? {commit_error, 32'd0} : (response | {30'd0, read_extra, 1'b0});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

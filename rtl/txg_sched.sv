@@ -483,6 +483,14 @@ module txg_sched
     end
   end
 
+  // Commit answer
+  // A commit is answered in the cycle in which it starts, and from then on
+  // both of its writes go through even if a core reset comes. It does not
+  // start while the reset is asserted, so a commit that the reset cuts
+  // writes neither word and gets no answer here.
+  assign commit_done = start_commit;
+  assign commit_error = queue_held[commit_held.queue];
+
   // Port sequencer: the second word of a two-word access goes first, then
   // write-backs, commits, lookups and assignments
   assign assign_likely = pick_valid && awaiting_start == '0 && open_context != '0;
@@ -496,7 +504,7 @@ module txg_sched
     if (second == SECOND_NONE) begin
       if (writeback_any) begin
         start_writeback = 1'b1;
-      end else if (commit_pending) begin
+      end else if (commit_pending && rst_n) begin
         start_commit = 1'b1;
       end else if (lookup_pending) begin
         start_lookup = 1'b1;
@@ -559,23 +567,11 @@ module txg_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second <= SECOND_NONE;
-      commit_done <= 1'b0;
-      commit_error <= 1'b0;
       exercise_addr <= '0;
     end else begin
-      commit_done <= 1'b0;
-      commit_error <= 1'b0;
       second <= SECOND_NONE;
-      if (second == SECOND_COMMIT) begin
-        commit_done <= 1'b1;
-      end
-      if (start_commit) begin
-        if (queue_held[commit_held.queue]) begin
-          commit_done <= 1'b1;
-          commit_error <= 1'b1;
-        end else begin
-          second <= SECOND_COMMIT;
-        end
+      if (start_commit && !queue_held[commit_held.queue]) begin
+        second <= SECOND_COMMIT;
       end
       if (start_lookup) begin
         second <= SECOND_LOOKUP;
@@ -621,10 +617,12 @@ module txg_sched
     else $error("commit of queue %0d accepted while it is held or being loaded", commit_held.queue);
 
   // Memory port registers
+  // The second word of a commit is written even when the core reset comes
+  // between the two words.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mem_ce <= 1'b0;
-      mem_we <= 1'b0;
+      mem_ce <= second == SECOND_COMMIT;
+      mem_we <= second == SECOND_COMMIT;
       read_issued <= READ_NONE;
       read_returning <= READ_NONE;
     end else begin
