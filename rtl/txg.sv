@@ -255,6 +255,10 @@ module txg
   burst_t burst;
   logic id_free_valid;
   logic [ID_W-1:0] id_free_id;
+  logic data_error_valid;
+  logic [ID_W-1:0] data_error_id;
+  logic skipped_retire_valid;
+  logic skipped_retire_epoch;
 
   // Reorder buffer
   logic rob_write_valid;
@@ -532,6 +536,10 @@ module txg
     .burst(burst),
     .id_free_valid(id_free_valid),
     .id_free_id(id_free_id),
+    .data_error_valid(data_error_valid),
+    .data_error_id(data_error_id),
+    .skipped_retire_valid(skipped_retire_valid),
+    .skipped_retire_epoch(skipped_retire_epoch),
     .slot_release(slot_release),
     .stitch_valid(stitch_valid),
     .stitch_ready(stitch_ready),
@@ -564,6 +572,10 @@ module txg
     .burst(burst),
     .id_free_valid(id_free_valid),
     .id_free_id(id_free_id),
+    .data_error_valid(data_error_valid),
+    .data_error_id(data_error_id),
+    .skipped_retire_valid(skipped_retire_valid),
+    .skipped_retire_epoch(skipped_retire_epoch),
     .rob_write_valid(rob_write_valid),
     .rob_write_slot(rob_write_slot),
     .rob_write_data(rob_write_data),

@@ -5,7 +5,9 @@
 // routed by ID, descriptor beats to their context and data beats into the
 // reorder buffer at their burst's next slot. Data IDs are freed in the order
 // they were issued, so a burst marked retire is reported only once every
-// earlier burst, and with it the rest of its segment, has all its data.
+// earlier burst, and with it the rest of its segment, has all its data. A fill
+// burst makes no read. Its beats are made here as read errors, in cycles with
+// no beat at the port, so that its slots and its ID end as a read would.
 module txg_axi
   import txg_pkg::*;
 #(
@@ -30,6 +32,10 @@ module txg_axi
   input  burst_t burst,
   output logic id_free_valid,
   output logic [ID_W-1:0] id_free_id,
+  output logic data_error_valid,
+  output logic [ID_W-1:0] data_error_id,
+  input  logic skipped_retire_valid,
+  input  logic skipped_retire_epoch,
 
   output logic rob_write_valid,
   output logic [SLOT_W-1:0] rob_write_slot,
@@ -83,16 +89,18 @@ module txg_axi
   assign fetch_take = desc_ar_valid & ~fetch_waiting;
 
   // Burst waiting for the address channel. Its slot, retire mark and epoch
-  // go straight into the ID table.
+  // go straight into the ID table. A fill burst waits only for the fill
+  // before it.
   logic burst_waiting;
+  logic filling;
   logic burst_take;
   logic [ID_W-1:0] waiting_id;
   logic [ADDR_W-1:0] waiting_addr;
   logic [3:0] waiting_beats_minus_one;
   logic request_clock;
 
-  assign burst_ready = ~burst_waiting;
-  assign burst_take = burst_valid & ~burst_waiting;
+  assign burst_ready = ~burst_waiting & ~filling;
+  assign burst_take = burst_valid & burst_ready;
 
   txg_icg u_request_gate (
     .clk(clk),
@@ -157,7 +165,7 @@ module txg_axi
           fetch_waiting[w] <= 1'b0;
         end
       end
-      if (burst_take) begin
+      if (burst_take && !burst.fill) begin
         burst_waiting <= 1'b1;
       end else if (address_load && granted == REQUESTER_W'(WALKERS)) begin
         burst_waiting <= 1'b0;
@@ -269,17 +277,49 @@ module txg_axi
   logic is_fetch;
   logic [2:0] fetch_index;
   logic data_beat;
+  logic [ID_W-1:0] beat_id;
+  logic beat_error;
+  logic beat_last;
   logic [SLOT_W-1:0] beat_slot;
   logic table_clock;
 
+  // Fill beats
+  logic [ID_W-1:0] fill_id;
+  logic [4:0] fill_left;
+  logic fill_beat;
+
+  assign fill_beat = filling & ~port_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+    end else if (burst_take && burst.fill) begin
+      filling <= 1'b1;
+    end else if (fill_beat && fill_left == 5'd1) begin
+      filling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_take && burst.fill) begin
+      fill_id <= burst.id;
+      fill_left <= 5'(burst.beats_minus_one) + 5'd1;
+    end else if (fill_beat) begin
+      fill_left <= fill_left - 5'd1;
+    end
+  end
+
   assign is_fetch = port_id >= ID_W'(DESC_ID_BASE);
   assign fetch_index = port_id[2:0];
-  assign data_beat = port_valid & ~is_fetch;
+  assign data_beat = (port_valid & ~is_fetch) | fill_beat;
+  assign beat_id = fill_beat ? fill_id : port_id;
+  assign beat_error = fill_beat | port_error;
+  assign beat_last = fill_beat ? (fill_left == 5'd1) : port_last;
 
   always_comb begin
     beat_slot = burst_slot[0];
     for (int i = 1; i < DATA_IDS; i++) begin
-      if (port_id == ID_W'(i)) begin
+      if (beat_id == ID_W'(i)) begin
         beat_slot = burst_slot[i];
       end
     end
@@ -287,7 +327,7 @@ module txg_axi
 
   txg_icg u_table_gate (
     .clk(clk),
-    .enable(burst_take | port_valid),
+    .enable(burst_take | port_valid | filling),
     .rst_n(rst_n),
     .force_gates(force_gates),
     .scan_en(scan_en),
@@ -300,7 +340,7 @@ module txg_axi
         burst_slot[i] <= burst.slot;
         burst_retire[i] <= burst.retire;
         burst_epoch[i] <= burst.epoch;
-      end else if (data_beat && port_id == ID_W'(i)) begin
+      end else if (data_beat && beat_id == ID_W'(i)) begin
         burst_slot[i] <= beat_slot + 1'b1;
       end
     end
@@ -328,8 +368,21 @@ module txg_axi
   always_ff @(posedge clk) begin
     desc_r_error <= port_error;
     desc_r_last <= port_last;
-    rob_write_error <= port_error;
+    rob_write_error <= beat_error;
     rob_write_slot <= beat_slot;
+  end
+
+  // Read errors on data beats, for the splitter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_error_valid <= 1'b0;
+    end else begin
+      data_error_valid <= port_valid & ~is_fetch & port_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_error_id <= port_id;
   end
 
   txg_icg u_beat_gate (
@@ -345,11 +398,21 @@ module txg_axi
     beat_data <= port_data;
   end
 
-  // Bursts end in issue order
+  // Bursts end in issue order. Segments that the splitter took without reads
+  // are counted per epoch and retired in cycles that no burst retires. The
+  // splitter takes a segment at most every other cycle, so the count stays
+  // near the 56 bursts that can retire ahead of it, well inside six bits.
   logic [ID_W-1:0] oldest;
   logic oldest_done;
+  logic burst_retiring;
+  logic [5:0] skipped_count [2];
+  logic skipped_zero;
+  logic skipped_one;
 
   assign oldest_done = burst_done[oldest];
+  assign burst_retiring = oldest_done & burst_retire[oldest];
+  assign skipped_zero = ~burst_retiring & (skipped_count[0] != '0);
+  assign skipped_one = ~burst_retiring & ~skipped_zero & (skipped_count[1] != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -359,7 +422,7 @@ module txg_axi
       retire_valid <= 1'b0;
     end else begin
       for (int i = 0; i < DATA_IDS; i++) begin
-        if (data_beat && port_last && port_id == ID_W'(i)) begin
+        if (data_beat && beat_last && beat_id == ID_W'(i)) begin
           burst_done[i] <= 1'b1;
         end else if (oldest_done && oldest == ID_W'(i)) begin
           burst_done[i] <= 1'b0;
@@ -369,13 +432,23 @@ module txg_axi
         oldest <= (oldest == ID_W'(DATA_IDS - 1)) ? '0 : oldest + 1'b1;
       end
       id_free_valid <= oldest_done;
-      retire_valid <= oldest_done & burst_retire[oldest];
+      retire_valid <= burst_retiring | skipped_zero | skipped_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped_count[0] <= '0;
+      skipped_count[1] <= '0;
+    end else begin
+      skipped_count[0] <= skipped_count[0] + 6'(skipped_retire_valid & ~skipped_retire_epoch) - 6'(skipped_zero);
+      skipped_count[1] <= skipped_count[1] + 6'(skipped_retire_valid & skipped_retire_epoch) - 6'(skipped_one);
     end
   end
 
   always_ff @(posedge clk) begin
     id_free_id <= oldest;
-    retire_epoch <= burst_epoch[oldest];
+    retire_epoch <= burst_retiring ? burst_epoch[oldest] : skipped_one;
   end
 
   // Used-descriptor writes, address and data offered together. The port
@@ -455,6 +528,10 @@ module txg_axi
     if (rst_n && port_valid && is_fetch) begin
       assert (32'(fetch_index) < WALKERS)
         else $error("read beat with descriptor ID %0d of no context", port_id);
+    end
+    if (rst_n && skipped_retire_valid) begin
+      assert (skipped_count[skipped_retire_epoch] != '1)
+        else $error("count of retires of skipped segments overflows");
     end
   end
 

@@ -107,7 +107,8 @@ package txg_pkg;
     logic [BUFFER_ID_W-1:0] buffer_id;
   } segment_t;
 
-  // Data burst, from the splitter to the AXI4 manager
+  // Data burst, from the splitter to the AXI4 manager. A fill burst issues
+  // no read, and its slots are written as read errors.
   typedef struct packed {
     logic [ID_W-1:0] id;
     logic [ADDR_W-1:0] addr;
@@ -115,6 +116,7 @@ package txg_pkg;
     logic [SLOT_W-1:0] slot;
     logic retire;
     logic epoch;
+    logic fill;
   } burst_t;
 
   // Segment as the stitcher sees it: where its bytes lie in its slots

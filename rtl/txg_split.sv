@@ -5,7 +5,10 @@
 // until the packet's last one. Each segment is cut into bursts of at most 16
 // beats, each with its reorder-buffer slots in order and the next read ID,
 // and the segment's record for the stitcher (with the completion record on a
-// last segment) is queued when the segment is taken.
+// last segment) is queued when the segment is taken. Once a read error of the
+// packet is reported, the rest of the packet is taken without reads: later
+// segments as segments with error, and the bursts left of the segment being
+// cut as fill bursts, whose slots the AXI4 manager writes as errors.
 module txg_split
   import txg_pkg::*;
 #(
@@ -25,6 +28,10 @@ module txg_split
   output burst_t burst,
   input  logic id_free_valid,
   input  logic [ID_W-1:0] id_free_id,
+  input  logic data_error_valid,
+  input  logic [ID_W-1:0] data_error_id,
+  output logic skipped_retire_valid,
+  output logic skipped_retire_epoch,
   input  logic slot_release,
 
   output logic stitch_valid,
@@ -84,11 +91,16 @@ module txg_split
   logic completion_space;
   logic accept_open;
   logic take;
+  logic opening;
+  logic failed;
+  logic skip;
   segment_t taken;
 
   assign taken = segment[current];
   assign accept_open = active & ~cutting & stitch_space & completion_space;
   assign take = accept_open & segment_valid[current];
+  assign opening = take & taken.first;
+  assign skip = failed & ~taken.first;
 
   for (genvar w = 0; w < WALKERS; w++) begin : g_ready
     assign segment_ready[w] = accept_open & (current == CONTEXT_W'(w));
@@ -158,7 +170,7 @@ module txg_split
       stitch_record.first_byte <= taken.offset[4:0];
       stitch_record.length <= taken.length;
       stitch_record.last <= taken.last;
-      stitch_record.error <= taken.error;
+      stitch_record.error <= taken.error | skip;
       stitch_record.queue_number <= taken.queue;
       completion_record.queue <= taken.queue;
       completion_record.head_index <= taken.head_index;
@@ -173,7 +185,7 @@ module txg_split
     if (!rst_n) begin
       packet_start_valid <= 1'b0;
     end else begin
-      packet_start_valid <= take & taken.first;
+      packet_start_valid <= opening;
     end
   end
 
@@ -207,7 +219,7 @@ module txg_split
       cut_beat <= 7'd0;
     end else if (take) begin
       record_pending <= 1'b1;
-      cut_left <= slots;
+      cut_left <= skip ? 8'd0 : slots;
       cut_beat <= taken.offset[11:5];
     end else begin
       record_pending <= 1'b0;
@@ -247,6 +259,7 @@ module txg_split
       burst.slot <= next_slot;
       burst.retire <= cut_left <= 8'd16;
       burst.epoch <= cut_epoch;
+      burst.fill <= failed;
     end
   end
 
@@ -275,6 +288,58 @@ module txg_split
     if (rst_n && id_free_valid) begin
       assert (id_free_id == oldest_id)
         else $error("read ID %0d freed out of issue order, expected %0d", id_free_id, oldest_id);
+    end
+  end
+
+  // Read errors of the packet. Its IDs are the packet_bursts issued from
+  // packet_first_id on. A report comes at least a cycle before its ID can be
+  // freed, so the ID cannot have been handed to a newer packet by then.
+  function automatic logic [ID_W:0] id_distance(logic [ID_W-1:0] from, logic [ID_W-1:0] to);
+    return (to >= from) ? (ID_W+1)'(to - from) : (ID_W+1)'(to) + (ID_W+1)'(DATA_IDS) - (ID_W+1)'(from);
+  endfunction
+
+  logic [ID_W-1:0] packet_first_id;
+  logic [ID_W:0] packet_bursts;
+  logic error_hit;
+
+  assign error_hit = data_error_valid & (id_distance(packet_first_id, data_error_id) < packet_bursts);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failed <= 1'b0;
+      packet_first_id <= '0;
+      packet_bursts <= '0;
+    end else if (opening) begin
+      failed <= 1'b0;
+      packet_first_id <= next_id;
+      packet_bursts <= '0;
+    end else begin
+      if (error_hit) begin
+        failed <= 1'b1;
+      end
+      if (issue && packet_bursts != (ID_W+1)'(DATA_IDS)) begin
+        packet_bursts <= packet_bursts + 1'b1;
+      end
+    end
+  end
+
+  // A segment taken without reads still owes the retire of its translation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped_retire_valid <= 1'b0;
+    end else begin
+      skipped_retire_valid <= take & skip & (slots != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skipped_retire_epoch <= taken.epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && data_error_valid) begin
+      assert (id_distance(oldest_id, data_error_id) < (ID_W+1)'(DATA_IDS) - ids_free)
+        else $error("read error reported for data ID %0d, which is not outstanding", data_error_id);
     end
   end
 
