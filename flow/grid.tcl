@@ -46,8 +46,8 @@ add_pdn_stripe -grid core_grid -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_
 
 # M8 and M9 over the whole block, VDD at 19.375 um and VSS at 22.5 um plus
 # multiples of 6.25 from the die's corner, where the bump grid starts. A
-# VSS pad then covers four straps and a VDD pad three, which evens out the
-# rails, since VSS has one bump fewer. Straps of 2 um need 1 um of space.
+# pad of either net then covers three straps of its own. Straps of 2 um need
+# 1 um of space.
 add_pdn_stripe -grid core_grid -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 \
   -offset [expr {fmod(19.375 - $core_y, 6.25)}] -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 \
