@@ -26,7 +26,7 @@ Findings
    * - DR-01
      - A queue with 40 packets gets one doorbell. Its context gives it up at the descriptor budget while the pending bit is 0, so packets 32 to 39 are never sent.
      - Serious
-     - A budget release sets the pending bit again. The release is skipped while no other queue is waiting.
+     - A budget release of an enabled queue sets the pending bit again. The release is skipped while no other queue is waiting.
      - ``+test=budget``
    * - DR-02
      - A context releases its queue while a prefetch is still in flight and is given queue 7. The stale beats return first on the same ID and are read as queue 7's descriptors.
@@ -216,7 +216,7 @@ The queue ownership rules, ring fetches and translation epochs are checked by sm
    * - DR-36
      - The throughput target counts a 200-cycle memory latency. The same memory at 1.2 GHz is 226 cycles, which needs 17 descriptors in flight against a window of 16.
      - Moderate
-     - The target stays stated in cycles, at 200. A probe build of a copy of the bench with 226 cycles, outside the repository since the bench is locked, gave 888, 953, 984, 994 and 997 beats per 1,000 cycles, the same as at 200, so the window's one descriptor short costs nothing in the bench's mix. The specification gives both figures.
+     - The target stays stated in cycles, at 200. A probe build of a copy of the bench with 226 cycles, outside the repository since the bench is locked, gave 888, 953, 984, 994 and 997 beats per 1,000 cycles, the same as at 200. With every packet in two buffers, the mix that the plan sizes for, the window's one descriptor short costs 5%, and the figure falls from 876 at 200 cycles to 829 at 226. That is still 31.8 GB/s at 1.2 GHz, so the design is unchanged. The specification gives the figures of both mixes.
      - ``+test=throughput`` (200 cycles); the probe at 226 cycles, *TXG release 1.3 record*
    * - DR-37
      - Nothing checked the energy target of the grade (77.0 pJ a cycle in release 1.2, at most 5% more).

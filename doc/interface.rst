@@ -174,7 +174,7 @@ A queue is walked by one context at a time from its avail index. A chain runs fr
 
 When the packet has left, the used descriptor is written to the slot of the chain's head (ring base + 16 x head index, translated): address 0, length 0, buffer ID of the chain's last ring descriptor, and flags with AVAIL and USED both equal to the head's wrap counter and all other bits 0. Used descriptors of one queue are written in ring order.
 
-A context releases its queue when the next head is not available, at the end of the chain that reaches 256 descriptors (the budget, counted in ring descriptors), or on a chain abort. A budget release happens only while another queue is pending, enabled and not held. It sets the queue's pending bit again, so the queue goes to the back of the round robin. The avail index and wrap counter are written back to the ring state at release.
+A context releases its queue when the next head is not available, at the end of the chain that reaches 256 descriptors (the budget, counted in ring descriptors), or on a chain abort. A budget release happens only while another queue is pending, enabled and not held. It sets the queue's pending bit again, so the queue goes to the back of the round robin. A disabled queue is never pending, so the budget release of a queue whose enable was cleared leaves its pending bit clear, and the queue needs a doorbell once it is enabled again. The avail index and wrap counter are written back to the ring state at release.
 
 Errors
 ------
@@ -194,7 +194,7 @@ Errors
      - Chain aborted
      - Not written
      - Disabled, cause 2
-   * - Chain longer than the ring
+   * - Chain longer than the ring (its ``size``-th ring descriptor has NEXT, and ``ERROR_ADDR`` is that descriptor's address)
      - Chain aborted
      - Not written
      - Disabled, cause 3
@@ -223,7 +223,9 @@ Errors
      - Written, failed
      - Disabled, cause 6
 
-A chain whose head descriptor could not be read (a fault or read error before any packet opened) disables the queue with no packet on the stream. A chain aborted after its head was taken closes its packet with the error bit, and no used descriptor is written for it. The address recorded in ``ERROR_ADDR`` is the guest address of the failing descriptor or used descriptor. For a read error or translation fault on an indirect table, it is the table's address.
+A chain whose head descriptor could not be read (a fault or read error before any packet opened) disables the queue with no packet on the stream. A chain aborted after its head was taken closes its packet with the error bit, and no used descriptor is written for it. The address recorded in ``ERROR_ADDR`` is the guest address of the failing descriptor or used descriptor. For a read error or translation fault on an indirect table, or a malformed table, it is the table's address. For an indirect descriptor inside a table it is that entry's address, and for INDIRECT with NEXT the ring descriptor's address.
+
+A read error or translation fault on descriptors that the window fetched but no chain takes is ignored. They are fetched again when a chain reaches them.
 
 Queue ownership
 ---------------
@@ -233,7 +235,7 @@ A queue is held from its assignment to a context until that context is free agai
 Registers
 ---------
 
-APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must be all ones on writes, and other writes are ignored. Reads of unlisted addresses return 0. Writes to read-only or unlisted addresses are ignored. ``apb_pready`` is low while ``apb_rst_n`` is asserted. Registers at 0x100 and above live in the core clock domain and are reached through a handshake crossing, so an access takes about ten APB cycles. An access to them while the core is in reset, or cut by a core reset, completes with PSLVERR, has no effect and reads 0.
+APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must be all ones on writes. Writes with any other strobe, and writes to read-only or unlisted addresses, are ignored and complete without PSLVERR. Unlisted addresses, write-only registers and bits outside the listed fields read 0. ``apb_pready`` is low while ``apb_rst_n`` is asserted. Registers at 0x100 and above live in the core clock domain and are reached through a handshake crossing, so an access takes about ten APB cycles. An access to them while the core is in reset, or cut by a core reset, completes with PSLVERR, has no effect and reads 0.
 
 .. list-table::
    :header-rows: 1

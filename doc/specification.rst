@@ -79,7 +79,7 @@ Assignment and release
 
 A queue is walked by at most one context. A doorbell to an enabled queue sets its pending bit and the assignment clears it. A doorbell in the same cycle as the clear wins, so the bit stays set. The scheduler assigns a queue only when it is enabled, pending and not held, only to a free context, and only while no other context is loading. A context is loading from its assignment until it has queued the first segment of a packet.
 
-A context releases its queue when the next head descriptor is not available, on a chain abort, or at the end of the chain that reaches the budget of 256 ring descriptors. A chain is never split by the budget, and an indirect descriptor counts as one. A budget release sets the pending bit again, so the queue goes to the back of the round robin and is assigned again once it is no longer held. A budget release is skipped while no other queue is pending and assignable, because it would only stall the queue. A context at its budget also keeps walking while another context is loading, so two contexts never reload at the same time.
+A context releases its queue when the next head descriptor is not available, on a chain abort, or at the end of the chain that reaches the budget of 256 ring descriptors. A chain is never split by the budget, and an indirect descriptor counts as one. A budget release of an enabled queue sets the pending bit again, so the queue goes to the back of the round robin and is assigned again once it is no longer held. A budget release is skipped while no other queue is pending and assignable, because it would only stall the queue. A context at its budget also keeps walking while another context is loading, so two contexts never reload at the same time.
 
 A context is free only once all its segments have passed the splitter and none of its descriptor reads is outstanding. Beats of reads that it no longer wants are dropped by count.
 
@@ -253,7 +253,7 @@ Budgets
 Throughput
 ~~~~~~~~~~
 
-The target is a stream beat on 7 of every 8 cycles for packets of 256 bytes and up, with translation hits, 32-byte-aligned buffers, a 200-cycle memory latency and ``tready`` high, at 4 walker contexts. That is 7/8 x 32 bytes x 1.06 GHz = 29.7 GB/s, which covers the port's 25 GB/s. The measured figure is ``stream_beats_per_kcycle``, and it must be at least 875.
+The target is a stream beat on 7 of every 8 cycles for packets of 256 bytes and up, with translation hits, 32-byte-aligned buffers, a 200-cycle memory latency and ``tready`` high, at 4 walker contexts. The design meets it with at least four busy queues, each with a ring of at least 1,024 descriptors and at least 256 of them kept available. That is 7/8 x 32 bytes x 1.06 GHz = 29.7 GB/s, which covers the port's 25 GB/s. The measured figure is ``stream_beats_per_kcycle``, and it must be at least 875.
 
 A 256-byte packet takes 8 beats, so the target is 0.875 / 8 = 0.109 packets a cycle, or one packet every 9.14 cycles. We size for the hardest mix, in which every packet has two buffers and so two descriptors.
 
@@ -292,7 +292,7 @@ At 32 descriptors the stream stays below the target (about 0.86 with a partly fi
 
 *Stitcher.* The stitcher may lose at most one cycle a packet, which leaves 8 beats in 9 cycles, 0.889 beats a cycle.
 
-A single busy queue gets at most the rate of one context, a third of the target, so the target is stated for at least four busy queues, and the throughput run uses eight.
+A single busy queue gets at most the rate of one context, a third of the target, which is why the target needs four busy queues. The throughput run uses eight.
 
 Nested-hit latency
 ~~~~~~~~~~~~~~~~~~
@@ -532,7 +532,7 @@ Fixed items at 833 ps
 
 *Nested hit.* It still takes 6 edges against the limit of 7. Cycles 3 and 5 get 833 - 28 - 240 = 565 ps after the macros' derated clock-to-output, for the wire from the macro pins, the 55-bit compare of four ways, the select and the setup. This rests on the macros' typical model and is an estimate. If the macros' real read at SS turns out slower than their 10% derate allows, the read data is registered at the macro pins. That takes the spare edge and gives 7 edges, the limit, and needs no other change. On the first routed layout at the grade, the translation arrays' paths stayed positive up to a late derate of about 1.44 on the macros (DR-33).
 
-*Throughput.* Every figure in Throughput counts cycles, and the RTL is unchanged, so the bench's 888 beats per 1,000 cycles at 256 bytes holds at either grade. At 1.2 GHz the target of 7 beats in 8 carries 7/8 x 32 bytes x 1.2 GHz = 33.6 GB/s. The target keeps its memory latency of 200 cycles. The same memory is 226 cycles at 833 ps, for which the window needs 17 descriptors in flight against its 16. A probe build of a copy of the bench at 226 cycles gave the same five figures as at 200 (888 to 997 beats per 1,000 cycles), so the bench's mix does not feel the shortfall (DR-36).
+*Throughput.* Every figure in Throughput counts cycles, and the RTL is unchanged, so the bench's 888 beats per 1,000 cycles at 256 bytes holds at either grade. At 1.2 GHz the target of 7 beats in 8 carries 7/8 x 32 bytes x 1.2 GHz = 33.6 GB/s. The target keeps its memory latency of 200 cycles. The same memory is 226 cycles at 833 ps, for which the window needs 17 descriptors in flight against its 16. A probe build of a copy of the bench at 226 cycles gave the same five figures as at 200 (888 to 997 beats per 1,000 cycles). With every 256-byte packet in two buffers, the hardest mix, the figure falls to 829 at 226 cycles (849 with 8 contexts) against 876 at 200. That is still 31.8 GB/s at 1.2 GHz, and the requirement is stated at 200 cycles, so the design is unchanged (DR-36).
 
 *Scan shift and BIST.* Shift runs at 10 ns in either grade. BIST runs on the core clock, so its paths into the macros and to ``bist_fail`` are timed at 833 ps in ``func``, and some of them were among the five endpoints under zero at placement.
 

@@ -21,7 +21,7 @@ Scheduler and contexts
 * ``assign_valid[w]`` (pulse) gives context w the queue in ``assign_state``, which the scheduler loaded from the ring state. It is given only to a free context. A queue is assigned only when enabled, pending and not held.
 * ``walker_started[w]`` is high once context w has queued the first segment of a packet since its last assignment. A context is "loading" from its assignment until then. The scheduler assigns a queue only while no context is loading.
 * ``others_loading[w]`` is high while a context other than w is loading, and also while no queue waits for a context (pending, enabled and not held, with no free context to take it). A context at its budget keeps walking while it is high, so it never reloads its own queue when nothing else waits. A context that released its queue at the budget counts as loading until the next assignment, so releases never fall together.
-* ``release_valid[w]`` (pulse) returns the queue with its new avail index and wrap in ``release_state[w]`` (the other fields as assigned) and the cause in ``release_cause[w]``. The scheduler writes word 2q+1 back and, for ``RELEASE_BUDGET``, sets the pending bit again. For ``RELEASE_ERROR`` the queue was already disabled through the error report. The queue stays held until ``walker_free[w]`` rises.
+* ``release_valid[w]`` (pulse) returns the queue with its new avail index and wrap in ``release_state[w]`` (the other fields as assigned) and the cause in ``release_cause[w]``. The scheduler writes word 2q+1 back and, for ``RELEASE_BUDGET`` of a queue that is still enabled, sets the pending bit again. A disabled queue is never pending, so the budget release of a queue whose enable was cleared leaves its pending bit clear. For ``RELEASE_ERROR`` the queue was already disabled through the error report. The queue stays held until ``walker_free[w]`` rises.
 * ``packet_start_valid`` and ``packet_retire_valid`` are registered on entry to the scheduler, so a retire clears the held bit two cycles later. A commit is checked against the registered held bits.
 * The scheduler sets a queue's held bit from its assignment until the holding context is free again, and while its in-flight count is not zero. ``packet_start_valid`` (pulse, from the splitter) with ``packet_start_queue`` increments the count. ``packet_retire_valid`` (pulse, from the completion writer) with ``packet_retire_queue`` decrements it.
 * ``lookup_valid``/``lookup_ready`` with ``lookup_queue`` (from the completion writer) asks for a queue's base and domains. ``found_valid`` (pulse) returns ``found_base``, ``found_domain`` and ``found_vmid``, in request order, some cycles later.

@@ -76,8 +76,8 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - The detailed router leaves shapes against a blockage out of its violation count, so a change's script would not stop on a wire on a reserved M7 track. The floorplan check on the routed layout covers that case (`tools/README.rst`).
 - The grade's port budgets keep their share of the core period, so the chip's own paths to the ports lose time too: 61 ps outside on the IOMMU port, whose partner sits across the die (DR-32).
 - The nested hit at 833 ps rests on the macros' 10% derate. With a late derate of 1.45 on the macros two endpoints missed, by 15.8 and 1.0 ps (DR-33), and the fallback is a register at the macros' read data.
-- The throughput target counts a 200-cycle memory latency, which is 226 cycles of the same memory at 833 ps. The bench cannot set it, and a probe copy at 226 cycles gave the same figures (DR-36).
-- Throughput at 256 bytes has 13 beats of margin (888 against 875). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build, and with every packet in two buffers the figure was 878 to 880. That queue is the place to add margin.
+- The throughput target counts a 200-cycle memory latency, which is 226 cycles of the same memory at 833 ps. The throughput run uses 200. A probe copy at 226 cycles gave the same figures for the bench's mix, but with every packet in two buffers the figure falls to 829 at 226 cycles, 31.8 GB/s at 1.2 GHz, against 876 at 200 (DR-36).
+- Throughput at 256 bytes has 13 beats of margin in the bench's mix (888 against 875), and under 2 with every packet in two buffers (876 to 878). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build. That queue is the place to add margin.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
 - Hold at FF is +6.1 ps at sign-off at the 1.2 GHz grade, on `iommu_rsp_valid` into `u_xlate.answer_valid`, an input with a 0 ps minimum budget. A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, and the flow's margin of 8 ps is set by the gap between the flow and sign-off, not by that between the block and the chip.
 - Most of the hold cells (283 of 463 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 132 more pad macro inputs (`make hold-classes` on `g1200-4`). The margin of 8 ps took 101 cells more than the 6 ps of `g1200-3`. Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
