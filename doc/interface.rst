@@ -235,7 +235,7 @@ A queue is held from its assignment to a context until that context is free agai
 Registers
 ---------
 
-APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must be all ones on writes. Writes with any other strobe, and writes to read-only or unlisted addresses, are ignored and complete without PSLVERR. Unlisted addresses, write-only registers and bits outside the listed fields read 0. ``apb_pready`` is low while ``apb_rst_n`` is asserted. Registers at 0x100 and above live in the core clock domain and are reached through a handshake crossing, so an access takes about ten APB cycles. An access to them while the core is in reset, or cut by a core reset, completes with PSLVERR, has no effect and reads 0.
+APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must be all ones on writes. Writes with any other strobe, and writes to read-only or unlisted addresses, are ignored and complete without PSLVERR. Unlisted addresses, write-only registers and bits outside the listed fields read 0. ``apb_pready`` is low while ``apb_rst_n`` is asserted. Registers at 0x100 and above live in the core clock domain and are reached through a handshake crossing, so an access takes about ten APB cycles. An access to them while the core is in reset, or cut by a core reset before the core has carried it out, completes with PSLVERR, has no effect and reads 0. One that the core carried out before its reset completes normally, even though its answer crosses back after the reset. A ``QUEUE_COMMIT`` writes both words of the ring state or neither, so its outcome always tells whether the new ring is in place.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must 
 
 ``XLATE_STATUS.INVALIDATE_DONE`` is set in the cycle after ``INVALIDATE_BUSY`` falls, so software can wait for an invalidation on ``irq`` instead of polling. The bit stays set until software writes 1 to it. A write that clears it in the same cycle as an invalidation ends leaves it set, so no end is lost. A read of ``XLATE_STATUS`` in the cycle in which the bit is set may return it either way. ``rst_n`` clears the bit, its enable and the history of ``INVALIDATE_BUSY``, so an invalidation cut by a core reset does not set it. ``apb_rst_n`` and ``jtag_trst_n`` leave it as it is. ``irq`` follows the bit and its enable one core cycle later.
 
-The ring state of every queue is undefined after power-up and after a BIST run, and the queue enable and pending bits are cleared at the end or abort of a BIST run. A queue must be committed before it is enabled.
+The ring state of every queue is undefined after power-up and after a BIST run, finished or aborted, and the queue enable and pending bits are cleared at the end or abort of a BIST run. A queue must be committed before it is enabled.
 
 APB ports
 ---------
@@ -428,7 +428,7 @@ Reset of one domain alone
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the core logic. AXI4, AXI4-Stream, doorbell and IOMMU transactions in flight are abandoned, and their partners, which share the core clock and reset, abandon them too. Core registers, enables, pending bits and counters return to their reset values. The ring state is kept. APB-domain registers answer normally, ``APB_STATUS`` bit 0 is set, and core-register accesses complete with PSLVERR.
+     - Resets the core logic. AXI4, AXI4-Stream, doorbell and IOMMU transactions in flight are abandoned, and their partners, which share the core clock and reset, abandon them too. Core registers, enables, pending bits and counters return to their reset values. The ring state is kept. A BIST run is aborted and ``BIST_STATUS`` cleared, and a new run needs a 0 and then a 1 in ``BIST_CONTROL``. APB-domain registers answer normally, ``APB_STATUS`` bit 0 is set, and core-register accesses complete with PSLVERR.
    * - ``apb_rst_n``
      - Resets the APB registers and the APB half of the register crossing, and the core half too, so a half-finished access is dropped and never repeated. The core goes on with the configuration it holds.
    * - ``jtag_trst_n``
@@ -465,5 +465,5 @@ Requests that meet
      - The end of an invalidation and a write of 1 that clears the bit, in one cycle
      - The bit stays set.
    * - APB and core reset
-     - An access to a core register in the first cycle after ``rst_n`` asserts or ends
-     - PSLVERR with no effect while the core is in reset. Once ``APB_STATUS`` bit 0 is clear, accesses work normally.
+     - An access to a core register in the first cycle after ``rst_n`` asserts or ends, or one that ``rst_n`` cuts
+     - PSLVERR with no effect while the core is in reset, and for a cut access that the core has not carried out. A cut access that the core has carried out completes normally. Once ``APB_STATUS`` bit 0 is clear, accesses work normally.

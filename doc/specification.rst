@@ -113,7 +113,7 @@ Errors
 
 A chain is aborted on a read error of one of its descriptors or of its indirect table, on a translation fault on a ring or table page, on a chain descriptor still unavailable after one refetch, on a malformed indirect table, or on a chain longer than the ring. The context then queues an end marker with the error flag and the stitcher closes the open packet with ``tlast`` and the error bit. No used descriptor is written, the queue is disabled and the failing guest address is recorded.
 
-A translation fault or read error on a buffer ends the packet early with ``tlast`` and the error bit. The context still walks the chain to its end, the remaining segments issue no reads, and the used descriptor is written. A packet with no data beat (a fault on its first byte, or only zero-length buffers) leaves as one beat with ``tkeep`` all 0 and ``tlast``, and its completion fires on that beat. A zero-length buffer makes no segment and no read. The full list of causes is in *TXG interface*, section Errors.
+A translation fault or read error on a buffer ends the packet early with ``tlast`` and the error bit. The context still walks the chain to its end, the remaining segments issue no reads, and the used descriptor is written. After a read error the splitter learns of it from the AXI4 manager, so no new burst of the packet is issued later than 8 cycles after the error beat. Bursts issued before then are still read and their data dropped. A packet with no data beat (a fault on its first byte, or only zero-length buffers) leaves as one beat with ``tkeep`` all 0 and ``tlast``, and its completion fires on that beat. A zero-length buffer makes no segment and no read. The full list of causes is in *TXG interface*, section Errors.
 
 Translation and invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,11 +528,11 @@ The grade needs no RTL change. Synthesis at 833 ps left 5 endpoints under zero a
 Fixed items at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
-*Ring-index loop.* It stays in one cycle, with 833 - 28 = 805 ps less one clock-to-output and one setup. The RTL is unchanged, so the ``index_step`` assertion still holds it in every bench run.
+*Ring-index loop.* It stays in one cycle, with 833 - 28 = 805 ps less one clock-to-output and one setup. The ``index_step`` assertion holds it in every bench run.
 
 *Nested hit.* It still takes 6 edges against the limit of 7. Cycles 3 and 5 get 833 - 28 - 240 = 565 ps after the macros' derated clock-to-output, for the wire from the macro pins, the 55-bit compare of four ways, the select and the setup. This rests on the macros' typical model and is an estimate. If the macros' real read at SS turns out slower than their 10% derate allows, the read data is registered at the macro pins. That takes the spare edge and gives 7 edges, the limit, and needs no other change. On the first routed layout at the grade, the translation arrays' paths stayed positive up to a late derate of about 1.44 on the macros (DR-33).
 
-*Throughput.* Every figure in Throughput counts cycles, and the RTL is unchanged, so the bench's 888 beats per 1,000 cycles at 256 bytes holds at either grade. At 1.2 GHz the target of 7 beats in 8 carries 7/8 x 32 bytes x 1.2 GHz = 33.6 GB/s. The target keeps its memory latency of 200 cycles. The same memory is 226 cycles at 833 ps, for which the window needs 17 descriptors in flight against its 16. A probe build of a copy of the bench at 226 cycles gave the same five figures as at 200 (888 to 997 beats per 1,000 cycles). With every 256-byte packet in two buffers, the hardest mix, the figure falls to 829 at 226 cycles (849 with 8 contexts) against 876 at 200. That is still 31.8 GB/s at 1.2 GHz, and the requirement is stated at 200 cycles, so the design is unchanged (DR-36).
+*Throughput.* Every figure in Throughput counts cycles, and the repairs of release 1.3 change no cycle of traffic without errors, so the bench's 888 beats per 1,000 cycles at 256 bytes holds at either grade. At 1.2 GHz the target of 7 beats in 8 carries 7/8 x 32 bytes x 1.2 GHz = 33.6 GB/s. The target keeps its memory latency of 200 cycles. The same memory is 226 cycles at 833 ps, for which the window needs 17 descriptors in flight against its 16. A probe build of a copy of the bench at 226 cycles gave the same five figures as at 200 (888 to 997 beats per 1,000 cycles). With every 256-byte packet in two buffers, the hardest mix, the figure falls to 829 at 226 cycles (849 with 8 contexts) against 876 at 200. That is still 31.8 GB/s at 1.2 GHz, and the requirement is stated at 200 cycles, so the design is unchanged (DR-36).
 
 *Scan shift and BIST.* Shift runs at 10 ns in either grade. BIST runs on the core clock, so its paths into the macros and to ``bist_fail`` are timed at 833 ps in ``func``, and some of them were among the five endpoints under zero at placement.
 
@@ -853,7 +853,7 @@ The testbench is self-checking against a reference model and is written from thi
      - The power workload described above. Its activity gives sign-off's power.
      - DR-11, DR-16
    * - ``+test=errors``
-     - Every cause in *TXG interface*, section Errors: read errors on descriptors, tables and buffers, faults on ring, table, buffer and used-descriptor pages, a fault on a packet's first byte, a continuation that never becomes available, a chain longer than the ring, a malformed table and a B error. Checks ``ERROR_INFO``, ``ERROR_ADDR`` and ``irq``, and that each failed queue is no longer held.
+     - Every cause in *TXG interface*, section Errors: read errors on descriptors, tables and buffers, faults on ring, table, buffer and used-descriptor pages, a fault on a packet's first byte, a continuation that never becomes available, a chain longer than the ring, a malformed table and a B error, read errors and faults on a table's second beat or page, and a read error inside a long chain, after which no new read of the packet may follow more than 8 cycles after the error beat. Checks ``ERROR_INFO``, ``ERROR_ADDR`` and ``irq``, and that each failed queue is no longer held.
      - DR-06, DR-13, DR-22
    * - ``+test=budget``
      - A deep ring with a single doorbell while other queues are busy, so that budget releases happen with fetches in flight. Rings that cross a page four slots in, with IOMMU answers of 60 to 140 cycles, so that contexts release with fetches and misses of the next page still out. Every packet arrives once, in ring order, and a released queue is not assigned again while its packets are in the block.
@@ -865,10 +865,10 @@ The testbench is self-checking against a reference model and is written from thi
      - Commits, enables and disables during traffic. A commit to a held queue, including one whose releasing context still has segments before the splitter and one with completions outstanding, gets PSLVERR. A queue whose chain was aborted, or whose used address faulted, becomes free to commit again.
      - DR-08, DR-18, DR-22
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, an access on every port in the first cycle after each reset ends, and APB accesses in the first cycle after ``rst_n`` asserts and after it ends.
+     - Each reset alone in mid-traffic, an access on every port in the first cycle after each reset ends, and APB accesses in the first cycle after ``rst_n`` asserts and after it ends. A ``QUEUE_COMMIT`` cut by ``rst_n`` at every core cycle of its course must give PSLVERR with the old ring state or OKAY with the new one.
      - DR-09, DR-12
    * - ``+test=bist``
-     - BIST through the TAP on all 13 macros, an aborted run, ``jtag_trst_n`` pulsed with ``jtag_tck`` stopped, and a doorbell after BIST without a new commit, which must issue no read.
+     - BIST through the TAP on all 13 macros, an aborted run, ``jtag_trst_n`` pulsed with ``jtag_tck`` stopped, and a doorbell after BIST without a new commit, which must issue no read. A core reset after a finished run with ``BIST_CONTROL`` left at 1, and one in the middle of a run, must start no run.
      - DR-14, DR-21
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random traffic, ring layouts, misses, errors, invalidations and register accesses against the reference model.

@@ -25,7 +25,7 @@ Scheduler and contexts
 * ``packet_start_valid`` and ``packet_retire_valid`` are registered on entry to the scheduler, so a retire clears the held bit two cycles later. A commit is checked against the registered held bits.
 * The scheduler sets a queue's held bit from its assignment until the holding context is free again, and while its in-flight count is not zero. ``packet_start_valid`` (pulse, from the splitter) with ``packet_start_queue`` increments the count. ``packet_retire_valid`` (pulse, from the completion writer) with ``packet_retire_queue`` decrements it.
 * ``lookup_valid``/``lookup_ready`` with ``lookup_queue`` (from the completion writer) asks for a queue's base and domains. ``found_valid`` (pulse) returns ``found_base``, ``found_domain`` and ``found_vmid``, in request order, some cycles later.
-* ``commit_valid`` (pulse, from the registers) writes ``commit_state`` (index 0, wrap 1) into both words of the queue. ``commit_done`` (pulse) ends it, with ``commit_error`` high if the queue was held (nothing written). A second commit is not sent before ``commit_done``.
+* ``commit_valid`` (pulse, from the registers) writes ``commit_state`` (index 0, wrap 1) into both words of the queue. ``commit_done`` (pulse) comes in the cycle in which the commit starts, with ``commit_error`` high if the queue was held (nothing written). A second commit is not sent before ``commit_done``. A commit does not start while ``rst_n`` is asserted, and once started both of its writes go through even if ``rst_n`` comes between them, so a core reset lets through both words or neither.
 * ``enable_set`` and ``enable_clear`` (one-cycle masks) change the enable bits. Clearing an enable also clears the pending bit. ``bist_end`` (pulse) clears every enable and pending bit.
 * ``error_valid[i]`` with ``error_report[i]`` (from each context, i = w, and from the completion writer, i = WALKERS) disables ``error_report[i].queue``.
 
@@ -34,7 +34,7 @@ Translation
 
 ``txg_xlate`` serves ``REQUESTERS`` = WALKERS + 1 requesters (the contexts, then the completion writer). Each requester raises ``req_valid[i]`` with ``req[i]`` and waits for ``req_ready[i]``. It has at most one request outstanding. The answer comes as ``rsp_valid[i]`` (pulse) with the shared ``rsp``: the host page, ``fault``, and the ``epoch`` of the lookup. A hit answers at most 7 cycles after ``req_valid`` rises when no other requester competes. Misses go to the IOMMU and may be answered much later. Requests of different requesters may be answered out of order.
 
-An answer without fault starts an access of epoch ``rsp.epoch``. When that access ends, its owner pulses ``retire_valid[k]`` with ``retire_epoch[k]``: context w (k = w) for each ring or indirect-table fetch at its last beat or when its beats have been dropped, the AXI4 manager (k = WALKERS) for each buffer segment at the last beat of its last burst, and the completion writer (k = WALKERS + 1) at the B response of each used-descriptor write. A segment that meets an error before its reads are issued still retires (the splitter marks its bursts, or the context retires it if it issues none). ``invalidate_busy`` stays high until the old epoch has no access left. ``ready`` is high once the init sequence has finished.
+An answer without fault starts an access of epoch ``rsp.epoch``. When that access ends, its owner pulses ``retire_valid[k]`` with ``retire_epoch[k]``: context w (k = w) for each ring or indirect-table fetch at its last beat or when its beats have been dropped, the AXI4 manager (k = WALKERS) for each buffer segment at the last beat of its last burst, or soon after the splitter takes it without reads, and the completion writer (k = WALKERS + 1) at the B response of each used-descriptor write. A segment that meets an error before its reads are issued still retires (the splitter marks its bursts, or the context retires it if it issues none). ``invalidate_busy`` stays high until the old epoch has no access left. ``ready`` is high once the init sequence has finished.
 
 ``txg_xlate_stage`` is one stage's tag and data arrays: 64 sets of four ways, one 256-bit word a set in each array. A stage-1 way holds (valid, IOVA page bits 51:6, stage-1 domain) and the GPA page. A stage-2 way holds (valid, GPA page bits 51:6, VMID) and the HPA page. Memory ports ``mem_*[0..3]`` are stage-1 tags, stage-1 data, stage-2 tags and stage-2 data, in that order.
 
@@ -59,10 +59,17 @@ A context offers the first segment of a packet only once the packet's last segme
 
 ``id_free_valid`` (pulse, from the AXI4 manager) with ``id_free_id`` returns a data ID when its last beat has arrived. ``slot_release`` (pulse, from the ROB) returns one slot each time the stitcher consumes one.
 
+A read error on a data beat stops the reads of its packet. The AXI4 manager reports every errored data beat on ``data_error_valid`` (pulse) with ``data_error_id``, two cycles after it samples the beat. The splitter keeps the first data ID and the burst count of the packet it is on, from the packet's first segment to the next packet's first segment, and a report whose ID lies among them marks the packet failed on the next edge. From then on the splitter issues no read for the packet:
+
+* each later segment is taken as a segment with ``error`` set, so its stitcher record has no slot, and one that carried an access pulses ``skipped_retire_valid`` with ``skipped_retire_epoch``,
+* the bursts still to be cut of the segment in hand keep their IDs and slots but go out with ``burst.fill`` set, and make no read.
+
+A report can only name a data ID that is still outstanding, because it comes a cycle before that ID can be freed. The ID cannot have been handed to a newer packet, so a report of an older packet never marks the packet in hand.
+
 AXI4 manager
 ------------
 
-``txg_axi`` owns every ``m_axi_*`` port with its port registers and skid buffers. It arbitrates AR between the splitter's bursts and the contexts' fetches, round robin. It keeps for each data ID the next ROB slot, and writes each returned data beat with ``rob_write_valid``, ``rob_write_slot``, ``rob_write_data`` and ``rob_write_error`` (from ``rresp``). Data IDs are freed in issue order: when the oldest issued data burst has had its last beat, ``id_free_valid`` pulses with its ID and, for a burst marked ``retire``, ``retire_valid``/``retire_epoch`` pulse. Beats of different IDs may interleave, so a segment's last burst can finish before an earlier one of the same segment, and retiring at that beat would end the old epoch too early. Used-descriptor writes come from the completion writer on ``used_valid``/``used_ready`` with ``used_addr``, ``used_data`` and ``used_strb``. B responses return on ``used_response_valid`` (pulse) with ``used_response``.
+``txg_axi`` owns every ``m_axi_*`` port with its port registers and skid buffers. It arbitrates AR between the splitter's bursts and the contexts' fetches, round robin. It keeps for each data ID the next ROB slot, and writes each returned data beat with ``rob_write_valid``, ``rob_write_slot``, ``rob_write_data`` and ``rob_write_error`` (from ``rresp``). Data IDs are freed in issue order: when the oldest issued data burst has had its last beat, ``id_free_valid`` pulses with its ID and, for a burst marked ``retire``, ``retire_valid``/``retire_epoch`` pulse. Beats of different IDs may interleave, so a segment's last burst can finish before an earlier one of the same segment, and retiring at that beat would end the old epoch too early. A burst with ``fill`` set makes no AR. The manager writes its beats as read errors in cycles with no beat at the read port, and frees its ID in order like any other, so a fill burst marked ``retire`` retires its segment after the segment's earlier bursts. No burst is taken while a fill is under way. The retires of ``skipped_retire_valid`` are counted per epoch and go out in cycles where no burst retires. Used-descriptor writes come from the completion writer on ``used_valid``/``used_ready`` with ``used_addr``, ``used_data`` and ``used_strb``. B responses return on ``used_response_valid`` (pulse) with ``used_response``.
 
 Reorder buffer
 --------------
@@ -82,11 +89,11 @@ Completion writer
 Registers and crossing
 ----------------------
 
-``txg_apb`` runs on ``apb_clk``. It answers the APB-domain registers itself and sends every access at 0x100 and above through ``txg_cdc_handshake``: ``request`` is {write (bit 48), word address bits 11:2 (bits 47:38), strobes (bits 37:34), reserved (bits 33:32), write data (bits 31:0)} and ``response`` is {error (bit 32), read data (bits 31:0)}. The crossing carries the request as held data qualified by a synchronized toggle, and the response the same way back. ``txg_regs`` receives ``request_valid`` (pulse) and answers with ``request_ack`` (pulse) and ``response`` some cycles later.
+``txg_apb`` runs on ``apb_clk``. It answers the APB-domain registers itself and sends every access at 0x100 and above through ``txg_cdc_handshake``: ``request`` is {write (bit 48), word address bits 11:2 (bits 47:38), strobes (bits 37:34), reserved (bits 33:32), write data (bits 31:0)} and ``response`` is {error (bit 32), read data (bits 31:0)}. The crossing carries the request as held data qualified by a synchronized toggle, and the response the same way back. ``txg_regs`` receives ``request_valid`` (pulse) and answers with ``request_ack`` (pulse) and ``response`` some cycles later, a commit in the cycle of its ``commit_done``. Both halves of the crossing are reset by ``apb_rst_n`` alone. While the core is in reset, the core half answers an access that ``txg_regs`` has not answered with the error response, so ``txg_apb`` always waits for the answer, and an access that the core carried out just before its reset still completes normally.
 
 Test
 ----
 
-``txg_tap`` runs on ``jtag_tck`` with asynchronous reset from ``jtag_trst_n``. ``bist_run`` is a level from its BIST control register. ``txg_mbist`` synchronizes it, runs when it rises and aborts when it falls or when ``jtag_rst_n`` (the TAP reset synchronized into the core) is asserted. It drives ``bist_active`` while it runs, pulses ``bist_end`` when a run ends or is aborted, and holds ``bist_done`` and ``bist_fail`` until the next run. ``txg_tap`` synchronizes ``bist_done`` into ``jtag_tck`` and reads ``bist_fail`` only while that synchronized bit is set.
+``txg_tap`` runs on ``jtag_tck`` with asynchronous reset from ``jtag_trst_n``. ``bist_run`` is a level from its BIST control register. ``txg_mbist`` synchronizes it, runs when it rises and aborts when it falls, when ``jtag_rst_n`` (the TAP reset synchronized into the core) is asserted, or when the core is reset. The synchronizer and the last seen level are reset by ``jtag_rst_n`` alone, and the level holds through a core reset, so a core reset does not start a run. It drives ``bist_active`` while it runs, pulses ``bist_end`` when a run ends or is aborted, and holds ``bist_done`` and ``bist_fail`` until the next run. ``txg_tap`` synchronizes ``bist_done`` into ``jtag_tck`` and reads ``bist_fail`` only while that synchronized bit is set.
 
 The BIST buses drive every macro of a kind together: ``cache_*`` the four 64x256 macros, ``ring_*`` the ring-state macro and ``rob_*`` the eight register files. The read data of each macro comes back separately.
