@@ -181,7 +181,7 @@ ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 signoff-early-placed: $(RESULTS_DIR)/3_2_stitch.odb
-	signoff run signoff/txg_1200.toml --early $(RESULTS_DIR)/3_2_stitch.def
+	signoff run signoff/txg_1200.toml --early $(RESULTS_DIR)/3_2_stitch.def --out build/signoff-early-placed
 
 all: syn
 
@@ -190,10 +190,10 @@ lib: $(MACRO_LIBS)
 syn: $(SYN_DIR)/txg_synth.v
 
 signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
-	signoff run signoff/txg_1200.toml --early $(EARLY_INPUT)
+	signoff run signoff/txg_1200.toml --early $(EARLY_INPUT) --out build/signoff-early
 
 signoff-design:
-	signoff run signoff/txg_1200.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/txg_1200.toml --only lock,design,bench,mutants,coverage --out build/signoff-design
 
 # The whole sign-off of the release and the project's own checks, on one
 # build from the committed files: the layout is rebuilt and held to its
