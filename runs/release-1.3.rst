@@ -1,7 +1,7 @@
 TXG release 1.3 record
 ======================
 
-Release 1.3 is a second speed grade of ``txg``: the core clock at 833 ps (1.2 GHz) at the same slow corner, on the same outline and pins as release 1.2, so that the faster part can take the slower one's place in the chip. One layout is closed at 833 ps and signed off at both grades. Engineering change 1 of release 1.2 is folded into the RTL, so the layout carries release 1.2's function. Run ``g1200-4`` is the whole sign-off of the layout with a hold margin of 8 ps at the 1.2 GHz grade, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` at commit ``7a613d7``: SIGNOFF PASS, 29 checks passed and none failed, and the project's six steps passed. The layout before it, with a margin of 6 ps, was signed off by ``g1200-3`` up to the constraints audit, where a machine shutdown stopped it. The release run ``release-4`` on a clean checkout of commit ``f395a64`` ended in SIGNOFF PASS with ``--release`` (section Release run). ``t1060-1`` signed off the same layout at the 1.06 GHz grade with ``--record``; that grade's run with ``--release`` is still to be run (section What was not done).
+Release 1.3 is a second speed grade of ``txg``: the core clock at 833 ps (1.2 GHz) at the same slow corner, on the same outline and pins as release 1.2, so that the faster part can take the slower one's place in the chip. One layout is closed at 833 ps and signed off at both grades. Engineering change 1 of release 1.2 is folded into the RTL, so the layout carries release 1.2's function. Run ``g1200-4`` is the whole sign-off of the layout with a hold margin of 8 ps at the 1.2 GHz grade, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` at commit ``7a613d7``: SIGNOFF PASS, 29 checks passed and none failed, and the project's six steps passed. The layout before it, with a margin of 6 ps, was signed off by ``g1200-3`` up to the constraints audit, where a machine shutdown stopped it. The release run ``release-4`` on a clean checkout of commit ``f395a64`` ended in SIGNOFF PASS with ``--release`` (section Release run). ``t1060-1`` signed off the same layout at the 1.06 GHz grade with ``--record``, and the release run ``release-5`` on a clean checkout of commit ``dad9850`` ended in SIGNOFF PASS with ``--release`` at that grade.
 
 Change 1 in the RTL
 -------------------
@@ -377,6 +377,46 @@ Release run
     grade-checks             pass    312 s
     6 passed, 0 failed
 
+``release-5`` ran ``make signoff-1060 SIGNOFF_FLAGS="--release -j 8"`` and then ``make handoff-check`` on a clean clone of commit ``dad9850``, which holds the same layout and the record of ``t1060-1``, with an empty build folder. The layout was rebuilt first, and ``make handoff-check`` found its GDS, netlist and SPEF equal to ``handoff/SHA256SUMS`` byte for byte. The sign-off command ended in SIGNOFF PASS with ``--release`` at the 1.06 GHz grade, 30 checks passed and none failed, and the record check compared every figure with the ``txg`` rows of ``t1060-1`` (17 of 17). It shared the machine with other work and took 3 hours 22 minutes, most of it in the constraints audit and the IR check waiting behind it::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 8 s
+    PASS  design       14 of 14 items passed, 103 s
+    PASS  size         2 of 2 items passed, 131 s
+    PASS  structure    7 of 7 items passed, 177 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 219 s
+    PASS  coverage     3 of 3 items passed, 390 s
+    PASS  equiv        6 of 6 items passed, 593 s
+    PASS  lvs          7 of 7 items passed, 1255 s
+    PASS  crossings    8 of 8 items passed, 1612 s
+    PASS  rtl          6 of 6 items passed, 1628 s
+    PASS  placement    4 of 4 items passed, 1660 s
+    PASS  grid         7 of 7 items passed, 2203 s
+    PASS  gatesim      24 of 24 items passed, 2811 s
+    PASS  drc          3 of 3 items passed, 3882 s
+    PASS  mutants      2 of 2 items passed, 3892 s
+    PASS  macros       15 of 15 items passed, 4100 s
+    PASS  electrical   13 of 13 items passed, 4253 s
+    PASS  parasitics   3 of 3 items passed, 4264 s
+    PASS  slack        42 of 42 items passed, 4275 s
+    PASS  corners      11 of 11 items passed, 4275 s
+    PASS  power        5 of 5 items passed, 4960 s
+    PASS  ir           2 of 2 items passed, 10973 s
+    PASS  exceptions   3 of 3 items passed, 11204 s
+    PASS  constrained  19 of 19 items passed, 11205 s
+    PASS  clocks       22 of 22 items passed, 11205 s
+    PASS  sdc          24 of 24 items passed, 11207 s
+    PASS  routing      6 of 6 items passed, 12132 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+With ``release-4``, release 1.3 is signed off with ``--release`` at both grades.
+
 Layout picture
 --------------
 
@@ -393,5 +433,4 @@ Its placement, drawn by ``make picture-spares``: standard cells in grey, macros 
 What was not done
 -----------------
 
-- The 1.06 GHz grade's run with ``--release`` (``make signoff-1060 SIGNOFF_FLAGS="--release -j 8"``), which needs about an hour and a half alone on the machine.
 - The macros' views are typical only, so every path through a macro and the macros' power stay estimates, as in every release.

@@ -6,11 +6,13 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is signed off at the 1.2 GHz grade; its release run at the 1.06 GHz grade is open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL. Its layout is closed at 833 ps. The release run `release-4`, `make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout of commit `f395a64` with an empty build folder, rebuilt the layout byte for byte to `handoff/SHA256SUMS`, ended in SIGNOFF PASS with `--release` (30 passed, none failed, the record check 18 of 18), and the project's six steps passed. Run `t1060-1`, the sign-off of the same layout at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, commit `22401cb`), ended in SIGNOFF PASS with 29 checks passed, but that grade's run with `--release` has not been run yet (Open, below), so release 1.3 as a whole is not yet released. Release 1.2, signed off by its release run `release-3`, stays buildable at commit `f5f4bef`.
+**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, whose layout is built and whose sign-off is open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
+
+Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow and its hand-off views are in `handoff/`; its sign-off at both grades is open (Open, below), so the figures below are still release 1.3's.
 
 ## Targets and results
 
-Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`, and for the 1.06 GHz grade from run `t1060-1` on the same build. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, and under `txg` those of `t1060-1`, beside release 1.2's change (`txg-eco`). The commits after `7a613d7` add documents, the two records, the IR map and the `make ir-1060` check, and change no layout.
+Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`, and for the 1.06 GHz grade from run `t1060-1` on the same build. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, and under `txg` those of `t1060-1`, beside release 1.2's change (`txg-eco`). The commits after `7a613d7` up to `dad9850` add documents, the two records, the IR map and the `make ir-1060` check, and change no layout. Those after `dad9850` are release 1.3.1's.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -29,7 +31,7 @@ Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at t
 | Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.38%; 24.04 um at most | `g1200-4` |
 | Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,657 flops); four-state: no control output unknown after reset | `g1200-4` |
 | Equivalence | the final netlist equals the RTL | passes | `g1200-4` |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at the 1.2 GHz grade; the 1.06 GHz grade's run with `--release` is open | `release-4` |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `release-4`, `release-5` |
 
 Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.714 mW, 97.7% of it in the macros' views; of the standard cells' 0.039 mW, 58% is in the LVT cells, which are 12.2% of them. `runs/release-1.3.rst` holds the record, with release 1.2's figure beside each.
 
@@ -58,11 +60,13 @@ Done:
 - Spare cells and revision cells in the flow (`flow/spares.tcl`, `rtl/txg_revision.sv`): 121 groups, 2,299 cells, 1.38% of the standard-cell area in release 1.3, every row point within 24.0 um of a spare flop, measured by `make spares`, which fails on its bad case (`make spares-bad`). The mix is taken from each layout's own placed netlist.
 - The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches, the script that maps the patched logic onto 45 spares and routes it in metal alone, and its sign-off configuration with a frozen table on the base (`eco/txg_eco.toml`). They apply to release 1.2's base and run from a checkout of `f5f4bef`, and stay as the worked procedure for the next change in metal. CI no longer applies the patches, which are in the RTL.
 - The reviews of release 1.2's plan (DR-28 to DR-31) and of release 1.3's (DR-32 to DR-39) in `doc/design_review.rst`.
+- Release 1.3's release runs at both grades, `release-4` and `release-5` (`runs/release-1.3.rst`).
+- Release 1.3.1: four faults of the RTL mended, each with a bench case that failed before its mend, the documents stating the mended rules, a new layout by the whole flow and its hand-off views (`runs/release-1.3.1.rst`).
 - Hold repair measured on the routed database by class, stage and miss before repair, the flow's hold slack against sign-off's on every endpoint of both modes, and each stage's hold estimate against the next stage's (`make hold-classes`, `make hold-correlation`, `make hold-stages`), each failing on its bad case.
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- The 1.06 GHz grade's run with `--release` (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` on the build of a clean checkout) has not been run. It takes about an hour and a half alone on the machine, and did not fit in the session after `release-4`. Its record run `t1060-1` passed on the same layout, and its figures are in `runs/signoff.csv`, which the release run's record check compares.
+- The sign-off of release 1.3.1's layout at both grades (`make signoff SIGNOFF_FLAGS="--record -j 8"` and `make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`), the IR map of its power run, and its records. Its flow read +30.9 ps of setup at SS and +8.0 ps of hold at FF after routing, with no router violation, at commit `64a62b5`.
 - The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
@@ -108,13 +112,13 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 | SPEF SHA-256 | `af3f52dc27487b75aa66517a5143f7892e427148a301dcd4b999cab535c16341` | `155e10dd4d6d6884582062edad19fce1aa29a0e097b178f22b5e5195aca4a6e5` | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` (base `38ca6d9b8d08043f8e028c299d0f001d2fd6f6eb31743a7898a851388260cb4f`) |
 | Record | `runs/release-1.0.rst` | `runs/release-1.1.rst` | `runs/release-1.2.rst` |
 
-A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in its commit's `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base` there, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). Each release's hand-off views are in its commit's `handoff/`, and `handoff/README.rst` lists every release's checksums. `handoff/` now holds the views of release 1.3's layout of `g1200-4`, whose checksums stand in `handoff/SHA256SUMS`.
+A checkout of `c44466e` carries release 1.0's checksums in its own `handoff/SHA256SUMS`, so its `make signoff` holds a rebuild of release 1.0 to them byte for byte; `release-1` passed that check. Release 1.1's checksums stand in its commit's `handoff/SHA256SUMS`, and `release-2` passed the same check. Release 1.2's stand in its commit's `handoff/SHA256SUMS`, and those of its base in `handoff/SHA256SUMS.base` there, and `release-3` held the rebuilt base and the change each to their own list byte for byte (`runs/release-1.2.rst`). Each release's hand-off views are in its commit's `handoff/`, and `handoff/README.rst` lists every release's checksums. Release 1.3's stand in the `handoff/SHA256SUMS` of commit `dad9850`, and `release-4` and `release-5` each passed that check. `handoff/` now holds the views of release 1.3.1's layout, whose checksums stand in `handoff/SHA256SUMS`.
 
-Release 1.3, against release 1.2 (the 1.06 GHz grade's release run is open):
+Release 1.3, against release 1.2:
 
 | Item | Release 1.2 | Release 1.3 at 1.2 GHz | Release 1.3 at 1.06 GHz |
 | --- | --- | --- | --- |
-| Commit and run | `f5f4bef`, `release-3` | `f395a64`, `release-4` (release run, SIGNOFF PASS with `--release`); figures of `g1200-4` (`7a613d7`), the same layout | `22401cb`, `t1060-1` (whole sign-off, recorded; not the release run) |
+| Commit and run | `f5f4bef`, `release-3` | `f395a64`, `release-4` (release run, SIGNOFF PASS with `--release`); figures of `g1200-4` (`7a613d7`), the same layout | `dad9850`, `release-5` (release run, SIGNOFF PASS with `--release`); figures of `t1060-1` (`22401cb`), the same layout |
 | Core period, port budgets (AXI4, doorbell, IOMMU) | 943 ps; 377, 424, 519 ps | 833 ps; 333, 375, 458 ps | 943 ps; 377, 424, 519 ps |
 | Setup at SS, hold at FF | +69.4 ps, +5.0 ps | +60.7 ps, +6.1 ps | +127.3 ps, +6.1 ps |
 | Power, virus run at TT; energy a cycle | 81.65 mW; 77.0 pJ | 92.26 mW; 76.9 pJ | 82.03 mW; 77.4 pJ |
