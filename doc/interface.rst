@@ -235,7 +235,7 @@ A queue is held from its assignment to a context until that context is free agai
 Registers
 ---------
 
-APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must be all ones on writes. Writes with any other strobe, and writes to read-only or unlisted addresses, are ignored and complete without PSLVERR. Unlisted addresses, write-only registers and bits outside the listed fields read 0. ``apb_pready`` is low while ``apb_rst_n`` is asserted. Registers at 0x100 and above live in the core clock domain and are reached through a handshake crossing, so an access takes about ten APB cycles. An access to them while the core is in reset, or cut by a core reset before the core has carried it out, completes with PSLVERR, has no effect and reads 0. One that the core carried out before its reset completes normally, even though its answer crosses back after the reset. A ``QUEUE_COMMIT`` writes both words of the ring state or neither, so its outcome always tells whether the new ring is in place.
+APB4 subordinate, 32-bit data, byte addresses, word aligned. ``apb_pstrb`` must be all ones on writes. Writes with any other strobe, and writes to read-only or unlisted addresses, are ignored and complete without PSLVERR, unless they fall at 0x100 and above while the core is in reset (below). Unlisted addresses, write-only registers and bits outside the listed fields read 0. ``apb_pready`` is low while ``apb_rst_n`` is asserted. Registers at 0x100 and above live in the core clock domain and are reached through a handshake crossing, so an access takes about ten APB cycles. An access to them while the core is in reset, or cut by a core reset before the core has carried it out, completes with PSLVERR, has no effect and reads 0. One that the core carried out before its reset completes normally, even though its answer crosses back after the reset. A ``QUEUE_COMMIT`` writes both words of the ring state or neither, so its outcome always tells whether the new ring is in place.
 
 .. list-table::
    :header-rows: 1
