@@ -83,6 +83,14 @@ Synthesis at 833 ps mapped the mended RTL to 113,139 cells (release 1.3: 112,817
 
 The worst path at global route runs from a translation entry's state into a cache macro's address, a class that release 1.3 had too; release 1.3's flow read +37.1 ps there and +49.1 ps at the end. The router reported no violation and the global router 71 tracks of overflow, which detailed routing cleared. ``make handoff`` built the views, and commit ``64a62b5`` holds the abstract, the Liberty views and the mode constraints, and the checksums of the GDS (``57e0adf3…``), the netlist (``96aabd77…``) and the SPEF (``536a36e2…``).
 
+.. image:: txg_routed.png
+   :alt: Routed layout of release 1.3.1
+
+.. image:: txg_spares.png
+   :alt: Spare and revision cells of release 1.3.1
+
+The routed layout, drawn by ``make pnr-picture-routed``, and its placement with the spare groups in yellow and the revision cells in cyan (``make picture-spares``). The macros stand where release 1.3 has them.
+
 Sign-off
 --------
 

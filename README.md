@@ -4,7 +4,7 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 ![Routed layout](runs/txg_routed.png)
 
-The picture is the routed layout of release 1.3, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
+The picture is the routed layout of release 1.3.1, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.1.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
 **Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, whose layout is built and whose sign-off is open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
 
