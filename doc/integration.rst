@@ -129,7 +129,7 @@ Clocks
 
 Every clock has a setup uncertainty of 28 ps and a hold uncertainty of 8 ps in both modes.
 
-The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``g1200-4`` with extracted parasitics to place the port budgets. The tree is the same at either grade.
+The block presents the following latency from each clock pin to its registers. Each figure is the mean arrival over that clock's registers, midway between the early and the late arrival, as sign-off measured it in ``g1200-5`` with extracted parasitics to place the port budgets. The tree is the same at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -139,21 +139,21 @@ The block presents the following latency from each clock pin to its registers. E
      - ``apb_clk``
      - ``jtag_tck``
    * - SS, 0.63 V, 100 C
-     - 304 ps
+     - 309 ps
      - 79 ps
-     - 99 ps
+     - 130 ps
    * - TT, 0.70 V, 25 C
-     - 232 ps
+     - 235 ps
      - 58 ps
-     - 71 ps
+     - 99 ps
    * - FF, 0.77 V, 0 C
-     - 191 ps
+     - 193 ps
      - 46 ps
-     - 56 ps
+     - 81 ps
 
-Release 1.2 (``eco-1``) read 302, 229 and 188 ps for ``clk``, 135, 102 and 83 ps for ``apb_clk``, and 126, 94 and 76 ps for ``jtag_tck``. The core clock's latency rose by about 2 to 3 ps, and the two slow clocks' fell by 20 to 56 ps. Inputs have a minimum budget of 0 ps and the block's least hold slack at FF is 6.1 ps, so a chip balanced to release 1.2's views must balance again to the new ones (DR-39).
+Release 1.3 (``g1200-4``) read 304, 232 and 191 ps for ``clk``, 79, 58 and 46 ps for ``apb_clk``, and 99, 71 and 56 ps for ``jtag_tck``. The core clock's latency rose by 2 to 5 ps, and that of ``jtag_tck`` by 25 to 31 ps, since the TAP's tree was built again. Inputs have a minimum budget of 0 ps, so a chip balanced to release 1.3's views must balance again to the new ones.
 
-The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 39.2 ps at SS, 29.9 ps at TT and 25.6 ps at FF on the layout of ``g1200-4``, against a limit of 80 ps.
+The port budgets assume that the partners' registers are clocked together with the block's registers, so the clock tree of the chip must balance the partners against the arrival at the ``clk`` pin plus this latency. The Liberty views carry the tree's early and late latency as clock-tree path arcs on each clock pin. Inside the block the skew of ``clk`` over every flip-flop and macro clock pin is 32.3 ps at SS, 30.1 ps at TT and 29.5 ps at FF on the layout of release 1.3.1, against a limit of 80 ps.
 
 ``irq`` is a level in the ``clk`` domain and needs a synchronizer if the interrupt controller runs on another clock.
 
@@ -169,7 +169,7 @@ The three resets are active low and asynchronous at the pins. No order between t
      - Acts on
      - Low for at least
    * - ``rst_n``
-     - The core, through a synchronizer on ``clk``. The APB half of the register crossing also samples it.
+     - The core, through a synchronizer on ``clk``. The APB side also samples it, for ``APB_STATUS`` and to refuse core-register accesses while the core is in reset.
      - Three ``apb_clk`` cycles (30 ns), with ``clk`` and ``apb_clk`` running
    * - ``apb_rst_n``
      - The APB registers and both halves of the register crossing, through synchronizers
@@ -199,20 +199,20 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
      - Clock
      - Flip-flops in each
      - ``scan_out`` against ``scan_in``
-   * - 0, 5, 10
+   * - 3, 7, 11, 14
      - ``clk``
-     - 1,832
+     - 1,854
      - Same polarity
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
      - ``clk``
-     - 1,833
+     - 1,853
      - Inverted
    * - 15
      - ``apb_clk``
      - 165
      - Inverted
 
-The lengths are those of release 1.3, 27,657 flip-flops in all. They include the 242 spare flip-flops (*TXG specification*, section Spare cells and revision cells) and the five registers of engineering change 1, which release 1.3 synthesizes with the rest. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
+The lengths are those of release 1.3.1, 27,964 flip-flops in all. They include the spare flip-flops (*TXG specification*, section Spare cells and revision cells) and the five registers of engineering change 1, which the release synthesizes with the rest. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
 
 On the layout of ``g1200-4`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
 
@@ -226,7 +226,7 @@ Memory BIST runs a March C- over all 13 macros at the core clock. It is started 
 3. Bit 1 is the pass bit, and bits 14:2 hold a fail bit for each macro (cache macros 0 to 3, ring state 4, reorder buffer 5 to 12). A clean run reads ``0x0003``.
 4. Load ``BIST_CONTROL`` and shift a 0 to end the run.
 
-Shifting the 0 before done aborts the run, and so does ``jtag_trst_n``. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-4`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
+Shifting the 0 before done aborts the run, and so do ``jtag_trst_n`` and ``rst_n``. A run aborted by ``rst_n`` is not started again by the 1 still in ``BIST_CONTROL``: a new run needs a 0 and then a 1. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-4`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
 
 Spare cells and changes in metal
 --------------------------------
