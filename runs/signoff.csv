@@ -31,17 +31,17 @@ txg-eco,timed_endpoints,115687
 txg-eco,wire_length_um,943116
 txg_1200,bench_cycles,12264
 txg_1200,bench_stream_beats_per_kcycle,888
-txg_1200,cell_area_um2,19692.4
+txg_1200,cell_area_um2,19926.4
 txg_1200,core_area_um2,52008.6
 txg_1200,die_area_um2,54530.8
-txg_1200,energy_per_cycle_pj,76.8535
-txg_1200,excepted_endpoints,7012
+txg_1200,energy_per_cycle_pj,78.0992
+txg_1200,excepted_endpoints,7354
 txg_1200,exceptions,32
-txg_1200,hold_slack_ns,0.006143
+txg_1200,hold_slack_ns,0.008105
 txg_1200,max_delays_ns,0.833
 txg_1200,period_ns,0.833
-txg_1200,power_mw,92.2611
-txg_1200,setup_slack_ns,0.060676
-txg_1200,synth_cells,112817
-txg_1200,timed_endpoints,115696
-txg_1200,wire_length_um,955274
+txg_1200,power_mw,93.7566
+txg_1200,setup_slack_ns,0.040738
+txg_1200,synth_cells,113126
+txg_1200,timed_endpoints,116917
+txg_1200,wire_length_um,997224
