@@ -1,14 +1,14 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-4``, the sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named; ``t1060-1`` is the same layout's sign-off at the 1.06 GHz grade. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3.1 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-5``, the sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Its sign-off at the 1.06 GHz grade is open, and ``t1060-1`` is that grade's sign-off of release 1.3's layout. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 295.272 x 184.68 um (54,531 um2), fixed at RTL freeze (*TXG specification*, section RTL freeze). The M7 reservation and the bump lattice described below both count from its south-west corner, so a mirrored or rotated placement moves them and must be checked against the chip's grids.
 
-Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``g1200-4``, whose layers and shapes are release 1.2's. The full list, with directions, is in *TXG interface*.
+Pins lie on M3 and M5 on the long edges and on M4 and M6 on the short ones. The table groups the 1,264 signal pins of the final DEF of ``g1200-5``, whose layers and shapes are release 1.2's. The full list, with directions, is in *TXG interface*.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +88,14 @@ The block comes in two speed grades on one layout. Both have the same outline, p
      - as the 1.06 GHz grade
      - 5 ns, 8 ns, 377 ps and 4 ns
    * - Virus power at TT
-     - 92.26 mW (``g1200-4``), 76.9 pJ a cycle
-     - 82.03 mW (``t1060-1``), 77.4 pJ a cycle
+     - 93.76 mW (``g1200-5``), 78.1 pJ a cycle
+     - 82.03 mW on release 1.3's layout (``t1060-1``), 77.4 pJ a cycle
    * - Static drop at 1.25 times virus power, worst instance (clock-tree cells)
-     - VDD 1.40% (1.40%), VSS 1.57% (1.46%) at 119.4 mW
-     - VDD 1.24% (1.24%), VSS 1.39% (1.30%) at 105.8 mW (``make ir-1060``)
+     - VDD 1.48% (1.48%), VSS 1.60% (1.50%) at 121.5 mW
+     - VDD 1.24% (1.24%), VSS 1.39% (1.30%) at 105.8 mW on release 1.3's layout (``make ir-1060``)
    * - Worst setup at SS, hold at FF, at sign-off
-     - +60.7 ps, +6.1 ps
-     - +127.3 ps, +6.1 ps
+     - +40.7 ps, +8.1 ps (``g1200-5``)
+     - +127.3 ps, +6.1 ps on release 1.3's layout
    * - Mode constraints
      - ``txg_1200_func.sdc``, ``txg_1200_shift.sdc``
      - ``txg_1060_func.sdc``, ``txg_1060_shift.sdc``
@@ -214,7 +214,7 @@ Scan is full over the flip-flops of the ``clk`` and ``apb_clk`` domains, in 16 c
 
 The lengths are those of release 1.3.1, 27,964 flip-flops in all. They include the spare flip-flops (*TXG specification*, section Spare cells and revision cells) and the five registers of engineering change 1, which the release synthesizes with the rest. Every scan flip-flop shifts through its inverting output, so a chain of odd length returns its input inverted. The chains are first stitched by placement and stitched again in the order of the built clock tree, so their order, and with a new netlist their lengths, can change with any new layout. The flow writes each chain and its members in shift order to ``build/pnr/reports/scan_chains.txt``.
 
-On the layout of ``g1200-4`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
+On the layout of ``g1200-5`` the scan shift simulation shifted a pattern through all 16 chains of the final netlist at 100 MHz with no mismatch, holding ``jtag_trst_n`` low. No capture patterns exist for the block, and capture has not been simulated.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -226,7 +226,7 @@ Memory BIST runs a March C- over all 13 macros at the core clock. It is started 
 3. Bit 1 is the pass bit, and bits 14:2 hold a fail bit for each macro (cache macros 0 to 3, ring state 4, reorder buffer 5 to 12). A clean run reads ``0x0003``.
 4. Load ``BIST_CONTROL`` and shift a 0 to end the run.
 
-Shifting the 0 before done aborts the run, and so do ``jtag_trst_n`` and ``rst_n``. A run aborted by ``rst_n`` is not started again by the 1 still in ``BIST_CONTROL``: a new run needs a 0 and then a 1. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-4`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
+Shifting the 0 before done aborts the run, and so do ``jtag_trst_n`` and ``rst_n``. A run aborted by ``rst_n`` is not started again by the 1 still in ``BIST_CONTROL``: a new run needs a 0 and then a 1. After a run ends or is aborted, the macros' contents are undefined and the queue enables and pending bits are cleared. Software must then commit every ring again before it enables its queues, and lookups wait for the caches' init (``XLATE_STATUS.READY``) as after a core reset. On the layout of ``g1200-5`` BIST passed on all 13 macros of the final netlist. BIST runs on the core clock, so it runs at the grade's speed.
 
 Spare cells and changes in metal
 --------------------------------
@@ -257,24 +257,24 @@ The specification's limits are a static drop of 3% per rail at every instance an
 .. list-table::
    :header-rows: 1
 
-   * - Check (``g1200-4``, 1.2 GHz grade)
+   * - Check (``g1200-5``, 1.2 GHz grade)
      - Limit
      - Block
      - Left for the chip
-   * - Every instance, project IR script at 1.25 times virus power (119.4 mW)
+   * - Every instance, project IR script at 1.25 times virus power (121.5 mW)
      - 3%, 21.0 mV at 0.70 V
-     - VDD 1.40% (9.8 mV), VSS 1.57% (11.0 mV)
-     - VDD 1.60% (11.2 mV), VSS 1.43% (10.0 mV)
+     - VDD 1.48% (10.4 mV), VSS 1.60% (11.2 mV)
+     - VDD 1.52% (10.6 mV), VSS 1.40% (9.8 mV)
    * - Every clock-tree cell, same run
      - 2%, 14.0 mV
-     - VDD 1.40% (9.8 mV), VSS 1.46% (10.2 mV)
-     - VDD 0.60% (4.2 mV), VSS 0.54% (3.8 mV)
-   * - Largest drop, sign-off at 1.0 times virus power (92.3 mW)
+     - VDD 1.48% (10.4 mV), VSS 1.50% (10.5 mV)
+     - VDD 0.52% (3.6 mV), VSS 0.50% (3.5 mV)
+   * - Largest drop, sign-off at 1.0 times virus power (93.8 mW)
      - 2.4%, 16.8 mV
      - 0.97% (6.8 mV)
      - 1.43% (10.0 mV)
 
-The clock-tree row binds. On VSS it leaves 0.54% of the supply (3.8 mV) at 1.25 times virus power for everything outside the block, against 0.70% (4.9 mV) in release 1.2, because the faster grade draws more current through the same grid. The macros' power in the script is the specification's energy per access at the grade's clock. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
+The clock-tree row binds. On VSS it leaves 0.50% of the supply (3.5 mV) at 1.25 times virus power for everything outside the block, against 0.70% (4.9 mV) in release 1.2, because the faster grade draws more current through the same grid. The macros' power in the script is the specification's energy per access at the grade's clock. The block's figures are estimates, because the macros' power is the specification's and their models are typical-only. The analysis is static, and dynamic drop is left to the chip. The chip must repeat the analysis with the block in place, because adjacent blocks interact and a weak connection between a block and the chip's grid is found by drop analysis and not by LVS (*Power Distribution in High-Performance Design*, sections 7.1.4 and 7.1.6).
 
 Hand-off views
 --------------
@@ -292,7 +292,7 @@ Hand-off views
    * - LEF abstract (``txg.lef``)
      - Outline, signal pins on M3 to M6, VDD and VSS pins on the M9 straps, and obstructions as described under M7 reservation.
    * - Liberty (``txg.ss.lib``, ``txg.tt.lib``, ``txg.ff.lib``)
-     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*), and on those of release 1.2 (``make eco-model-compare``) within 25.8 ps of ``eco-1`` and at most 7.3 ps optimistic (*TXG release 1.2 record*). On the views of release 1.3 (``make model-compare`` against ``g1200-4``) the derated model lay within 10.7 ps of sign-off at all 96 sample items, and at most 10.7 ps optimistic, on the hold of ``m_axi_araddr[29]`` at SS, which has 207 ps of slack. A timing model's table serves the early and the late path alike, so the views cannot carry the derate themselves, and the chip keeps applying it on the instance. The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
+     - Timing models at SS, TT and FF, each built from the routed design and its parasitics in a session with that corner alone, under the flow's constraints without the input driving cell. The setup and hold arcs of the inputs hold the block's own on-chip-variation derates, but the clock-to-output arcs are nominal, so the chip must derate the instance's delay arcs (``set_timing_derate -cell_delay -early 0.95 -late 1.05`` on the instance, not ``-cell_check``). With that derate the model's slack lay within 14 ps of sign-off's at 17 sample ports in every corner, and without it the outputs read up to 42 ps optimistic, hold included (``make model-compare`` on the build of ``release-1``, *TXG release 1.0 record*). On the views of release 1.1 the derated model lay within 11.7 ps of ``signoff-4`` and at most 7.5 ps optimistic (*TXG release 1.1 record*), and on those of release 1.2 (``make eco-model-compare``) within 25.8 ps of ``eco-1`` and at most 7.3 ps optimistic (*TXG release 1.2 record*). On the views of release 1.3.1 (``make model-compare`` against ``g1200-5``) the derated model was at most 7.2 ps optimistic at the 96 sample items, on the hold of ``m_axi_araddr[29]`` at SS, and up to 27.2 ps pessimistic, on the setup of ``m_axis_tready`` at SS. A timing model's table serves the early and the late path alike, so the views cannot carry the derate themselves, and the chip keeps applying it on the instance. The models are written from the flow's constraints, so ``scan_en`` and ``test_mode`` are free and have setup arcs, the reset pins appear as plain setup arcs, and no shift-mode model exists. The cell's area is the sum of its cells' areas, not the outline, and the models carry no power. The macros have a typical Liberty view only, which serves every corner with a 10% derate, so every arc through a macro is an estimate.
    * - Netlist (``txg.v``)
      - The final Verilog netlist with scan, without tap and fill cells and without supply connections. It holds the spare cells, the taken ones as logic.
    * - SPEF (``txg.spef``)

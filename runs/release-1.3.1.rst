@@ -94,10 +94,120 @@ The routed layout, drawn by ``make pnr-picture-routed``, and its placement with 
 Sign-off
 --------
 
-Not yet run to its end on this layout. A first start of ``make signoff SIGNOFF_FLAGS="--record -j 8"`` was stopped after ten minutes, when the machine's memory ran short beside another sign-off run.
+``g1200-5`` ran ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on the build of commit ``64a62b5``. A first start was stopped after ten minutes, when memory ran short beside another sign-off run, and the second ran alone apart from the project's checks, in 3 hours 16 minutes, most of it in the constraints audit. The sign-off command ended in SIGNOFF PASS at the 1.2 GHz grade with 29 checks passed and none failed, and wrote its figures to ``runs/signoff.csv`` (``txg_1200``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      8 of 8 items passed, 11 s
+    PASS  design       14 of 14 items passed, 114 s
+    PASS  size         2 of 2 items passed, 149 s
+    PASS  structure    7 of 7 items passed, 206 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 359 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  crossings    8 of 8 items passed, 661 s
+    PASS  equiv        6 of 6 items passed, 884 s
+    PASS  lvs          7 of 7 items passed, 1525 s
+    PASS  rtl          6 of 6 items passed, 2073 s
+    PASS  placement    4 of 4 items passed, 2676 s
+    PASS  grid         7 of 7 items passed, 2997 s
+    PASS  gatesim      24 of 24 items passed, 3533 s
+    PASS  power        5 of 5 items passed, 3713 s
+    PASS  macros       15 of 15 items passed, 3881 s
+    PASS  electrical   13 of 13 items passed, 3931 s
+    PASS  parasitics   3 of 3 items passed, 3941 s
+    PASS  slack        42 of 42 items passed, 3953 s
+    PASS  corners      11 of 11 items passed, 3954 s
+    PASS  mutants      2 of 2 items passed, 4403 s
+    PASS  drc          3 of 3 items passed, 4535 s
+    PASS  ir           2 of 2 items passed, 4640 s
+    PASS  exceptions   3 of 3 items passed, 10397 s
+    PASS  constrained  19 of 19 items passed, 10397 s
+    PASS  clocks       22 of 22 items passed, 10398 s
+    PASS  sdc          24 of 24 items passed, 10401 s
+    PASS  routing      6 of 6 items passed, 11733 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txg_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's steps:
+
+.. code-block:: text
+
+   handoff-check            pass      6 s
+   signoff-run              pass  11775 s
+   check-floorplan-placed   FAIL     49 s
+       FAIL utilization: 52.37% of the core, cells of the scan netlist and macros
+   check-floorplan-routed   FAIL     88 s
+       FAIL utilization: 52.37% of the core, cells of the scan netlist and macros
+   spares                   pass     16 s
+   grade-checks             pass    754 s
+   4 passed, 2 failed
+
+The floorplan check holds the starting utilization to the plan's 52.0% within 0.1 point (*TXG specification*, section Floorplan). The repairs added about 300 flip-flops (27,766 registers after synthesis, against 27,463), 256 of them the walkers' table addresses, on the frozen outline, so it reads 52.37%. Every other item of both checks passes. The plan's figure was not changed, so the check fails and stays listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``g1200-4``)
+     - Release 1.3.1 (``g1200-5``)
+   * - Setup at SS, TT, FF (func)
+     - +60.7, +174.1, +215.5 ps
+     - +40.7, +130.9, +182.5 ps
+   * - Hold at SS, TT, FF (func)
+     - +28.1, +14.1, +6.1 ps
+     - +30.0, +14.7, +8.1 ps
+   * - Setup in shift at SS, TT, FF
+     - +180.1, +377.8, +484.6 ps
+     - +151.5, +346.9, +454.0 ps
+   * - Virus power at TT, energy a cycle
+     - 92.26 mW, 76.9 pJ
+     - 93.76 mW, 78.1 pJ (limit 80.9 pJ)
+   * - Leakage, clock, macros
+     - 1.714, 21.19, 28.89 mW
+     - 1.721, 22.29, 28.74 mW
+   * - Cells after synthesis, routed
+     - 112,817, 127,067
+     - 113,126, 128,198
+   * - Cell area, wire length
+     - 19,692.4 um2, 955.3 mm
+     - 19,926.4 um2, 997.2 mm
+   * - Hold cells (``make hold-classes``)
+     - 463
+     - 356
+   * - Skew at SS, TT, FF (``make check-skew``)
+     - 39.2, 29.9, 25.6 ps
+     - 32.3, 30.1, 29.5 ps
+   * - LVT, SLVT share
+     - 12.2%, 0.05%
+     - 16.1%, 0.06%
+   * - Project IR at 1.25 times, VDD and VSS (clock tree)
+     - 1.40% (1.40%), 1.57% (1.46%) at 119.4 mW
+     - 1.48% (1.48%), 1.60% (1.50%) at 121.5 mW
+   * - Sign-off IR at 1.0 times
+     - 0.97%
+     - 0.97%
+   * - Spares
+     - 2,299 cells, 121 groups, 1.38%, 24.04 um
+     - 2,337 cells, 123 groups, 1.43%, 24.04 um
+   * - Scan, BIST on the final netlist
+     - 16 chains, 27,657 flops; 13 macros
+     - 16 chains, 27,964 flops; 13 macros
+   * - Hold correlation under 30 ps (``make hold-correlation``)
+     - 3.94 ps
+     - 4.16 ps, against the flow's margin of 8 ps
+   * - Liberty views against sign-off (``make model-compare``)
+     - within 10.7 ps optimistic
+     - within 7.2 ps optimistic; ``m_axis_tready`` setup 27.2 ps pessimistic at SS
+
+Setup at SS lost 20 ps against release 1.3. At global route the flow's worst path ran from a translation entry's state into a cache macro's address, and the next from the splitter's packet selection into its new skipped-retire register. Sign-off's worst paths were not broken down by class for this record. The clock tree draws 1.1 mW more, and energy a cycle rose by 1.5%, within the grade's limit of 5% over release 1.2.
 
 What was not done
 -----------------
 
-- The whole sign-off of this layout at both grades, with its records, the IR map and the project's checks.
-- The release runs of release 1.3.1.
+- The sign-off of this layout at the 1.06 GHz grade (``make signoff-1060``) and ``make ir-1060``, which did not fit in the session after ``g1200-5``.
+- The release runs of release 1.3.1 at both grades.
+- A decision on the plan's starting utilization, on which the floorplan checks fail.

@@ -6,34 +6,34 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3.1, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.1.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, whose layout is built and whose sign-off is open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
+**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, signed off at the 1.2 GHz grade; its sign-off at the 1.06 GHz grade and its release runs are open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
 
-Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow and its hand-off views are in `handoff/`; its sign-off at both grades is open (Open, below), so the figures below are still release 1.3's.
+Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow, on release 1.3's outline and pins, and its hand-off views are in `handoff/`. Its sign-off `g1200-5` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `64a62b5`) ended in SIGNOFF PASS with 29 checks passed and none failed, and the project's floorplan checks failed on the starting utilization (Open, below).
 
 ## Targets and results
 
-Figures come from run `g1200-4`, the whole sign-off of release 1.3's layout at the 1.2 GHz grade, and from the project's checks on the same build, at commit `7a613d7`, and for the 1.06 GHz grade from run `t1060-1` on the same build. `runs/signoff.csv` holds the figures that the run recorded under `txg_1200`, and under `txg` those of `t1060-1`, beside release 1.2's change (`txg-eco`). The commits after `7a613d7` up to `dad9850` add documents, the two records, the IR map and the `make ir-1060` check, and change no layout. Those after `dad9850` are release 1.3.1's.
+Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, started at commit `64a62b5`; the commits after it change documents, pictures and records only. `runs/signoff.csv` holds the figures that it recorded under `txg_1200`. The 1.06 GHz grade's figures are still those of release 1.3's layout (`t1060-1`, the `txg` rows), since that grade's sign-off of the new layout is open. `runs/release-1.3.1.rst` gives release 1.3's figure beside each.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +60.7 ps at SS, hold +6.1 ps at FF | `g1200-4` |
-| Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit passes (clocks, sdc, constrained, exceptions) | `g1200-4` |
-| 1.06 GHz grade | 943 ps and its budgets, on the same layout | SIGNOFF PASS, 29 checks (recorded, not the release run): setup +127.3 ps at SS, hold +6.1 ps at FF, 82.03 mW at TT in the virus run (77.4 pJ a cycle); IR VDD 1.24%, VSS 1.39% at 1.25 times (`make ir-1060`) | `t1060-1` |
-| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-4` |
+| Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +40.7 ps at SS, hold +8.1 ps at FF | `g1200-5` |
+| Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit passes (clocks, sdc, constrained, exceptions) | `g1200-5` |
+| 1.06 GHz grade | 943 ps and its budgets, on the same layout | open for release 1.3.1. Release 1.3's layout: SIGNOFF PASS with `--release` (`release-5`), recorded by `t1060-1`: setup +127.3 ps at SS, hold +6.1 ps at FF, 82.03 mW at TT in the virus run (77.4 pJ a cycle); IR VDD 1.24%, VSS 1.39% at 1.25 times (`make ir-1060`) | `t1060-1` |
+| Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-5` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
-| Energy per core cycle | at most 5% above release 1.2's 77.0 pJ, about 97 mW at 833 ps | 92.26 mW at TT in the virus run, 76.9 pJ a cycle | `g1200-4` |
-| Core clock skew | 80 ps or less | 39.2 ps at SS, 29.9 ps at TT, 25.6 ps at FF, over every flip-flop and macro clock pin | `g1200-4` |
-| SLVT cells | 25% or less | 0.05% of the standard cells (LVT 12.2%) | `g1200-4` |
-| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.40% (clock tree 1.40%), VSS 1.57% (clock tree 1.46%), at 119.4 mW; estimate. Sign-off's own check at 1.0 times: 0.97%, against 2.4% | `g1200-4` |
-| Outline and pins | release 1.2's die, core and pins | die 295.27 x 184.68 um, core 288.36 x 180.36 um; the abstract's outline and all 1,266 pins equal release 1.2's | `g1200-4` |
-| Cells | about 50,000 (estimate) | 112,817 after synthesis, 127,067 standard cells routed, `WALKERS` = 4 | `g1200-4` |
-| Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,299 cells in 121 groups, 1.38%; 24.04 um at most | `g1200-4` |
-| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,657 flops); four-state: no control output unknown after reset | `g1200-4` |
-| Equivalence | the final netlist equals the RTL | passes | `g1200-4` |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `release-4`, `release-5` |
+| Energy per core cycle | at most 5% above release 1.2's 77.0 pJ, about 97 mW at 833 ps | 93.76 mW at TT in the virus run, 78.1 pJ a cycle | `g1200-5` |
+| Core clock skew | 80 ps or less | 32.3 ps at SS, 30.1 ps at TT, 29.5 ps at FF, over every flip-flop and macro clock pin | `g1200-5` |
+| SLVT cells | 25% or less | 0.06% of the standard cells (LVT 16.1%) | `g1200-5` |
+| Static IR drop at 1.25 times virus power | 3% at every instance, 2% at every clock-tree cell, per rail | VDD 1.48% (clock tree 1.48%), VSS 1.60% (clock tree 1.50%), at 121.5 mW; estimate. Sign-off's own check at 1.0 times: 0.97%, against 2.4% | `g1200-5` |
+| Outline and pins | release 1.2's die, core and pins | die 295.27 x 184.68 um, core 288.36 x 180.36 um; the abstract's outline and all 1,266 pins equal release 1.2's; the floorplan checks fail on the starting utilization, 52.37% against the plan's 52.0% (Open) | `g1200-5` |
+| Cells | about 50,000 (estimate) | 113,126 after synthesis, 128,198 standard cells routed, `WALKERS` = 4 | `g1200-5` |
+| Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,337 cells in 123 groups, 1.43%; 24.04 um at most | `g1200-5` |
+| Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,964 flops); four-state: no control output unknown after reset | `g1200-5` |
+| Equivalence | the final netlist equals the RTL | passes | `g1200-5` |
+| Sign-off | SIGNOFF PASS with `--release` | release 1.3.1: SIGNOFF PASS with `--record`, 29 passed, none failed, at the 1.2 GHz grade; its release runs are open. Release 1.3: SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `g1200-5`; `release-4`, `release-5` |
 
-Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.714 mW, 97.7% of it in the macros' views; of the standard cells' 0.039 mW, 58% is in the LVT cells, which are 12.2% of them. `runs/release-1.3.rst` holds the record, with release 1.2's figure beside each.
+Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.721 mW, most of it in the macros' views. `runs/release-1.3.1.rst` holds the record.
 
 ## RTL freeze
 
@@ -66,7 +66,8 @@ Done:
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- The sign-off of release 1.3.1's layout at both grades (`make signoff SIGNOFF_FLAGS="--record -j 8"` and `make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`), the IR map of its power run, and its records. Its flow read +30.9 ps of setup at SS and +8.0 ps of hold at FF after routing, with no router violation, at commit `64a62b5`.
+- The sign-off of release 1.3.1's layout at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, with `make ir-1060`), which needs one and a half to three hours alone on the machine and did not fit after `g1200-5`, and the release runs of release 1.3.1 at both grades. Until then the `txg` rows of `runs/signoff.csv` are release 1.3's, which the 1.06 GHz release run's record check would compare.
+- The project's floorplan check on the placed and on the routed layout fails on one item: the starting utilization (scan netlist and macros over the core) is 52.37%, against the plan's 52.0% within 0.1 point (*TXG specification*, section Floorplan). The repairs added about 300 flip-flops, 256 of them the walkers' table addresses, and the outline is frozen. Its other items pass. Whether the plan's figure should follow the frozen outline is not decided, so the check stays as it is and fails.
 - The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
 - `make bench` builds with the team's simulator, whose cycle counts differ from the Verilator build's; the cause is not traced (`tools/README.rst`).
@@ -83,14 +84,14 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - The throughput target counts a 200-cycle memory latency, which is 226 cycles of the same memory at 833 ps. The throughput run uses 200. A probe copy at 226 cycles gave the same figures for the bench's mix, but with every packet in two buffers the figure falls to 829 at 226 cycles, 31.8 GB/s at 1.2 GHz, against 876 at 200 (DR-36).
 - Throughput at 256 bytes has 13 beats of margin in the bench's mix (888 against 875), and under 2 with every packet in two buffers (876 to 878). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build. That queue is the place to add margin.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
-- Hold at FF is +6.1 ps at sign-off at the 1.2 GHz grade, on `iommu_rsp_valid` into `u_xlate.answer_valid`, an input with a 0 ps minimum budget. A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, and the flow's margin of 8 ps is set by the gap between the flow and sign-off, not by that between the block and the chip.
-- Most of the hold cells (283 of 463 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 132 more pad macro inputs (`make hold-classes` on `g1200-4`). The margin of 8 ps took 101 cells more than the 6 ps of `g1200-3`. Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
+- Hold at FF is +8.1 ps at sign-off at the 1.2 GHz grade in `g1200-5` (+6.1 ps in release 1.3, on `iommu_rsp_valid` into `u_xlate.answer_valid`, an input with a 0 ps minimum budget). A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, and the flow's margin of 8 ps is set by the gap between the flow and sign-off, not by that between the block and the chip.
+- Most of the hold cells (330 of 356 in release 1.3.1, 283 of 463 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 18 more pad macro inputs (`make hold-classes` on the build of `g1200-5`). Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
 - The scan chains follow a walk over the clock tree, and where the walk steps from one subtree to the next a hop can be long; those nets are buffered for slew.
 - The flow sets the clock wires' resistance and capacitance for the tree builder. On the placement estimates that setting has no effect, and whether the tree builder uses it was not measured.
 - Every setting of the layout flow stands in `flow/flow.mk`, whose contents the floorplan stage depends on, so any edit to it reruns the flow from the floorplan.
 - Synthesis is timing-driven and reads the flow constraints, so a change to them that keeps every bound can still change the netlist, as the restated exceptions did.
 - The sign-off's constraints audit takes about 70 minutes a mode at this size, longer than its default time-out, so the configuration keeps `patience = 4`.
-- The Liberty views read the setup of `m_axis_tready` and `db_valid` 5 to 8 ps worse than the flat layout at SS, even at the tables' own grid points. The error is on the safe side, and its cause inside the view writer was not found.
+- The Liberty views read the setup of `m_axis_tready` worse than the flat layout at SS, by 23.1 ps on release 1.3.1's views (`make model-compare` after `g1200-5`) and 5 to 8 ps on release 1.3's, even at the tables' own grid points. The error is on the safe side, and its cause inside the view writer was not found. The largest optimistic difference from sign-off is 7.2 ps (hold of `m_axi_araddr[29]` at SS).
 - The layout flow's timer takes an output's reference register on the capture side with a pessimism credit, where sign-off takes it on the path's own side without one, so the flow sees the output budgets of `clk` about 35 ps tighter than sign-off does. It is on the safe side.
 - The resolved mode constraints take each clock's reference register from the layout's own extraction, and sign-off picks a neighbour at each corner. Swapping them moved input slacks by 2 ps or less.
 
