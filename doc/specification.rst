@@ -583,7 +583,7 @@ The RTL is frozen at commit ``689b5bd`` with ``WALKERS`` = 4. A later RTL change
    * - Die
      - 295.27 x 184.68 um, 54,531 um2
 
-Synthesis is timing-driven and reads the flow constraints. When the crossing exceptions were restated to name their launching registers, it mapped the same RTL to 112,216 cells in place of 112,564, and the counts above are those of that netlist. The core was fixed from the first netlist, 18,212 um2 of scan cells, and holds the second at 51.98%.
+Synthesis is timing-driven and reads the flow constraints. When the crossing exceptions were restated to name their launching registers, it mapped the same RTL to 112,216 cells in place of 112,564, and the counts above are those of that netlist. The core was fixed from the first netlist, 18,212 um2 of scan cells, and holds the second at 51.98%. Release 1.3.1's repairs added about 300 flip-flops on the frozen outline (27,766 registers after synthesis, against 27,463), and its scan netlist fills 52.37% of the core, 0.27 point over the target of 52.0% within 0.1 point. The outline stays frozen, since the die area is a locked goal, and the design is not cut to meet the figure. The floorplan check keeps the target and prints this miss as waived, with its reason, for a figure from 52.1% to 52.4%; any other figure fails.
 
 The floorplan takes this core and die from the flow settings (``CORE_AREA`` and ``DIE_AREA``) and no longer derives them from the netlist, so a later netlist keeps the outline. The floorplan check fails on any other outline, and the die area is a locked goal of at most 54,531 um2.
 

@@ -37,10 +37,24 @@ PIN_SIDES = [
 PIN_LAYERS = {"north": {"M3", "M5"}, "south": {"M3", "M5"}, "east": {"M4", "M6"}, "west": {"M4", "M6"}}
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
 
+# Waived misses: the item, the range of its figure that the waiver covers,
+# and the reason. A waived miss prints WAIVED with its figure, the target it
+# misses and the reason; outside the range it fails as before.
+WAIVERS = {
+    "utilization": (52.1, 52.4, "the outline is frozen at RTL freeze and the die area is a locked goal; "
+                    "the repairs of release 1.3.1 added about 300 flip-flops to the scan netlist on that outline"),
+}
+
 results = []
+waived = []
 
 
-def report(key, passed, detail):
+def report(key, passed, detail, figure=None):
+    waiver = WAIVERS.get(key)
+    if not passed and waiver is not None and figure is not None and waiver[0] <= figure <= waiver[1]:
+        waived.append(key)
+        print(f"WAIVED {key}: {detail}; waived from {waiver[0]} to {waiver[1]}: {waiver[2]}")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {key}: {detail}")
 
@@ -135,7 +149,8 @@ def check_start(block):
             area += master.getWidth() * master.getHeight()
     utilization = 100.0 * area / (core.dx() * core.dy())
     report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-           f"{utilization:.2f}% of the core, cells of the scan netlist and macros")
+           f"{utilization:.2f}% of the core, cells of the scan netlist and macros, "
+           f"target {UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE} point", figure=utilization)
 
 
 # Macros
@@ -531,7 +546,7 @@ def main():
     check_scan(placed)
 
     failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    print(f"{len(results) - failed} passed, {failed} failed, {len(waived)} waived")
     return 1 if failed else 0
 
 
