@@ -212,9 +212,84 @@ for the placed and for the routed layout, and its bad case still failed on utili
 
 Setup at SS lost 20 ps against release 1.3. At global route the flow's worst path ran from a translation entry's state into a cache macro's address, and the next from the splitter's packet selection into its new skipped-retire register. Sign-off's worst paths were not broken down by class for this record. The clock tree draws 1.1 mW more, and energy a cycle rose by 1.5%, within the grade's limit of 5% over release 1.2.
 
+The 1.06 GHz grade
+------------------
+
+``t1060-2`` ran ``make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`` on the same build, at commit ``2f646a8``, whose layout, views and checksums are those of ``64a62b5``, alone on the machine, in 3 hours 11 minutes. The sign-off command ended in SIGNOFF PASS at the 1.06 GHz grade with 29 checks passed and none failed, and renewed the ``txg`` rows of ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 9 s
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  size         2 of 2 items passed, 120 s
+    PASS  structure    7 of 7 items passed, 156 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 236 s
+    PASS  coverage     3 of 3 items passed, 386 s
+    PASS  crossings    8 of 8 items passed, 517 s
+    PASS  equiv        6 of 6 items passed, 582 s
+    PASS  rtl          6 of 6 items passed, 1434 s
+    PASS  grid         7 of 7 items passed, 1587 s
+    PASS  lvs          7 of 7 items passed, 1762 s
+    PASS  placement    4 of 4 items passed, 1766 s
+    PASS  electrical   13 of 13 items passed, 2940 s
+    PASS  parasitics   3 of 3 items passed, 2950 s
+    PASS  slack        42 of 42 items passed, 2962 s
+    PASS  corners      11 of 11 items passed, 2962 s
+    PASS  gatesim      24 of 24 items passed, 3227 s
+    PASS  power        5 of 5 items passed, 3670 s
+    PASS  macros       15 of 15 items passed, 3791 s
+    PASS  drc          3 of 3 items passed, 4220 s
+    PASS  mutants      2 of 2 items passed, 4262 s
+    PASS  ir           2 of 2 items passed, 4473 s
+    PASS  exceptions   3 of 3 items passed, 9238 s
+    PASS  constrained  19 of 19 items passed, 9238 s
+    PASS  clocks       22 of 22 items passed, 9238 s
+    PASS  sdc          24 of 24 items passed, 9241 s
+    PASS  routing      6 of 6 items passed, 11461 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make ir-1060`` then ran the project's IR check on that run's virus power, with the macros at the specification's power at 943 ps::
+
+    power at 1.0: total 86.10 mW, macros 28.40 mW, clock tree 19.72 mW
+    power at 1.25: total 107.63 mW
+    VDD worst 1.309% of supply, clock tree 1.309%
+    VSS worst 1.414% of supply, clock tree 1.332%
+    IR PASS: 0 violations, limits 21.0 mV per instance and 14.0 mV per clock-tree cell on each rail
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 943 ps
+     - Release 1.3 (``t1060-1``)
+     - Release 1.3.1 (``t1060-2``)
+   * - Setup at SS, TT, FF (func)
+     - +127.3 ps at SS
+     - +89.7, +179.9, +231.5 ps
+   * - Hold at SS, TT, FF (func)
+     - +6.1 ps at FF
+     - +30.0, +14.7, +8.1 ps
+   * - Setup in shift at SS, TT, FF
+     -
+     - +261.5, +456.9, +564.0 ps
+   * - Virus power at TT, energy a cycle
+     - 82.03 mW, 77.4 pJ
+     - 83.49 mW, 78.7 pJ
+   * - Project IR at 1.25 times, VDD and VSS (clock tree)
+     - 1.24% (1.24%), 1.39% (1.30%) at 105.8 mW
+     - 1.31% (1.31%), 1.41% (1.33%) at 107.6 mW
+   * - Timed endpoints, excepted endpoints
+     - 115,696, 7,012
+     - 116,917, 7,354
+
+The worst setup at SS is now on ``iommu_rsp_valid`` into the enable of the translation unit's response clock gate, an input at the IOMMU port's 519 ps budget, and the next on ``m_axis_tready`` into the stitcher's reservation flags; release 1.3's worst was ``m_axi_arready`` into ``u_axi.m_axi_arid[2]``, and that input's worst path now reads +139.8 ps, into ``u_axi.m_axi_araddr[61]``. The worst hold at FF, +8.1 ps, is the same at both grades, from the scheduler's write data into the ring-state macro, since no hold check depends on the period. The slack figures are the worst of each report under the sign-off run's ``timing/`` folder.
+
 What was not done
 -----------------
 
-- The sign-off of this layout at the 1.06 GHz grade (``make signoff-1060``) and ``make ir-1060``, which did not fit in the session after ``g1200-5``.
-- The release runs of release 1.3.1 at both grades.
+- The release runs of release 1.3.1 at both grades, each on a clean checkout with an empty build folder and ``--release``. Each takes over three hours alone on the machine, and two sign-offs do not fit in its memory side by side.
 - The starting utilization still misses the plan's 52.0%; the floorplan checks waive that miss.

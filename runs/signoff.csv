@@ -1,19 +1,19 @@
 name,figure,value
 txg,bench_cycles,11115
 txg,bench_stream_beats_per_kcycle,888
-txg,cell_area_um2,19692.4
+txg,cell_area_um2,19926.4
 txg,core_area_um2,52008.6
 txg,die_area_um2,54530.8
-txg,excepted_endpoints,7012
+txg,excepted_endpoints,7354
 txg,exceptions,32
-txg,hold_slack_ns,0.006143
+txg,hold_slack_ns,0.008105
 txg,max_delays_ns,0.943
 txg,period_ns,0.943
-txg,power_mw,82.0317
-txg,setup_slack_ns,0.127327
-txg,synth_cells,112817
-txg,timed_endpoints,115696
-txg,wire_length_um,955274
+txg,power_mw,83.4935
+txg,setup_slack_ns,0.089738
+txg,synth_cells,113126
+txg,timed_endpoints,116917
+txg,wire_length_um,997224
 txg-eco,bench_cycles,11115
 txg-eco,bench_stream_beats_per_kcycle,888
 txg-eco,cell_area_um2,19577
