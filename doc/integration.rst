@@ -1,7 +1,7 @@
 TXG integration notes
 =====================
 
-TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3.1 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-5``, the sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Its sign-off at the 1.06 GHz grade is open, and ``t1060-1`` is that grade's sign-off of release 1.3's layout. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
+TXG is delivered as one hard block, ``txg``, and the DPU places four instances of it, one for each transmit port. Every instance needs the same clocks, resets, bumps and M7 reservation. The ports and registers are specified in *TXG interface* and the design in *TXG specification*. Release 1.3.1 is one layout in two speed grades, 1.2 GHz and 1.06 GHz. Measured figures on this page come from run ``g1200-5``, the sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, unless another run is named. Figures of the 1.06 GHz grade come from ``t1060-2``, the sign-off of the same layout at that grade. Releases 1.0 to 1.2 have the same pins, outline and grid, and release 1.3's pins are release 1.2's to the nanometre.
 
 Outline and pins
 ----------------
@@ -89,13 +89,13 @@ The block comes in two speed grades on one layout. Both have the same outline, p
      - 5 ns, 8 ns, 377 ps and 4 ns
    * - Virus power at TT
      - 93.76 mW (``g1200-5``), 78.1 pJ a cycle
-     - 82.03 mW on release 1.3's layout (``t1060-1``), 77.4 pJ a cycle
+     - 83.49 mW (``t1060-2``), 78.7 pJ a cycle
    * - Static drop at 1.25 times virus power, worst instance (clock-tree cells)
      - VDD 1.48% (1.48%), VSS 1.60% (1.50%) at 121.5 mW
-     - VDD 1.24% (1.24%), VSS 1.39% (1.30%) at 105.8 mW on release 1.3's layout (``make ir-1060``)
+     - VDD 1.31% (1.31%), VSS 1.41% (1.33%) at 107.6 mW (``make ir-1060``)
    * - Worst setup at SS, hold at FF, at sign-off
      - +40.7 ps, +8.1 ps (``g1200-5``)
-     - +127.3 ps, +6.1 ps on release 1.3's layout
+     - +89.7 ps, +8.1 ps (``t1060-2``)
    * - Mode constraints
      - ``txg_1200_func.sdc``, ``txg_1200_shift.sdc``
      - ``txg_1060_func.sdc``, ``txg_1060_shift.sdc``

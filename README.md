@@ -6,19 +6,19 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3.1, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.1.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, signed off at the 1.2 GHz grade; its sign-off at the 1.06 GHz grade and its release runs are open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
+**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, on a new layout signed off at both grades with `--record` (`g1200-5`, `t1060-2`); its release runs are open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
 
-Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow, on release 1.3's outline and pins, and its hand-off views are in `handoff/`. Its sign-off `g1200-5` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `64a62b5`) ended in SIGNOFF PASS with 29 checks passed and none failed. The project's floorplan checks miss one item, the starting utilization, by 0.27 point, and waive it with its reason (Open, below).
+Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow, on release 1.3's outline and pins, and its hand-off views are in `handoff/`. Its sign-off `g1200-5` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `64a62b5`) ended in SIGNOFF PASS with 29 checks passed and none failed, and its sign-off `t1060-2` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"` on the same build, commit `2f646a8`) ended in SIGNOFF PASS with 29 passed too, followed by `make ir-1060`, which passed. The project's floorplan checks miss one item, the starting utilization, by 0.27 point, and waive it with its reason (Open, below).
 
 ## Targets and results
 
-Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, started at commit `64a62b5`; the commits after it change documents, pictures and records only. `runs/signoff.csv` holds the figures that it recorded under `txg_1200`. The 1.06 GHz grade's figures are still those of release 1.3's layout (`t1060-1`, the `txg` rows), since that grade's sign-off of the new layout is open. `runs/release-1.3.1.rst` gives release 1.3's figure beside each.
+Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, started at commit `64a62b5`; the commits after it change documents, pictures, records and the floorplan check's waiver only. `runs/signoff.csv` holds the figures that it recorded under `txg_1200`. The 1.06 GHz grade's figures come from `t1060-2`, the sign-off of the same build at that grade at commit `2f646a8`, which recorded the `txg` rows. `runs/release-1.3.1.rst` gives release 1.3's figure beside each.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup and hold | 833 ps at SS (1.2 GHz grade), every mode and corner | sign-off slack passes all 42 items (func and shift, SS, TT and FF, extracted parasitics): setup +40.7 ps at SS, hold +8.1 ps at FF | `g1200-5` |
 | Port budgets | AXI4 and stream 333 ps, doorbell 375 ps, IOMMU 458 ps, APB 5 ns | within the slack above; the constraints audit passes (clocks, sdc, constrained, exceptions) | `g1200-5` |
-| 1.06 GHz grade | 943 ps and its budgets, on the same layout | open for release 1.3.1. Release 1.3's layout: SIGNOFF PASS with `--release` (`release-5`), recorded by `t1060-1`: setup +127.3 ps at SS, hold +6.1 ps at FF, 82.03 mW at TT in the virus run (77.4 pJ a cycle); IR VDD 1.24%, VSS 1.39% at 1.25 times (`make ir-1060`) | `t1060-1` |
+| 1.06 GHz grade | 943 ps and its budgets, on the same layout | SIGNOFF PASS, 29 passed: setup +89.7 ps at SS, hold +8.1 ps at FF over all 42 slack items, 83.49 mW at TT in the virus run (78.7 pJ a cycle); project IR VDD 1.31% (clock tree 1.31%), VSS 1.41% (clock tree 1.33%) at 107.6 mW (`make ir-1060`). Release 1.3's layout read +127.3 ps, +6.1 ps and 82.03 mW (`t1060-1`) | `t1060-2` |
 | Stream throughput | 875 beats per 1,000 cycles or more, packets of 256 bytes and up | 888 at 256 bytes, 953 at 512, 984 at 1,500, 994 at 4,096, 997 at 9,000; the least is the figure | bench `+test=throughput`, `g1200-5` |
 | Nested hit latency | 7 cycles or less | 6 cycles, held by an assertion in every bench run | bench |
 | Ring-index loop | one cycle | held by an assertion in every bench run | bench |
@@ -31,7 +31,7 @@ Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at
 | Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,337 cells in 123 groups, 1.43%; 24.04 um at most | `g1200-5` |
 | Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,964 flops); four-state: no control output unknown after reset | `g1200-5` |
 | Equivalence | the final netlist equals the RTL | passes | `g1200-5` |
-| Sign-off | SIGNOFF PASS with `--release` | release 1.3.1: SIGNOFF PASS with `--record`, 29 passed, none failed, at the 1.2 GHz grade; its release runs are open. Release 1.3: SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `g1200-5`; `release-4`, `release-5` |
+| Sign-off | SIGNOFF PASS with `--release` | release 1.3.1: SIGNOFF PASS with `--record`, 29 passed, none failed, at both grades; its release runs are open. Release 1.3: SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `g1200-5`, `t1060-2`; `release-4`, `release-5` |
 
 Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.721 mW, most of it in the macros' views. `runs/release-1.3.1.rst` holds the record.
 
@@ -61,12 +61,12 @@ Done:
 - The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches, the script that maps the patched logic onto 45 spares and routes it in metal alone, and its sign-off configuration with a frozen table on the base (`eco/txg_eco.toml`). They apply to release 1.2's base and run from a checkout of `f5f4bef`, and stay as the worked procedure for the next change in metal. CI no longer applies the patches, which are in the RTL.
 - The reviews of release 1.2's plan (DR-28 to DR-31) and of release 1.3's (DR-32 to DR-39) in `doc/design_review.rst`.
 - Release 1.3's release runs at both grades, `release-4` and `release-5` (`runs/release-1.3.rst`).
-- Release 1.3.1: four faults of the RTL mended, each with a bench case that failed before its mend, the documents stating the mended rules, a new layout by the whole flow and its hand-off views (`runs/release-1.3.1.rst`).
+- Release 1.3.1: four faults of the RTL mended, each with a bench case that failed before its mend, the documents stating the mended rules, a new layout by the whole flow and its hand-off views, signed off with `--record` at the 1.2 GHz grade (`g1200-5`) and at the 1.06 GHz grade (`t1060-2`, with `make ir-1060`), and the project's checks on its build (`runs/release-1.3.1.rst`).
 - Hold repair measured on the routed database by class, stage and miss before repair, the flow's hold slack against sign-off's on every endpoint of both modes, and each stage's hold estimate against the next stage's (`make hold-classes`, `make hold-correlation`, `make hold-stages`), each failing on its bad case.
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- The sign-off of release 1.3.1's layout at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"`, with `make ir-1060`), which needs one and a half to three hours alone on the machine and did not fit after `g1200-5`, and the release runs of release 1.3.1 at both grades. Until then the `txg` rows of `runs/signoff.csv` are release 1.3's, which the 1.06 GHz release run's record check would compare.
+- The release runs of release 1.3.1 at both grades (`make signoff SIGNOFF_FLAGS="--release -j 8"` and `make signoff-1060 SIGNOFF_FLAGS="--release -j 8"`, each on a clean checkout with an empty build folder). Each takes over three hours alone on the machine, and two sign-offs do not fit in its memory side by side; they have not been run. Release 1.3.1 is signed off with `--record` at both grades, not with `--release`.
 - The starting utilization misses its target: the scan netlist and macros fill 52.37% of the core, against the plan's 52.0% within 0.1 point (*TXG specification*, sections Floorplan and RTL freeze). The repairs of release 1.3.1 added about 300 flip-flops, 256 of them the walkers' table addresses, and the outline is frozen, since the die area is a locked goal. The floorplan check keeps the target and prints the item as WAIVED, with that reason, for a figure from 52.1% to 52.4%, and fails on any other; its other 31 items pass on the placed and the routed layout. The check's bad case still fails on utilization (37.04%).
 - The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
@@ -130,6 +130,21 @@ Release 1.3, against release 1.2:
 | Netlist SHA-256 | `d3be3fdffc6754f14f6e0eb82f4143207c72f2d39a798fdc03e2bd70e695e052` | `ba4fc5d2072532569d050d7e7aa5fac878abeb55da320a31afe8b88072b75cc8` | the same layout |
 | SPEF SHA-256 | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` | `eede8a7b32ce8dfb167ef3247ee6ae5b37f1cb72107a5d4b190c5a9349c52609` | the same layout |
 | Record | `runs/release-1.2.rst` | `runs/release-1.3.rst` | `runs/release-1.3.rst` |
+
+Release 1.3.1, against release 1.3, signed off with `--record` and not yet with `--release`:
+
+| Item | Release 1.3 at 1.2 GHz | Release 1.3.1 at 1.2 GHz | Release 1.3.1 at 1.06 GHz |
+| --- | --- | --- | --- |
+| Commit and run | `f395a64`, `release-4`; figures of `g1200-4` | `64a62b5`, `g1200-5` (SIGNOFF PASS with `--record`) | `2f646a8`, `t1060-2` (SIGNOFF PASS with `--record`), the build of `g1200-5` |
+| Setup at SS, hold at FF | +60.7 ps, +6.1 ps | +40.7 ps, +8.1 ps | +89.7 ps, +8.1 ps |
+| Power, virus run at TT; energy a cycle | 92.26 mW; 76.9 pJ | 93.76 mW; 78.1 pJ | 83.49 mW; 78.7 pJ |
+| IR, project script at 1.25 times | VDD 1.40%, VSS 1.57% at 119.4 mW | VDD 1.48%, VSS 1.60% at 121.5 mW | VDD 1.31%, VSS 1.41% at 107.6 mW |
+| Cells after synthesis, standard cells routed, hold cells | 112,817, 127,067, 463 | 113,126, 128,198, 356 | the same layout |
+| Cell area, wire length (sign-off) | 19,692.4 um2, 955.3 mm | 19,926.4 um2, 997.2 mm | the same layout |
+| GDS SHA-256 | `6bb2367c205f2435b549b01abda30ff7fae1356d16c305254fa3b83492faaaad` | `57e0adf3ba2dc81d633f362193335ea9662c1d8edd86de48fc7eb3f3f8914858` | the same layout |
+| Netlist SHA-256 | `ba4fc5d2072532569d050d7e7aa5fac878abeb55da320a31afe8b88072b75cc8` | `96aabd77ef3c58a1e6f7cf3475e5fa9f83efabbc316b37bb470c3ad98e44dc76` | the same layout |
+| SPEF SHA-256 | `eede8a7b32ce8dfb167ef3247ee6ae5b37f1cb72107a5d4b190c5a9349c52609` | `536a36e2d0bcbbd8cf59c3808a7180c03c4da8cf764e2698adaca33f20143847` | the same layout |
+| Record | `runs/release-1.3.rst` | `runs/release-1.3.1.rst` | `runs/release-1.3.1.rst` |
 
 The four exit criteria on each release's build (release 1.3's at the 1.2 GHz grade):
 
