@@ -81,8 +81,8 @@ Findings
    * - DR-12
      - An APB write cut by a core reset could be dropped silently, repeated, or hang the bus, and a long core reset held APB.
      - Minor
-     - Such an access completes at once with PSLVERR, has no effect and reads 0.
-     - ``+test=resets``, APB access in the first cycle after ``rst_n`` asserts and after it ends
+     - An access made while the core is in reset completes at once with PSLVERR, has no effect and reads 0. An access that the reset cuts gets PSLVERR with no effect if the core had not carried it out, and completes normally if it had. A ``QUEUE_COMMIT`` writes both words of the ring state or neither.
+     - ``+test=resets``, APB access in the first cycle after ``rst_n`` asserts and after it ends, and its sweep of a ``QUEUE_COMMIT`` cut by ``rst_n`` at each core cycle from 0 to 80 after the commit's setup phase
    * - DR-13
      - A one-descriptor packet that faults on its first page has no data beat, so it gets no ``tlast`` and no completion, and the ring stops at that slot.
      - Minor

@@ -428,7 +428,7 @@ Reset of one domain alone
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the core logic. AXI4, AXI4-Stream, doorbell and IOMMU transactions in flight are abandoned, and their partners, which share the core clock and reset, abandon them too. Core registers, enables, pending bits and counters return to their reset values. The ring state is kept. A BIST run is aborted and ``BIST_STATUS`` cleared, and a new run needs a 0 and then a 1 in ``BIST_CONTROL``. APB-domain registers answer normally, ``APB_STATUS`` bit 0 is set, and core-register accesses complete with PSLVERR.
+     - Resets the core logic. AXI4, AXI4-Stream, doorbell and IOMMU transactions in flight are abandoned, and their partners, which share the core clock and reset, abandon them too. Core registers, enables, pending bits and counters return to their reset values. The ring state is kept. A BIST run is aborted and ``BIST_STATUS`` cleared, and a new run needs a 0 and then a 1 in ``BIST_CONTROL``. APB-domain registers answer normally, ``APB_STATUS`` bit 0 is set, and core-register accesses made during the reset complete with PSLVERR. One that the reset cuts is answered as section Registers says.
    * - ``apb_rst_n``
      - Resets the APB registers and the APB half of the register crossing, and the core half too, so a half-finished access is dropped and never repeated. The core goes on with the configuration it holds.
    * - ``jtag_trst_n``

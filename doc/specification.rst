@@ -227,8 +227,8 @@ The resets (``rst_n``, ``apb_rst_n``, ``jtag_trst_n``) are active low and assert
 
 A reset of one domain alone acts as follows:
 
-- ``rst_n`` resets the core logic together with its AXI4, AXI4-Stream, doorbell and IOMMU partners, which share the core clock. Transactions in flight are abandoned by both sides. An APB access to a core register made while the core is in reset, or cut by that reset, completes at once with PSLVERR, has no effect and reads 0. The APB registers, including the core-reset status bit, answer normally. The ring-state macro keeps its contents.
-- ``apb_rst_n`` resets the APB registers, and the core keeps running on the configuration it holds. Each side of every crossing handshake is reset while either side's reset is asserted, so a half-finished access is dropped and never repeated.
+- ``rst_n`` resets the core logic together with its AXI4, AXI4-Stream, doorbell and IOMMU partners, which share the core clock. Transactions in flight are abandoned by both sides. An APB access to a core register made while the core is in reset completes at once with PSLVERR, has no effect and reads 0. One that the reset cuts is answered as *TXG interface*, section Registers, says: with PSLVERR and no effect if the core had not carried it out, and normally if it had. The APB registers, including the core-reset status bit, answer normally. The ring-state macro keeps its contents.
+- ``apb_rst_n`` resets the APB registers, and the core keeps running on the configuration it holds. Both halves of the register crossing are reset by ``apb_rst_n``, so a half-finished access is dropped and never repeated.
 - ``jtag_trst_n`` resets the TAP and aborts a BIST run. The macros then go through their init as after BIST.
 
 No port accepts a transfer while the logic behind it is in reset, and each accepts one in the first cycle after its reset ends. Translation lookups wait for the tag init, about 70 cycles, but the ports do not.
