@@ -83,6 +83,7 @@ Known weaknesses, found by reasoning or in the logs and not yet acted on:
 - The nested hit at 833 ps rests on the macros' 10% derate. With a late derate of 1.45 on the macros two endpoints missed, by 15.8 and 1.0 ps (DR-33), and the fallback is a register at the macros' read data.
 - The throughput target counts a 200-cycle memory latency, which is 226 cycles of the same memory at 833 ps. The throughput run uses 200. A probe copy at 226 cycles gave the same figures for the bench's mix, but with every packet in two buffers the figure falls to 829 at 226 cycles, 31.8 GB/s at 1.2 GHz, against 876 at 200 (DR-36).
 - Throughput at 256 bytes has 13 beats of margin in the bench's mix (888 against 875), and under 2 with every packet in two buffers (876 to 878). The splitter's completion-record queue of 32 entries was full on two thirds of the window's cycles in a probe build. That queue is the place to add margin.
+- The header comment of `rtl/txg_apb.sv` still says that an access cut by a core reset gets its PSLVERR from the crossing. The rule of *TXG interface*, section Registers, is the one that the RTL and the bench follow: PSLVERR only if the core had not carried the access out. The comment stays until the next change of the RTL, so that release 1.3.1's sources are the ones laid out and signed off.
 - The translation unit's request ready is gated combinationally by the synchronized core reset, so a reset-to-output path reaches the walkers in the same cycle.
 - Hold at FF is +8.1 ps at sign-off at the 1.2 GHz grade in `g1200-5` (+6.1 ps in release 1.3, on `iommu_rsp_valid` into `u_xlate.answer_valid`, an input with a 0 ps minimum budget). A chip that times the block flat may read its hold a few picoseconds differently from sign-off of the block alone; the block keeps the specification's 8 ps uncertainty, and the flow's margin of 8 ps is set by the gap between the flow and sign-off, not by that between the block and the chip.
 - Most of the hold cells (330 of 356 in release 1.3.1, 283 of 463 in release 1.3, 215 of 230 in release 1.2) pad the AXI4 and IOMMU inputs, whose 0 ps minimum budget meets the whole derate of the capture clock, and 18 more pad macro inputs (`make hold-classes` on the build of `g1200-5`). Each bit takes its input buffer as a delay cell and one hold cell more. Clocking the first flops earlier would move the same need to their own fan-out, so it was not done.
