@@ -347,8 +347,18 @@ Each run that decided something has a record here. Figures come from the stage's
      - 0
      - the layout of ``g1200-5``
      - `release-1.3.1.rst`_
+   * - ``release-6``
+     - ``83b8dc0``
+     - ``make signoff-1060`` with ``--release`` from a clean checkout at the 1.06 GHz grade, SIGNOFF PASS (29 passed, record 17 of 17; lock N/A, since the clone stood outside the project's folder, and compared alone on the same commit: LOCK PASS), then ``make handoff-check`` passed
+     - +89.7
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - the layout of ``g1200-5``, rebuilt byte for byte
+     - `release-1.3.1.rst`_
 
-``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, so is that of ``eco-1`` and ``release-3``, and so is that of ``g1200-4``, ``t1060-1``, ``release-4`` and ``release-5``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``). Release 1.3 adds ``txg_1200`` (``g1200-4``), and ``t1060-1`` renewed the ``txg`` rows with the 1.06 GHz grade's figures of the same layout. ``g1200-5`` renewed the ``txg_1200`` rows with release 1.3.1's figures, and ``t1060-2`` the ``txg`` rows with the 1.06 GHz grade's figures of the same layout. The layout of ``g1200-5`` and ``t1060-2`` is one and the same.
+``runs/signoff.csv`` holds the figures of the last recorded runs, written by the sign-off command's ``--record`` option. Up to release 1.1 these were the figures of ``signoff-4`` and those of ``signoff-3`` that ``signoff-4`` did not measure (bench, size and the constraints audit, whose inputs did not change). The layout of ``route-3``, ``signoff-3`` and ``release-1`` is one and the same, so is that of ``hold-6``, ``signoff-4`` and ``release-2``, so is that of ``eco-1`` and ``release-3``, and so is that of ``g1200-4``, ``t1060-1``, ``release-4`` and ``release-5``. Since release 1.2 the file holds two sets of rows: ``txg`` for the base (``spares-1``) and ``txg-eco`` for the change (``eco-1``). Release 1.3 adds ``txg_1200`` (``g1200-4``), and ``t1060-1`` renewed the ``txg`` rows with the 1.06 GHz grade's figures of the same layout. ``g1200-5`` renewed the ``txg_1200`` rows with release 1.3.1's figures, and ``t1060-2`` the ``txg`` rows with the 1.06 GHz grade's figures of the same layout. The layout of ``g1200-5``, ``t1060-2`` and ``release-6`` is one and the same.
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _first-placement.rst: first-placement.rst

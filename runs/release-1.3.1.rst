@@ -288,8 +288,53 @@ The 1.06 GHz grade
 
 The worst setup at SS is now on ``iommu_rsp_valid`` into the enable of the translation unit's response clock gate, an input at the IOMMU port's 519 ps budget, and the next on ``m_axis_tready`` into the stitcher's reservation flags; release 1.3's worst was ``m_axi_arready`` into ``u_axi.m_axi_arid[2]``, and that input's worst path now reads +139.8 ps, into ``u_axi.m_axi_araddr[61]``. The worst hold at FF, +8.1 ps, is the same at both grades, from the scheduler's write data into the ring-state macro, since no hold check depends on the period. The slack figures are the worst of each report under the sign-off run's ``timing/`` folder.
 
+Release run at the 1.06 GHz grade
+---------------------------------
+
+``release-6`` ran ``make signoff-1060 SIGNOFF_FLAGS="--release -j 8"`` and then ``make handoff-check`` on a clean clone of commit ``83b8dc0`` with an empty build folder, alone on the machine. Commit ``83b8dc0`` differs from ``2f646a8`` in documents and records only. The whole run took 2 hours 56 minutes: 12 minutes for synthesis, the layout and its views, and 2 hours 44 minutes for the sign-off command. The sign-off command ended in SIGNOFF PASS with ``--release`` at the 1.06 GHz grade: 29 checks passed, none failed and none was open, and the record check found all 17 figures within their bounds of the ``txg`` rows that ``t1060-2`` wrote. The rebuilt check found the abstract, the three Liberty views and both grades' mode constraints equal to ``handoff/`` (8 of 8), and ``make handoff-check`` then found the rebuilt GDS, netlist and SPEF equal to ``handoff/SHA256SUMS`` byte for byte, so the layout is that of ``g1200-5`` and ``t1060-2``. Every figure of its ``report.json`` equals that of ``t1060-2`` except the bench's simulation time.
+
+The clone stood outside the project's folder, where the sign-off command finds no locked limits, so its lock check read N/A and compared nothing. The lock was compared on its own on a second clean clone of ``83b8dc0`` in the project's folder: ``signoff lock`` printed LOCK PASS (0 of 2 locked files missing or changed), and the lock check alone passed 2 of 2 under both grades' configurations. The release run therefore shows every check with ``--release`` but the lock, and the lock is shown by that separate comparison of the same commit, not by the release run itself. The check lines of the sign-off command, with the notes and the lock line left out (the latter read N/A and named the folder of the locked limits, which it did not find beside the clone)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      8 of 8 items passed, 10 s
+    PASS  size         2 of 2 items passed, 113 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  structure    7 of 7 items passed, 156 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 236 s
+    PASS  coverage     3 of 3 items passed, 436 s
+    PASS  crossings    8 of 8 items passed, 511 s
+    PASS  grid         7 of 7 items passed, 518 s
+    PASS  equiv        6 of 6 items passed, 520 s
+    PASS  lvs          7 of 7 items passed, 1371 s
+    PASS  rtl          6 of 6 items passed, 1750 s
+    PASS  placement    4 of 4 items passed, 1765 s
+    PASS  power        5 of 5 items passed, 2930 s
+    PASS  electrical   13 of 13 items passed, 3278 s
+    PASS  parasitics   3 of 3 items passed, 3282 s
+    PASS  slack        42 of 42 items passed, 3295 s
+    PASS  corners      11 of 11 items passed, 3296 s
+    PASS  gatesim      24 of 24 items passed, 3408 s
+    PASS  macros       15 of 15 items passed, 3434 s
+    PASS  ir           2 of 2 items passed, 4138 s
+    PASS  drc          3 of 3 items passed, 4179 s
+    PASS  mutants      2 of 2 items passed, 4346 s
+    PASS  clocks       22 of 22 items passed, 8485 s
+    PASS  constrained  19 of 19 items passed, 8485 s
+    PASS  exceptions   3 of 3 items passed, 8485 s
+    PASS  sdc          24 of 24 items passed, 8487 s
+    PASS  routing      6 of 6 items passed, 9816 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS txg: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``make ir-1060`` on the clone's build, from the release run's own power table, gave a report equal to that of ``t1060-2``'s build line for line (VDD 1.31%, VSS 1.41% at 1.25 times, IR PASS). The project's floorplan checks, spares and grade checks were not run on the clone: ``make signoff-1060`` runs the sign-off command alone, and the release run of the 1.2 GHz grade, ``make signoff``, is the one that runs them.
+
 What was not done
 -----------------
 
-- The release runs of release 1.3.1 at both grades, each on a clean checkout with an empty build folder and ``--release``. Each takes over three hours alone on the machine, and two sign-offs do not fit in its memory side by side.
+- The release run of release 1.3.1 at the 1.2 GHz grade, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean checkout with an empty build folder, which also runs the project's floorplan checks, spares and grade checks on the rebuilt layout. It takes over three hours alone on the machine (``g1200-5`` took 3 hours 16 minutes), and two sign-offs do not fit in its memory side by side: during ``release-6`` the memory in use on the machine, sampled once a minute, reached 26.8 GB of its 47. It was not started after ``release-6``, since it could not end within the session.
+- The release run at the 1.06 GHz grade did not compare the lock itself (section Release run at the 1.06 GHz grade). A release run in the project's folder would.
 - The starting utilization still misses the plan's 52.0%; the floorplan checks waive that miss.
