@@ -6,13 +6,13 @@ TXG is the virtio packed-ring transmit gather engine of a virtualization-offload
 
 The picture is the routed layout of release 1.3.1, drawn by `make pnr-picture-routed`, with the reorder buffer's eight macros in the centre, the four translation macros in the east corners and the ring-state macro on the west, and the lower metal layers shown. `runs/release-1.3.1.rst` also shows its placement with the spare groups and the revision cells marked (`make picture-spares`).
 
-**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, on a new layout signed off at both grades with `--record` (`g1200-5`, `t1060-2`); its release runs are open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
+**Release 1.3 is signed off with `--release` at both grades. The tree now holds release 1.3.1, the repairs of four faults of release 1.3's RTL, on a new layout signed off at both grades with `--record` (`g1200-5`, `t1060-2`) and with `--release` at the 1.06 GHz grade (`release-6`); its release run at the 1.2 GHz grade is open.** Release 1.3 is the 1.2 GHz grade on release 1.2's outline and pins, with engineering change 1 folded into the RTL, on one layout closed at 833 ps. Its release runs, each on a clean checkout with an empty build folder that rebuilt the layout byte for byte to the checksums of its commit, both ended in SIGNOFF PASS with `--release`: `release-4` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` at commit `f395a64`, 30 passed, the record check 18 of 18, the project's six steps passed) and `release-5` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` at commit `dad9850`, 30 passed, the record check 17 of 17). Release 1.3 stays buildable at commit `dad9850`, release 1.2 at `f5f4bef`.
 
-Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow, on release 1.3's outline and pins, and its hand-off views are in `handoff/`. Its sign-off `g1200-5` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `64a62b5`) ended in SIGNOFF PASS with 29 checks passed and none failed, and its sign-off `t1060-2` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"` on the same build, commit `2f646a8`) ended in SIGNOFF PASS with 29 passed too, followed by `make ir-1060`, which passed. The project's floorplan checks miss one item, the starting utilization, by 0.27 point, and waive it with its reason (Open, below).
+Release 1.3.1 mends four faults against *TXG interface* and *TXG specification*: the error address of a table that fails past its first beat or page, a `QUEUE_COMMIT` whose outcome and effect a core reset could part, reads issued after a read error on a buffer, and a BIST run started again by a core reset. Each has a case in the bench that failed before its mend (`runs/release-1.3.1.rst`). The layout of the mended RTL was built by the whole flow, on release 1.3's outline and pins, and its hand-off views are in `handoff/`. Its sign-off `g1200-5` at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--record -j 8"`, commit `64a62b5`) ended in SIGNOFF PASS with 29 checks passed and none failed, and its sign-off `t1060-2` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--record -j 8"` on the same build, commit `2f646a8`) ended in SIGNOFF PASS with 29 passed too, followed by `make ir-1060`, which passed. Its release run `release-6` at the 1.06 GHz grade (`make signoff-1060 SIGNOFF_FLAGS="--release -j 8"` and `make handoff-check` on a clean clone of commit `83b8dc0` with an empty build folder) rebuilt the layout byte for byte to its checksums and ended in SIGNOFF PASS with `--release`, 29 passed and the record check 17 of 17; its lock check read N/A, because the clone stood outside the project's folder, and the lock, compared alone on the same commit in place, passed. The project's floorplan checks miss one item, the starting utilization, by 0.27 point, and waive it with its reason (Open, below).
 
 ## Targets and results
 
-Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, started at commit `64a62b5`; the commits after it change documents, pictures, records and the floorplan check's waiver only. `runs/signoff.csv` holds the figures that it recorded under `txg_1200`. The 1.06 GHz grade's figures come from `t1060-2`, the sign-off of the same build at that grade at commit `2f646a8`, which recorded the `txg` rows. `runs/release-1.3.1.rst` gives release 1.3's figure beside each.
+Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at the 1.2 GHz grade, and from the project's checks on the same build, started at commit `64a62b5`; the commits after it change documents, pictures, records and the floorplan check's waiver only. `runs/signoff.csv` holds the figures that it recorded under `txg_1200`. The 1.06 GHz grade's figures come from `t1060-2`, the sign-off of the same build at that grade at commit `2f646a8`, which recorded the `txg` rows; the release run `release-6` at commit `83b8dc0` gave the same figures at that grade. `runs/release-1.3.1.rst` gives release 1.3's figure beside each.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,7 +31,7 @@ Figures come from run `g1200-5`, the whole sign-off of release 1.3.1's layout at
 | Spare cells | 1 to 3% of the standard-cell area, every row point within 30 um of a group with a flip-flop | 2,337 cells in 123 groups, 1.43%; 24.04 um at most | `g1200-5` |
 | Memory BIST and scan on the final netlist | every macro and every chain | BIST passes on all 13 macros; all 16 chains shift (27,964 flops); four-state: no control output unknown after reset | `g1200-5` |
 | Equivalence | the final netlist equals the RTL | passes | `g1200-5` |
-| Sign-off | SIGNOFF PASS with `--release` | release 1.3.1: SIGNOFF PASS with `--record`, 29 passed, none failed, at both grades; its release runs are open. Release 1.3: SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `g1200-5`, `t1060-2`; `release-4`, `release-5` |
+| Sign-off | SIGNOFF PASS with `--release` | release 1.3.1: SIGNOFF PASS with `--record`, 29 passed, none failed, at both grades; SIGNOFF PASS with `--release` at the 1.06 GHz grade, 29 passed, record 17 of 17, lock N/A in that run and passed alone; the release run at the 1.2 GHz grade is open. Release 1.3: SIGNOFF PASS with `--release`, 30 passed, none failed, pending empty, at both grades | `g1200-5`, `t1060-2`, `release-6`; `release-4`, `release-5` |
 
 Figures that rest on the macros' typical-only timing or power are estimates. The cell count is more than twice the specification's estimate, mostly flip-flop storage that the throughput needs, as `runs/first-synthesis.rst` explains. The virus run's leakage at TT is 1.721 mW, most of it in the macros' views. `runs/release-1.3.1.rst` holds the record.
 
@@ -61,12 +61,13 @@ Done:
 - The engineering change of release 1.2 in `eco/`: the RTL, bench and document patches, the script that maps the patched logic onto 45 spares and routes it in metal alone, and its sign-off configuration with a frozen table on the base (`eco/txg_eco.toml`). They apply to release 1.2's base and run from a checkout of `f5f4bef`, and stay as the worked procedure for the next change in metal. CI no longer applies the patches, which are in the RTL.
 - The reviews of release 1.2's plan (DR-28 to DR-31) and of release 1.3's (DR-32 to DR-39) in `doc/design_review.rst`.
 - Release 1.3's release runs at both grades, `release-4` and `release-5` (`runs/release-1.3.rst`).
-- Release 1.3.1: four faults of the RTL mended, each with a bench case that failed before its mend, the documents stating the mended rules, a new layout by the whole flow and its hand-off views, signed off with `--record` at the 1.2 GHz grade (`g1200-5`) and at the 1.06 GHz grade (`t1060-2`, with `make ir-1060`), and the project's checks on its build (`runs/release-1.3.1.rst`).
+- Release 1.3.1: four faults of the RTL mended, each with a bench case that failed before its mend, the documents stating the mended rules, a new layout by the whole flow and its hand-off views, signed off with `--record` at the 1.2 GHz grade (`g1200-5`) and at the 1.06 GHz grade (`t1060-2`, with `make ir-1060`), its release run at the 1.06 GHz grade (`release-6`, SIGNOFF PASS with `--release`), and the project's checks on its build (`runs/release-1.3.1.rst`).
 - Hold repair measured on the routed database by class, stage and miss before repair, the flow's hold slack against sign-off's on every endpoint of both modes, and each stage's hold estimate against the next stage's (`make hold-classes`, `make hold-correlation`, `make hold-stages`), each failing on its bad case.
 - The hold recovery of release 1.1 (`runs/release-1.1.rst`): scan chains stitched again in clock-tree order, HB delay cells for hold, padding only under the margin, a hold margin of 6 ps from the measured correlation, input buffers as delay cells, global-route estimates from the extraction rules, a slew repair after each hold repair, and a finish stage that stops on slew or load misses.
 
 Open:
-- The release runs of release 1.3.1 at both grades (`make signoff SIGNOFF_FLAGS="--release -j 8"` and `make signoff-1060 SIGNOFF_FLAGS="--release -j 8"`, each on a clean checkout with an empty build folder). Each takes over three hours alone on the machine, and two sign-offs do not fit in its memory side by side; they have not been run. Release 1.3.1 is signed off with `--record` at both grades, not with `--release`.
+- The release run of release 1.3.1 at the 1.2 GHz grade (`make signoff SIGNOFF_FLAGS="--release -j 8"` on a clean checkout with an empty build folder), which also runs the project's floorplan checks, spares and grade checks on the rebuilt layout. It takes over three hours alone on the machine, and two sign-offs do not fit in its memory side by side; it has not been run. At that grade release 1.3.1 is signed off with `--record` (`g1200-5`), not with `--release`.
+- The release run `release-6` at the 1.06 GHz grade did not compare the lock itself: its clone stood outside the project's folder, where the sign-off command finds no locked limits, and read N/A there. The lock was compared alone on a clean clone of the same commit in place (LOCK PASS, and the lock check 2 of 2 under both grades' configurations). A release run in the project's folder would close this (`runs/release-1.3.1.rst`, section Release run at the 1.06 GHz grade).
 - The starting utilization misses its target: the scan netlist and macros fill 52.37% of the core, against the plan's 52.0% within 0.1 point (*TXG specification*, sections Floorplan and RTL freeze). The repairs of release 1.3.1 added about 300 flip-flops, 256 of them the walkers' table addresses, and the outline is frozen, since the die area is a locked goal. The floorplan check keeps the target and prints the item as WAIVED, with that reason, for a figure from 52.1% to 52.4%, and fails on any other; its other 31 items pass on the placed and the routed layout. The check's bad case still fails on utilization (37.04%).
 - The Liberty views still carry no derate on their clock-to-output arcs. A table of a timing model serves the early and the late path alike, so one derate in it would make either setup or hold optimistic, and OpenROAD's timer, with which `make model-compare` reads the views, does nothing with Liberty's on-chip-variation derate tables, so a derate written there could not be checked here either. The chip keeps applying `set_timing_derate -cell_delay -early 0.95 -late 1.05` on the instance, as the integration notes say.
 - The GDS, the final netlist and the SPEF are handed over by checksum and rebuilt by `make handoff`, not committed, because the project keeps no layout data, netlists or extractions in the repository.
@@ -132,11 +133,11 @@ Release 1.3, against release 1.2:
 | SPEF SHA-256 | `0120a2a8849cdf1170f5d6e44a2349c633e71c0a8a9c5c42f82aa550b8a64d11` | `eede8a7b32ce8dfb167ef3247ee6ae5b37f1cb72107a5d4b190c5a9349c52609` | the same layout |
 | Record | `runs/release-1.2.rst` | `runs/release-1.3.rst` | `runs/release-1.3.rst` |
 
-Release 1.3.1, against release 1.3, signed off with `--record` and not yet with `--release`:
+Release 1.3.1, against release 1.3, signed off with `--record` at both grades and with `--release` at the 1.06 GHz grade:
 
 | Item | Release 1.3 at 1.2 GHz | Release 1.3.1 at 1.2 GHz | Release 1.3.1 at 1.06 GHz |
 | --- | --- | --- | --- |
-| Commit and run | `f395a64`, `release-4`; figures of `g1200-4` | `64a62b5`, `g1200-5` (SIGNOFF PASS with `--record`) | `2f646a8`, `t1060-2` (SIGNOFF PASS with `--record`), the build of `g1200-5` |
+| Commit and run | `f395a64`, `release-4`; figures of `g1200-4` | `64a62b5`, `g1200-5` (SIGNOFF PASS with `--record`) | `2f646a8`, `t1060-2` (SIGNOFF PASS with `--record`), the build of `g1200-5`; `83b8dc0`, `release-6` (release run, SIGNOFF PASS with `--release`, the same figures) |
 | Setup at SS, hold at FF | +60.7 ps, +6.1 ps | +40.7 ps, +8.1 ps | +89.7 ps, +8.1 ps |
 | Power, virus run at TT; energy a cycle | 92.26 mW; 76.9 pJ | 93.76 mW; 78.1 pJ | 83.49 mW; 78.7 pJ |
 | IR, project script at 1.25 times | VDD 1.40%, VSS 1.57% at 119.4 mW | VDD 1.48%, VSS 1.60% at 121.5 mW | VDD 1.31%, VSS 1.41% at 107.6 mW |
